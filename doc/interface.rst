@@ -1,0 +1,190 @@
+Mariposite-VP interface
+=======================
+
+The predictor sits between fetch, rename and execute of one core and runs on the core clock. Its behaviour is in ``plan.rst``; this note gives what is seen at the ports and registers.
+
+Top ports
+---------
+
+All core-side ports are sampled or driven on the rising edge of ``core_clk``. Vectors are flat and position-major: position i of ``pred_value`` is bits 64i+63 to 64i, and lane k of ``exe_result``, ``exe_wid`` and ``exe_slot`` is bits 64k+63:64k, 6k+5:6k and 3k+2:3k.
+
+================== ===== ====== ========== ==============================================================
+port               width dir    clock      meaning
+================== ===== ====== ========== ==============================================================
+``core_clk``       1     in                core clock, 800 MHz
+``ring_clk``       1     in                configuration ring clock, 100 MHz, asynchronous
+``core_rst_n``     1     in     async      core reset, active low
+``ring_rst_n``     1     in     async      ring reset, active low
+``fetch_valid``    1     in     core_clk   a lookup is presented
+``fetch_addr``     48    in     core_clk   block address (bits 4:0 are not used)
+``fetch_hist``     64    in     core_clk   global branch history for this block, youngest at bit 0
+``pred_value``     512   out    core_clk   predicted value for each position
+``pred_valid``     8     out    core_clk   the position has a prediction
+``pred_confident`` 8     out    core_clk   the prediction may be used speculatively
+``exe_valid``      8     in     core_clk   a result is presented on the lane
+``exe_result``     512   in     core_clk   the result
+``exe_wid``        48    in     core_clk   window ID of the result's block
+``exe_slot``       24    in     core_clk   position of the micro-op in its block (0 to 7)
+``flush_valid``    1     in     core_clk   discard the blocks from ``flush_wid`` to the youngest
+``flush_wid``      6     in     core_clk   window ID W of the oldest discarded block
+``ring_si``        1     in     ring_clk   ring serial input
+``ring_se``        1     in     ring_clk   shift enable
+``ring_upd``       1     in     ring_clk   copy the ring into the configuration
+``ring_so``        1     out    ring_clk   ring serial output, bit 0 of the ring
+``scan_en``        1     in                scan shift enable, 0 in functional mode
+``scan_in``        8     in                scan chain inputs
+``scan_out``       8     out               scan chain outputs
+================== ===== ====== ========== ==============================================================
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+A lookup presented in cycle n-1 is sampled at edge E\ :sub:`n` (line n) and its predictions are on ``pred_*`` from E\ :sub:`n+8` to E\ :sub:`n+9`, nine cycles after fetch drove it. Outputs that carry no prediction are zero, valid or not. A result is sampled with its lane valid and is never acknowledged. A flush is sampled with ``flush_valid``.
+
+Window IDs
+~~~~~~~~~~
+
+Window IDs are implicit. The n-th accepted lookup after a flush to W gets W + n - 1 mod 64, and after a core reset the numbering starts at 0. Rename must keep the same count. A lookup sampled in the same cycle as a flush is discarded and takes no ID, so fetch must not present its first lookup of the new path with the flush.
+
+The core must hold at most 64 blocks between a block's lookup and its last validation or flush. A flush to W discards the IDs from W up to the youngest, the lookups among them still in the pipeline, and their results waiting in the validation buffer. A flush to the next ID to be allocated discards nothing. A flush to a block whose training has already begun discards every block in the window.
+
+After a core reset the predictor numbers lookups from 0 but ignores every result until the first flush, which sets the numbering on both sides and discards every block and every lookup in the pipeline. Without this rule a predictor reset alone would train one block's results into another.
+
+Results
+~~~~~~~
+
+A result trains its block only while the block waits for training, that is until every slot of its entry has a result or 48 cycles after its lookup was sampled, whichever comes first. Results that come later are ignored. A block has four slots, so results at more than four positions are ignored beyond the fourth.
+
+Partition ports
+---------------
+
+``mvp_table`` ports are all on ``core_clk``. The top drives every input from a flop and captures every output in a flop.
+
+================== ===== ====== ===============================================================
+port               width dir    meaning
+================== ===== ====== ===============================================================
+``core_clk``       1     in     core clock
+``core_rst_n``     1     in     synchronous reset, active low, from a top flop
+``scan_en``        1     in     scan shift enable
+``scan_in``        4     in     scan chain inputs
+``scan_out``       4     out    scan chain outputs
+``cfg_enable``     1     in     the table may hit
+``cfg_threshold``  3     in     confidence threshold, for the miss rule
+``lk_valid``       1     in     lookup in S2
+``lk_wid``         6     in     window ID of the lookup
+``lk_index``       9     in     bank (bit 0) and row (bits 8:1)
+``lk_tag``         12    in     tag
+``lk_count``       7     in     in-flight count, 1 to 65
+``tr_valid``       1     in     training request
+``tr_alloc``       1     in     1 for an allocation, 0 for an update
+``tr_wid``         6     in     window ID of the trained block
+``tr_map``         4     in     slot s is mapped
+``tr_offset``      12    in     offset of slot s at 3s+2:3s
+``tr_update``      4     in     slot s has a result to train
+``tr_value``       128   in     low 32 bits of the result of slot s at 32s+31:32s
+``tr_mode``        4     in     mode of slot s
+``tr_pointer``     20    in     high-half pointer of slot s at 5s+4:5s (mode 0)
+``tr_correct``     4     in     slot s was delivered and correct
+``tr_increment``   4     in     slot s may increment its confidence
+``pt_hit``         1     out    the lookup hit, in S5
+``pt_map``         4     out    slot s is valid
+``pt_offset``      12    out    offset of slot s
+``pt_value``       128   out    last + count x stride of slot s, 32 bits
+``pt_mode``        4     out    mode of slot s
+``pt_pointer``     20    out    high-half pointer of slot s
+``pt_confidence``  12    out    confidence of slot s at 3s+2:3s
+================== ===== ====== ===============================================================
+
+Configuration ring
+------------------
+
+The ring is 56 bits. Bit 0 leaves first on ``ring_so``, so a value is shifted in lowest bit first and the first bit shifted in ends at bit 0 after 56 shifts. Every field is copied into the core together.
+
+========= ======================= ======= ==================================================
+bits      field                   default meaning
+========= ======================= ======= ==================================================
+6:0       ``hist_length0``        4       history length of table 0 (0 to 64)
+13:7      ``hist_length1``        12      table 1
+20:14     ``hist_length2``        32      table 2
+27:21     ``hist_length3``        64      table 3
+31:28     ``table_enable``        1111    table t may hit and be allocated (bit t)
+34:32     ``conf_threshold``      4       confidence at which a slot is confident
+38:35     ``odds0``               8       class 0 increments with probability 2^-odds0
+42:39     ``odds1``               4       class 1
+46:43     ``odds2``               2       class 2
+50:47     ``odds3``               0       class 3
+54:51     ``accuracy_threshold``  4       least accuracy count for an increment
+55        ``predict_enable``      1       0 forces every prediction output to zero
+========= ======================= ======= ==================================================
+
+Ring protocol:
+
+* While ``ring_se`` is high at a ``ring_clk`` edge, ``ring_si`` enters bit 55 and the ring shifts toward bit 0.
+* ``ring_upd`` high at a ``ring_clk`` edge copies the ring (its value before that edge's shift) into the shadow and starts a copy into the core, unless a copy is pending. A copy is pending from that edge until the ring side has seen the core's acknowledge fall. An update while a copy is pending is ignored.
+* The core copies the shadow into its configuration registers two to three core cycles after the request rises, and the whole copy completes within about five ring cycles.
+
+Resets
+------
+
+========================= ==============================================================================
+event                     outcome
+========================= ==============================================================================
+``core_rst_n`` low        lookups, results and flushes are ignored and the prediction outputs are zero
+                          from the first edge after the assertion. The window, pipelines, trainer,
+                          high-half buffer, failure list, accuracy table and configuration registers
+                          are reset. The ring and its shadow keep their values.
+``core_rst_n`` rises      the first line accepted is the one sampled at the third rising edge after the
+                          rise. Lookups of the first 260 accepted lines deliver no prediction and the
+                          tables are cleared meanwhile. Results are ignored until the first flush.
+                          A ring copy still pending completes after the reset ends.
+``ring_rst_n`` low        the ring, the shadow and the handshake are reset to the defaults, shifts and
+                          updates are ignored and ``ring_so`` shows bit 0 of the default. The core
+                          configuration and the prediction stream do not change.
+``ring_rst_n`` rises      the ring accepts shifts and updates from the third rising ``ring_clk`` edge
+                          after the rise.
+========================= ==============================================================================
+
+Requests that meet
+------------------
+
+===================================================== ============================================================
+case                                                  outcome
+===================================================== ============================================================
+a lookup and a flush sampled together                 the lookup is discarded
+a result and a flush that discards its block          the result is ignored
+a flush of lookups in S1 to S8                        they deliver zeros and write nothing into the window
+a flush of results waiting in the validation buffer   they are discarded without a write
+a flush of a block under training                     every block is discarded (its request may still arrive)
+two lanes on one slot memory                          lane order; the later one waits in the buffer
+two lanes with the same ID and position               the lower lane is taken, the other ignored
+lanes that claim free slots of one entry              in lane order, lowest free slot first
+a full validation buffer                              the newest result is dropped and its slot marked untrained
+a result for a block the trainer selects that cycle   ignored
+a result before the block's prediction has left       ignored
+a block whose slots never validate                    trained 48 cycles after its lookup with what it has
+a lookup and a buffered row                           the lookup takes the buffered row
+a lookup and a training read on one bank              the lookup keeps the bank; the request uses the other bank
+                                                      or the lookup's own read, or is dropped
+a full write buffer                                   the request that needs a new row is dropped
+two requests for one row in consecutive cycles        the second merges into the row the first is writing
+a request and a row being written back                the row stays in the buffer with the merged data
+a base write and the base lookup on one bank          the lookup keeps the bank; a newer base write replaces a
+                                                      waiting one
+a ring update while a copy is pending                 ignored
+a ring update while the ring is in reset              ignored
+a ring update while the core is in reset              copied when the core reset ends
+more than 64 blocks in flight                         the oldest block's entry is reused and its training lost
+===================================================== ============================================================
+
+Verification files
+------------------
+
+The testbench and the reference model share two text files per test in ``tests/cases/``. Lines that start with ``#`` are comments.
+
+``NAME.stim`` has one line per core cycle, line n giving the inputs sampled at edge E\ :sub:`n`, as space-separated hexadecimal fields:
+
+``core_rst_n ring_rst_n fetch_valid fetch_addr fetch_hist flush_valid flush_wid exe_valid exe_wid exe_slot exe_result ring``
+
+The ``ring`` field is 0 or a 56-bit value with bit 56 set. A value tells the testbench to start shifting it into the ring at that line and to pulse ``ring_upd`` after the last shift. The generator leaves the 600 lines that follow free of lookups, results and flushes, and the model applies the new configuration 560 lines after the start.
+
+``NAME.exp`` has one line per core cycle, line n giving the outputs after E\ :sub:`n`: ``pred_valid pred_confident pred_value`` in hexadecimal. A comment line ``# figure NAME VALUE`` carries a figure that the model computed.

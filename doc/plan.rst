@@ -1,0 +1,326 @@
+Mariposite-VP design plan
+=========================
+
+Mariposite-VP predicts the values that the micro-ops of a 32-byte fetch block will produce. Fetch presents one block a cycle. Nine cycles later the predictor answers with up to eight 64-bit predictions, one for each micro-op position, each marked valid and confident or not. Execute returns the real results, and the predictor trains from them.
+
+The design is four identical hardened partitions (``mvp_table``), each holding one tagged table, under a top (``mvp_top``) that holds the base table, the speculative window, the trainer and all shared logic. The kit is ASAP7 at 800 MHz (``core_clk``, 1.25 ns). A configuration ring runs on its own 100 MHz clock (``ring_clk``), asynchronous to the core clock.
+
+This document is the specification. The ports and registers are in ``interface.rst``, and the review findings with their tests are in ``design_review.rst``. The reference model in ``model/`` follows this document cycle by cycle.
+
+Prediction
+----------
+
+Each table entry describes one fetch block and holds four value slots. A slot covers one micro-op position of the block (its offset, 0 to 7) and holds the low 32 bits of the last value, a stride, a 3-bit confidence and a mode bit. With mode 0 the slot also holds a 5-bit pointer into the 32-entry high-half buffer, which supplies the upper 32 bits. With mode 1 the pointer field extends the stride to 13 bits and the upper half is the sign extension of the lower half.
+
+A slot predicts
+
+    value = last + count x stride
+
+where ``count`` is the in-flight count of the block: one plus the number of older instances of the same block whose training the table has not yet seen (the RTL follows the RH-VTAGE reference, section 2, equation 1). The addition is modulo 2^32 and never carries into the upper half.
+
+The four tagged tables are indexed with the global history folded to four lengths, table 0 the shortest and table 3 the longest. A 1,024-entry base table, indexed by address only, holds one last value per slot and predicts when no tagged table hits. The longest table that hits provides the whole block.
+
+Confidence follows the RH-VTAGE reference (sections 2 and 3.1). A correct prediction increments the slot's confidence with a probability that depends on the latency class of the micro-op, a miss drops it below the threshold instead of clearing it, and a failure list stops blocks that mispredicted while confident from being marked confident again until they prove themselves.
+
+Fixed sizes
+~~~~~~~~~~~
+
+=========================== ===== =====================================================
+parameter                   value meaning
+=========================== ===== =====================================================
+window entries              64    window IDs 0 to 63, one per block in flight
+tagged tables               4     512 entries each, two banks of 256 rows
+base table                  1,024 four banks of 256 rows
+slots per entry             4
+high-half buffer            32    entries of 32 bits
+write-buffer rows           4     per tagged table
+validation buffer depth     4     results per slot memory
+training time-out           48    cycles from a lookup to its forced training
+initialization sweep        256   cycles, and 260 lines of lookups without prediction
+``FAILURE_ENTRIES``         64    failure-list entries, accepted 32 to 96
+block signature             16    bits
+=========================== ===== =====================================================
+
+Cycle numbering
+~~~~~~~~~~~~~~~
+
+Edge E\ :sub:`n` is the n-th rising edge of ``core_clk``, and cycle n is the cycle that follows it. The inputs sampled at E\ :sub:`n` are called line n of the stimulus, and the outputs that leave the output flops at E\ :sub:`n` are line n of the prediction stream. A lookup of line n is in stage S1 during cycle n and its prediction is line n+8. It is on the rename pins during the ninth cycle after the cycle in which fetch drove it, so the latency is exactly 9 cycles.
+
+Entries
+-------
+
+Tagged entry
+~~~~~~~~~~~~
+
+A tagged entry is 224 bits. The model keeps it in 256x128, 256x64 and 256x32 banks as the original banking had it. The RTL keeps it in three arrays per bank, as follows.
+
+============ ====== ========================= ==========================================
+array        width  slot s field (s = 0..3)   other fields
+============ ====== ========================= ==========================================
+tag and map  32     valid at bit 12+4s,       tag at 11:0, mode of slot s at bit 28+s
+                    offset at 15+4s:13+4s
+values       128    last value at 32s+31:32s
+strides      64     16s+15:16s holds pointer
+                    (15:11), stride (10:3)
+                    and confidence (2:0)
+============ ====== ========================= ==========================================
+
+The effective stride is the 8-bit stride sign-extended (mode 0), or the 13-bit value {pointer, stride} sign-extended (mode 1).
+
+Base entry
+~~~~~~~~~~
+
+A base entry is 128 bits: slot s at bits 32s+31:32s holds the offset (31:29), the confidence (28:26) and a 26-bit value (25:0) that is sign-extended to 64 bits. A base slot is valid when its confidence is not zero. The base table predicts the last value, with no stride and no count.
+
+Window entry
+~~~~~~~~~~~~
+
+The window has one entry per window ID. Each entry is in one of three states: free, waiting (allocated and not yet selected for training) and training (selected, for one cycle). It holds:
+
+================= ====== ========================================================
+field             bits   meaning
+================= ====== ========================================================
+state             2      free, waiting or training
+signature         16     block signature, for the in-flight count
+stamp             6      cycle count at allocation, for the time-out and the class
+base index        10     row of the base table that the lookup read
+predicted         1      set when the prediction has left S8
+provider          3      table 0 to 3, base, or none
+map               16     valid and offset of each slot
+delivered         4      the slot's value reached its position on the outputs
+code              32     8-bit check code of each delivered value
+confidence        12     the provider slot's confidence, for base training
+confident         4      the slot's prediction was delivered as confident
+validated         4      the slot's result is in the window memory
+untrained         4      the slot's result was dropped by the validation buffer
+class             8      latency class of each validated result
+================= ====== ========================================================
+
+The check code of a 64-bit value is the exclusive OR of its eight bytes. The results themselves are kept in the window memory, four 64x64 register files, one per slot, addressed by window ID.
+
+Lookup pipeline
+---------------
+
+====== ========= =============================================================================
+stage  level     work
+====== ========= =============================================================================
+S0     top       input flops at E\ :sub:`n`
+S1     top       signature, folded history, table indices and tags, base index, failure-list
+                 match, window match and in-flight count, window allocation, flops at E1
+S2     partition ports cross to the partition, input flops and row and tag record at E2
+S3     partition bank address and enable, the macros sample at E3; base table likewise
+S4     partition read data, write-buffer search, tag compare, flops at E4
+S5     partition slot arithmetic, output flops at E5
+S6     top       longest-match select, flops at E6
+S7     top       high-half expansion, confidence and failure-list gating, flops at E7
+S8     top       slot-to-position alignment, output flops at E8, window entry update
+====== ========= =============================================================================
+
+Hashing
+~~~~~~~
+
+The block number B is ``fetch_addr[47:5]``. For table t with configured history length L\ :sub:`t` (0 to 64), h\ :sub:`t` is ``fetch_hist`` with every bit at position L\ :sub:`t` or above cleared. fold9(x) is the exclusive OR of the 9-bit chunks x[8:0], x[17:9] and so on up to x[63], and fold12(x) likewise with 12-bit chunks.
+
+================ ==========================================================
+value            definition
+================ ==========================================================
+signature        B[15:0] xor B[31:16] xor B[42:32]
+index of table t B[8:0] xor B[17:9] xor fold9(h\ :sub:`t`)
+tag of table t   B[20:9] xor B[32:21] xor fold12(h\ :sub:`t`)
+base index       B[9:0] xor B[19:10]
+================ ==========================================================
+
+Bit 0 of a table index selects the bank, bits 8:1 the row. Bits 1:0 of the base index select the base bank, bits 9:2 the row. History lengths above 64 count as 64.
+
+In-flight count
+~~~~~~~~~~~~~~~
+
+In S1 the lookup's signature is compared with the signature of every window entry that is waiting or training at the start of the cycle, and the count is one plus the number of matches (1 to 65). An entry allocated by the previous cycle's lookup is waiting by then, so a lookup of the same block in the previous cycle is counted.
+
+An entry is training for exactly one cycle, the cycle after the trainer selects it. Its request reaches the table two cycles after that and is merged into the write buffer by the end of the following cycle. So an instance that the lookup does not count is exactly an instance whose training the lookup's S4 write-buffer search already sees. No instance is counted twice and none is missed, except a request that the table drops or discards (see the write buffer).
+
+Allocation
+~~~~~~~~~~
+
+Every lookup that is accepted and not killed in S1 takes the next window ID A, and A then advances by one. The entry becomes waiting with the lookup's signature, stamp and base index, provider none, an empty map and every per-slot bit cleared. If the entry was still waiting or training, its old block is discarded (this needs more than 64 blocks in flight, which the interface forbids). A lookup sampled in the same cycle as a flush is discarded in S1 and takes no ID.
+
+The stamp is a 6-bit count of cycles since reset, which wraps.
+
+Partition lookup
+~~~~~~~~~~~~~~~~
+
+At E2 the partition writes the row (the 9-bit index) and tag of the lookup into its record for the lookup's window ID, for every valid lookup. In S3 the row's bank reads the row, unless the partition is sweeping. In S4 the lookup searches the write buffer for a row with the same 9-bit index. A match takes the whole entry from the buffer, and otherwise the entry comes from the bank. The lookup hits when it is valid, the table is enabled, the partition is not sweeping and the entry's tag equals the lookup's tag. In S5 each slot computes last + count x stride, and the output flops take the hit, the slot map, offsets, values, modes, pointers and confidences. With no hit every output is zero.
+
+Select, expansion and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In S6 the provider is the highest-numbered table that hits, or else the base table. A table slot is valid when its map bit is set. A base slot is valid when its confidence is not zero, and its value is the 26-bit value sign-extended.
+
+In S7 the upper half of a table slot's value is the high-half buffer entry at its pointer (mode 0) or the sign extension of bit 31 (mode 1). A slot is confident when it is valid, its confidence is at least the threshold and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1.
+
+In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value and confidence flag. A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
+
+At the end of S8 the window entry of a lookup that was not killed takes the provider, the map (valid slots and their offsets), the delivered, code, confidence and confident bits of each slot, and is marked predicted. A lookup in the initialization period writes provider none and an empty map. The window update does not depend on ``predict_enable``.
+
+Kills
+~~~~~
+
+A flush kills the lookups whose IDs it discards in S2 to S8 (see the window). Killed lookups continue through the partitions and the base table, whose reads in the flush cycle still take place, but they deliver no prediction and write nothing into the window. The top tracks the valid bit and window ID of every lookup in S2 to S8 for this.
+
+Window
+------
+
+The window holds the entries between the training pointer P (the oldest waiting entry) and the allocation pointer A, and a 7-bit occupancy count of waiting entries (0 to 64). After a core reset every entry is free, P, A and the occupancy are zero, and the window is not synchronized.
+
+Flush
+~~~~~
+
+A flush to W acts in the cycle after it is sampled. Let d = (W - P) mod 64.
+
+* If the window is not synchronized (the first flush after a core reset), every entry becomes free, every lookup in S2 to S8 and every trainer stage up to T1 is killed, the validation buffer is emptied, P and A become W, the occupancy becomes 0 and the window becomes synchronized.
+* Else if d is at most the occupancy, the flush discards the waiting entries from W to A - 1 (their position, (ID - P) mod 64, is d or more). They become free, the lookups among them in S2 to S8 are killed, the trainer's T0 selection is killed when d is 0, their results in the validation buffer are invalidated, A becomes W and the occupancy becomes d. A flush with W equal to A discards nothing.
+* Else W is older than every waiting entry, because its block has already been selected for training. Every entry becomes free, every lookup in S2 to S8, the T0 selection and the T1 stage are killed, the validation buffer is emptied, and P and A become W with occupancy 0.
+
+The lookup sampled with the flush is discarded in S1 in every case. A request in T2 is never killed.
+
+Validation
+----------
+
+Validation lanes
+~~~~~~~~~~~~~~~~
+
+A lane is sampled into the S0 flops and handled in the following cycle (V1). It is live when the window is synchronized, the lane is valid, its entry is waiting and predicted, the entry is not the one that the trainer selects in this cycle, and the flush of this cycle does not discard it. Lanes that are not live are ignored.
+
+A live lane looks for the lowest slot of its entry that is valid with the lane's position as offset. If none maps it, the lane claims a free slot: the j-th lane (in lane order) that claims a slot of the same entry in this cycle takes the j-th lowest slot whose map bit is clear, and sets its map bit and offset at the end of the cycle. A lane with the same window ID and position as a lower-numbered live lane is ignored. A lane that finds no free slot is ignored.
+
+The latency class of the lane is taken from L = (V1 cycle - stamp) mod 64: class 0 for L up to 12, class 1 for 13 to 20, class 2 for 21 to 32, class 3 above 32.
+
+Validation buffer
+~~~~~~~~~~~~~~~~~
+
+Each slot memory has a first-in first-out buffer of four results (window ID, 64-bit result, class). At the end of V1 the live lanes that target slot s enter buffer s in lane order. Each cycle the head of every non-empty buffer leaves it. The head is written into the slot memory at its window ID when its entry is waiting, the trainer does not select the entry in this cycle and the flush of this cycle does not discard it. Its validated bit and class are then set at the end of the cycle. Otherwise it leaves without a write.
+
+The buffer holds at most four results after the head has left and the new results have entered. A result that does not fit is dropped (the newest results are dropped first), and the slot it claimed or found is marked untrained. A lane result therefore reaches the memory one cycle after V1 at the earliest. With the window at full rate each slot memory takes one result a cycle, so two results a cycle on one slot memory leave a backlog that does not drain, and the buffer drops.
+
+Training
+--------
+
+Readiness and selection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The entry at P is ready when every slot is mapped and each slot is validated or untrained, or when (cycle - stamp) mod 64 is at least 48. A block with a free slot therefore waits for the time-out, so slow results can still claim the free slots.
+
+Trainer stages:
+
+* T0: when the occupancy is above zero, the entry at P is ready and the flush does not kill the selection, the trainer selects P, reads the four slot memories at P, copies the entry's fields, and at the end of the cycle the entry becomes training, P advances and the occupancy drops by one.
+* T1: the slot results arrive. The trainer computes the correctness, the high-half pointers, the increments and the accuracy update, and updates the high-half buffer, the accuracy table, the failure list and the base write register at the end of the cycle. The entry becomes free at the end of T1. The request flops to the tables are loaded at the end of T1.
+* T2: the request flops drive the ``tr_*`` ports, and each partition captures them at the end of T2.
+
+Correctness and class
+~~~~~~~~~~~~~~~~~~~~~
+
+For slot s with result r:
+
+* correct when the slot is validated, it was delivered and code(r) equals the stored code;
+* mispredicted when it is validated and not correct (a slot with no delivered prediction counts here);
+* confident-wrong when it is validated, was confident and is not correct.
+
+High half
+~~~~~~~~~
+
+For each validated slot the trainer takes hi = r[63:32]. If hi is the sign extension of r[31], the slot is trained in mode 1. Else, if a valid high-half buffer entry holds hi, the slot is trained in mode 0 with the lowest such entry as its pointer. Else the lowest such slot allocates the entry at the buffer's round-robin pointer, which then advances, and every slot with the same hi uses it. A validated slot whose hi is still unresolved is not updated in this training. A slot that is updated has its update bit set.
+
+Increments, accuracy and the LFSR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The validation lanes carry no op type, so the op kind and latency class that the accuracy table is indexed by are both inferred from the latency class above. The accuracy table holds one 4-bit counter per class, reset to 8. At the end of T1 each class counter becomes clamp(counter + correct - 4 x wrong, 0, 15), counting the validated delivered slots of that class that were correct and wrong.
+
+The 16-bit LFSR shifts once every cycle: the new bit 0 is bit 15 xor bit 13 xor bit 12 xor bit 10, and the other bits move up by one. It holds 0xACE1 in the first cycle after a core reset. Slot s may increment when the low k bits of the LFSR rotated left by 4s (the LFSR value of the T1 cycle) are all zero, where k is the configured odds of its class (0 to 8; larger values count as 8), and the accuracy counter of its class (before this cycle's update) is at least the accuracy threshold. With the default odds, class 3 (long loads) always increments and class 0 (single-cycle ALU ops) one time in 256.
+
+Failure list
+~~~~~~~~~~~~
+
+The failure list has ``FAILURE_ENTRIES`` entries of a valid bit, a signature and a 2-bit count, and a round-robin pointer. At the end of T1:
+
+* with a confident-wrong slot, the lowest valid entry with the block's signature gets count 3, or if there is none the entry at the pointer becomes valid with the signature and count 3 and the pointer advances (wrapping after ``FAILURE_ENTRIES`` - 1);
+* else, with at least one validated confident slot, the lowest matching entry counts down, and becomes invalid when its count was 1.
+
+Requests
+~~~~~~~~
+
+The trainer sends at most one request to each table per cycle:
+
+* an update to the provider, when it is a tagged table and at least one slot has its update bit set;
+* an allocation to the next longer table (table 0 after the base table), when a slot mispredicted, the provider is not table 3 and the target table is enabled.
+
+Both carry the window ID, the entry's map and offsets, the update bits, the low 32 bits of each result, the mode and pointer of each slot, and for an update the correct and increment bits. When the provider is the base table, the base write register takes the base row with every validated slot written as offset, new confidence and r[25:0], and every other slot zero. The new base confidence is min(7, c + 1) for a correct slot that may increment, c for a correct slot that may not, max(1, miss(c)) for a slot that was delivered and wrong, and 1 for a slot that was not delivered, where c is the stored confidence.
+
+The base write register writes its row in any cycle in which the base lookup in S3 does not read the same bank and the top is not sweeping. A new base write replaces one that is still waiting.
+
+Confidence rules
+~~~~~~~~~~~~~~~~
+
+With threshold t, a correct slot that may increment goes to min(7, c + 1) and one that may not keeps c. A miss gives miss(c): t - 1 when c is at least t (0 when t is 0), else 0 when c is at most 1, else c - 1.
+
+Partition training
+------------------
+
+Requests arrive at the partition input flops, and each is handled in two steps, R0 (the cycle after it is captured) and R1.
+
+In R0 the partition reads its record for the window ID, which gives the row and tag that the block's lookup used, and finds a source for the row, in this order:
+
+#. the write buffer already holds the row, or the request in R1 this cycle is entering it: the source is the buffer;
+#. for an update, the lookup in S3 reads the same row this cycle: the source is that read;
+#. for an update, the row's bank is not used by S3 or the sweep this cycle: the partition reads it (a training read);
+#. otherwise the request is dropped.
+
+An allocation needs no read. A request that takes a new buffer row is dropped when no row is free after the request in R1 has taken its own.
+
+In R1 the update merges the request into the row and the result enters the write buffer at the end of the cycle, so lookups see it from the following cycle. An update whose row has a different tag from the record is discarded, because the row now holds another block. For each slot of an update:
+
+* a slot that the request does not map becomes invalid;
+* a mapped slot that the row already holds at the same offset is updated if its update bit is set: the stride becomes the difference between the new and the last value when it fits the mode's signed width (8 bits in mode 0, 13 bits in mode 1), else 0; mode and pointer come from the request in mode 0; the confidence follows the confidence rules; the last value becomes the new value. Without the update bit the slot is kept;
+* a mapped slot that the row does not hold is started: valid, the request's offset, last value, mode and pointer if its update bit is set (else last value 0 and mode 1), stride 0 and confidence 0.
+
+An allocation writes the record's tag and starts every mapped slot in the same way. The new row enters the lowest free buffer row.
+
+Write buffer and banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank serves one access a cycle, in this order: the sweep, the lookup in S3, a training read, and the write-back of the lowest-numbered buffer row of that bank that the R0 request does not use. A written-back row becomes free at the end of the cycle unless R1 writes it in the same cycle. Lookups therefore always keep their bank. Rows written back are never lost, and a row that lookups keep busy stays in the buffer, where lookups see it.
+
+A dropped request's instance has already left the in-flight count, so the block predicts one stride short until its row trains again, and the next training lowers its confidence. The workload reports no drops in the tagged tables for the loops that it runs.
+
+Initialization
+--------------
+
+After a core reset each partition and the top clear every row of every bank in 256 cycles, one row of each bank a cycle. A partition ignores lookups and requests while it sweeps. Lookups of the first 260 lines accepted after a reset deliver no prediction and train nothing. The high-half buffer, the failure list and the accuracy table are reset directly.
+
+Configuration
+-------------
+
+The ring is a 56-bit shift register on ``ring_clk``. While ``ring_se`` is high each edge shifts ``ring_si`` into bit 55 and bit 0 leaves on ``ring_so``. A pulse on ``ring_upd`` copies the ring into a shadow register, unless a copy is still pending, and raises a request. The core side synchronizes the request, copies the shadow into the configuration registers, and raises an acknowledge that the ring side synchronizes and answers by dropping the request. The shadow does not change while a copy is pending. The field map is in ``interface.rst``.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through two-flop synchronizers on their own clocks. The logic behind them uses synchronous resets. A line is accepted when its sampling edge is the third rising edge after ``core_rst_n`` rises, or later. The partitions receive the synchronized core reset through one more flop.
+
+A core reset alone resets the window, the pipelines, the trainer, the tables' contents (by the sweep) and the configuration registers to their defaults. A ring update that is pending completes after the core reset ends. A ring reset alone resets the ring and its shadow to the defaults and leaves the core configuration unchanged, so the prediction stream does not change.
+
+Memories
+--------
+
+========================= ===================== ===================================== ======
+array                     original banking      rebanked                              macros
+========================= ===================== ===================================== ======
+partition tag and map     2 x 256x32            unchanged                             2
+partition values          2 x 256x128           each bank two 256x64 side by side     4
+partition strides         2 x 256x64            unchanged                             2
+base table                4 x 256x128           each bank two 256x64 side by side     8
+window memory             4 x 64x64 1R1W        unchanged                             4
+========================= ===================== ===================================== ======
+
+Memory map of the rebank: in a partition bank, ``u_value_lo`` holds bits 63:0 of the 128-bit value word (slots 0 and 1) and ``u_value_hi`` bits 127:64 (slots 2 and 3), at the same row address, with the same enable and write enable. In base bank k, ``u_bank<k>_lo`` holds slots 0 and 1 and ``u_bank<k>_hi`` slots 2 and 3. The halves are read and written in the same cycle, so the prediction stream equals that of the original banking.
+
+The project's own simulation models replace the kit's. They overwrite on a write, return X on a read with the enable low, and return X after a write.

@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling, twice the partition estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.0              # partition share of the 2.5% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = {  fakeram_256x64 = 5.0, fakeram7_256x32 = 3.0 }
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
