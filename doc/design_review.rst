@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each finding that held is listed with its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench runs (``+test=NAME``) compared line by line with the reference model.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A one-block loop reads its row's bank every cycle, so a read-modify-write on the free bank never comes and the update queue drops every request.
+     - high
+     - A merging write buffer of four rows per table, searched by every lookup in S4. A row enters with the read of a lookup of the same row, with a read on the free bank, or by merging. Lookups always keep their bank (see R2-3).
+     - ``loops`` (one-block loop, two-block loop in one bank of table 0, full write buffer)
+   * - DR2
+     - An instance left the in-flight count when the trainer read it, but its write reached the table 3 to 6 cycles later, so lookups in between predicted short.
+     - high
+     - The count is defined against the lookup's own S4 search (R2-1). An entry leaves the count exactly when its request becomes visible to that search.
+     - ``loops``, ``window``, model self-check of the count with training in transit
+   * - DR3
+     - After the sweep every slot maps position 0, and a block with values at positions 2 and 5 never trains.
+     - high
+     - A valid bit per slot. A lane at an unmapped position claims a free slot of its window entry, and the request carries the offsets. A block with a free slot trains at the time-out (R2-6).
+     - ``slots`` (2, 4 and 6 positions, a block that ends early)
+   * - DR4
+     - A result 89 cycles after its lookup, a flush with 70 blocks in flight and results waiting in the buffer all hit reused window IDs.
+     - high
+     - At most 64 blocks in flight by interface rule. A 7-bit occupancy count tells a flush to the oldest of 64 blocks from a flush to the next ID. A flush discards the lookups in S2 to S8 and the buffered results of the discarded IDs.
+     - ``flush`` (each stage, waiting results, next ID), ``window`` (64 blocks in flight)
+   * - DR5
+     - A predictor reset alone restarts the numbering while rename continues, so old results train new entries.
+     - medium
+     - Results are ignored until the first flush after a core reset, and that flush discards every entry and every lookup in the pipeline (R2-5).
+     - ``reset_core``
+   * - DR6
+     - The kit's memory models OR a write into the old word, and the register file's model has the wrong ports.
+     - high
+     - Own models with the Liberty pins that overwrite, return X when idle and X after a write. The register file's mask is tied to all ones.
+     - ``memory`` (a stride of 3 then 4 in reused rows); the four-state reset simulation is not run yet
+   * - DR7
+     - At full rate two lanes on one slot memory leave a backlog that never drains, and the plan did not say what is lost.
+     - medium
+     - Four results per slot memory. The newest result that does not fit is dropped and its slot marked untrained. The model counts the drops.
+     - ``collide``, ``workload`` (drop count)
+   * - DR8
+     - Storing four tables' rows and tags per window ID at the top cost about 6,000 flops and widened the channel.
+     - high
+     - Each partition records its own row and tag per window ID, and requests carry the window ID.
+     - first synthesis cell counts (``runs/``)
+   * - DR9
+     - A macro between the middle of the spine and the trainer leaves only M6 for about 625 east-west signals.
+     - medium
+     - Base table at the west end, window memories and trainer east of the middle, no macro between.
+     - the top's global-route congestion map, not run yet
+   * - DR10
+     - A dependent ALU op validated one cycle after its load is classed as a load and gets the load's odds.
+     - medium, open
+     - None within the interface, which carries no op type. The integration notes ask for a class field on each lane.
+     - ``classes``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The count was taken in S1 but the table is read in S4, so training that enters the buffer in between is counted and also seen, and a stride loop overshoots by the requests in transit.
+     - high
+     - The trainer's timing is fixed (selection, one training cycle, two cycles to the table, one to merge), so the window's training state at S1 tells exactly which requests the S4 search will see. No correction is needed in the partition.
+     - ``loops``, ``window``
+   * - R2-2
+     - A flush back past blocks that have already trained leaves the window pointers behind, and the tables keep the discarded blocks' training.
+     - high, partly open
+     - A flush to a block already selected for training discards every entry and sets both pointers to W. The rows trained by discarded blocks keep their values and confidence, which stays open.
+     - ``flush``
+   * - R2-3
+     - Full-rate training of one table needs a lookup, a read and a write each cycle against two single-port banks.
+     - high, partly open
+     - Lookups always keep their bank. A request with no buffered row, no matching lookup read and no free bank is dropped. The dropped instance still leaves the count, so its block predicts one stride short until its row trains again, which stays open.
+     - ``loops`` (32-block loop in one table, full write buffer)
+   * - R2-4
+     - A window ID reused before its old block trains makes the partition train the new block's row with the old values.
+     - high
+     - An entry is trained at most 48 cycles after its lookup and the trainer takes one entry a cycle in order, so every entry has trained before its ID can come round again. A flush kills the trainer's first two stages, and the request in the third reaches the partition before a new lookup can write the record.
+     - ``window``, ``flush``
+   * - R2-5
+     - After a predictor reset alone, the first flush kept the old numbering's entries, which then took results of other blocks.
+     - medium
+     - The first flush after a core reset discards every window entry and lookup, and results for IDs with no waiting entry are ignored.
+     - ``reset_core``
+   * - R2-6
+     - A block with a free slot trained as soon as its mapped slots validated, so a late load never claimed a slot.
+     - high
+     - A block trains early only when all four slots are mapped and have results; otherwise it waits for the 48-cycle time-out.
+     - ``slots``
+
+Not a fault
+-----------
+
+The output budget of 625 ps counts from the mean clock arrival at the output registers, so the clock tree's insertion delay is not in it. The port registers must stay within 30 ps of that mean.
