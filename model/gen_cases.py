@@ -1,0 +1,1043 @@
+#!/usr/bin/env python3
+import argparse
+import heapq
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mvp_model as model  # noqa: E402
+
+QUIET_AFTER_RING = 600
+# The ring takes shifts from the third ring_clk edge after its reset ends, at most 24 lines later,
+# so a ring field waits one more ring cycle than that.
+RING_AFTER_RING_RESET = 32
+RESET_LINES = 4
+FIRST_ACCEPTED = RESET_LINES + 1 + model.ACCEPT_DELAY
+FIRST_PREDICTED = FIRST_ACCEPTED + model.INIT_LINES
+PIPELINE = 8
+MASK64 = model.MASK64
+DEFAULT_LENGTHS = model.Config().hist_length
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+# VALUE SOURCES
+class Stride:
+    def __init__(self, start, step):
+        self.start = start
+        self.step = step
+
+    def value(self, instance):
+        return (self.start + instance * self.step) & MASK64
+
+
+class Constant:
+    def __init__(self, value):
+        self.constant = value & MASK64
+
+    def value(self, instance):
+        return self.constant
+
+
+class Sequence:
+    def __init__(self, values):
+        self.values = [v & MASK64 for v in values]
+
+    def value(self, instance):
+        return self.values[min(instance, len(self.values) - 1)]
+
+
+class Noise:
+    def __init__(self, seed):
+        self.seed = seed
+
+    def value(self, instance):
+        return random.Random(self.seed * 1000003 + instance).getrandbits(64)
+
+
+def stride_changes(start, first_step, second_step, change_at):
+    values = []
+    value = start
+    for instance in range(4096):
+        values.append(value)
+        value += first_step if instance < change_at else second_step
+    return Sequence(values)
+
+
+# PROGRAM
+class Block:
+    def __init__(self, address, outputs, branch=0, name=''):
+        self.address = address
+        self.outputs = outputs    # (position, source, latency or (low, high))
+        self.branch = branch
+        self.name = name
+        self.instances = 0
+
+
+class Instance:
+    def __init__(self, block, serial, line, wid):
+        self.block = block
+        self.serial = serial
+        self.line = line
+        self.wid = wid
+        self.values = {}
+        self.pending = 0
+        self.discarded = False
+        self.last_line = line + PIPELINE
+
+
+def loop_histories(branches):
+    # Steady-state history of each block of a loop that repeats forever.
+    if all(branch is None for branch in branches):
+        return [0] * len(branches)
+    histories = []
+    for block in range(len(branches)):
+        history = 0
+        bit = 0
+        earlier = block - 1
+        while bit < 64:
+            outcome = branches[earlier % len(branches)]
+            if outcome is not None:
+                history |= outcome << bit
+                bit += 1
+            earlier -= 1
+        histories.append(history)
+    return histories
+
+
+def table_rows(address, history):
+    return [model.table_index_and_tag(address, history, DEFAULT_LENGTHS[t])[0] for t in range(model.TABLES)]
+
+
+def choose_loop(start, branches, bank_rule, avoid=()):
+    histories = loop_histories(branches)
+    addresses = []
+    used_rows = [set() for _ in range(model.TABLES)]
+    used_signatures = set(model.signature_of(address) for address in avoid)
+    used_base = set(model.base_index_of(address) for address in avoid)
+    candidate = start
+    chosen = []
+    for block in range(len(branches)):
+        for _attempt in range(1 << 16):
+            rows = table_rows(candidate, histories[block])
+            signature = model.signature_of(candidate)
+            base = model.base_index_of(candidate)
+            good = (signature not in used_signatures and base not in used_base
+                    and all(rows[t] not in used_rows[t] for t in range(model.TABLES))
+                    and bank_rule(block, rows, chosen))
+            if good:
+                break
+            candidate += 32
+        else:
+            raise CaseError('no address fits the bank rule for block %d' % block)
+        chosen.append(rows)
+        addresses.append(candidate)
+        used_signatures.add(signature)
+        used_base.add(base)
+        for t in range(model.TABLES):
+            used_rows[t].add(rows[t])
+        candidate += 32
+    return addresses
+
+
+# CORE SIDE
+class Core:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.lines = []
+        self.history = 0
+        self.next_id = 0
+        self.owner = {}
+        self.instances = []
+        self.lookups = {}
+        self.pending = []
+        self.sequence = 0
+        self.quiet_until = -1
+        self.ring_low = set()
+        self.ring_allowed_from = 0
+        self.core_low = set()
+        self.most_in_flight = 0
+
+    @property
+    def now(self):
+        return len(self.lines) + 1
+
+    def step(self, block=None, flush=None, ring=None, results=True, discarded_results=False,
+             latencies=None):
+        now = self.now
+        line = model.StimLine(core_rst_n=0 if now in self.core_low else 1,
+                              ring_rst_n=0 if now in self.ring_low else 1)
+        instance = None
+
+        # FLUSH
+        flushed = []
+        if flush is not None:
+            line.flush_valid = 1
+            line.flush_wid, flushed = self.apply_flush(flush)
+
+        # LOOKUP
+        if block is not None:
+            line.fetch_valid = 1
+            line.fetch_addr = block.address
+            line.fetch_hist = self.history
+            instance = Instance(block, block.instances, now, self.next_id)
+            block.instances += 1
+            if flush is not None:
+                instance.discarded = True
+            else:
+                live = [i for i in self.instances
+                        if not i.discarded and (i.pending > 0 or i.last_line >= now)]
+                require(len(live) < model.WINDOW_ENTRIES, 'line %d: more than 64 blocks in flight' % now)
+                self.most_in_flight = max(self.most_in_flight, len(live) + 1)
+                self.instances = live + [instance]
+                self.owner[instance.wid] = instance
+                self.next_id = (self.next_id + 1) % model.WINDOW_ENTRIES
+                self.lookups[now] = instance
+                if results:
+                    self.schedule_block(instance, latencies)
+            if block.branch is not None:
+                self.history = ((self.history << 1) | block.branch) & MASK64
+
+        # RESULTS
+        lanes = []
+        while self.pending and self.pending[0][0] <= now and len(lanes) < model.LANES:
+            item = heapq.heappop(self.pending)
+            _due, _sequence, owner, position, value = item
+            if owner.discarded and not (discarded_results and owner in flushed):
+                continue
+            require(self.owner.get(owner.wid) is owner or owner in flushed,
+                    'line %d: result for id %d after the id was reused' % (now, owner.wid))
+            lanes.append((owner.wid, position, value))
+            owner.pending -= 1
+            if owner.pending == 0:
+                owner.last_line = now
+        for lane, (wid, position, value) in enumerate(lanes):
+            line.exe_valid |= 1 << lane
+            line.exe_wid |= wid << (6 * lane)
+            line.exe_slot |= position << (3 * lane)
+            line.exe_result |= value << (64 * lane)
+
+        # RING
+        if ring is not None:
+            require(now >= self.ring_allowed_from and now not in self.ring_low,
+                    'line %d: ring field during or just after a ring reset' % now)
+            line.ring = (1 << 56) | ring
+
+        busy = line.fetch_valid or line.flush_valid or line.exe_valid
+        require(not busy or now >= self.quiet_until, 'line %d: traffic after a ring field' % now)
+        if ring is not None:
+            self.quiet_until = now + 1 + QUIET_AFTER_RING
+        self.lines.append(line)
+        return instance
+
+    def schedule_block(self, instance, latencies=None):
+        for position, source, latency in instance.block.outputs:
+            if latencies is not None:
+                latency = latencies.get(position)
+            if isinstance(latency, tuple):
+                latency = self.random.randint(latency[0], latency[1])
+            if latency is None:
+                continue
+            value = source.value(instance.serial)
+            instance.values[position] = value
+            self.schedule(instance, position, value, instance.line + PIPELINE + latency)
+
+    def cancel(self, instance):
+        self.pending = [item for item in self.pending if item[2] is not instance]
+        heapq.heapify(self.pending)
+        instance.pending = 0
+
+    def schedule(self, instance, position, value, due):
+        self.sequence += 1
+        instance.pending += 1
+        heapq.heappush(self.pending, (due, self.sequence, instance, position, value))
+
+    def apply_flush(self, target):
+        if isinstance(target, Instance):
+            wid = target.wid
+            flushed = [i for i in self.instances if i.line >= target.line]
+        else:
+            wid = target % model.WINDOW_ENTRIES
+            flushed = [] if wid == self.next_id else list(self.instances)
+        for instance in flushed:
+            instance.discarded = True
+        self.instances = [i for i in self.instances if not i.discarded]
+        self.next_id = wid
+        return wid, flushed
+
+    # SEQUENCES OF LINES
+    def flush(self, target, discarded_results=False):
+        self.step(flush=target, discarded_results=discarded_results)
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.step()
+
+    def drain(self, limit=200):
+        for _ in range(limit):
+            if not any(not item[2].discarded for item in self.pending):
+                return
+            self.step()
+        raise CaseError('results still pending after %d lines' % limit)
+
+    def start(self, sync=True):
+        for line in range(1, RESET_LINES + 1):
+            self.core_low.add(line)
+            self.ring_low.add(line)
+        self.until(FIRST_ACCEPTED)
+        if sync:
+            self.step(flush=0)
+
+    def until(self, line):
+        require(self.now <= line, 'already at line %d, past %d' % (self.now, line))
+        self.idle(line - self.now)
+
+    def ring_update(self, word):
+        self.drain()
+        self.step(ring=word)
+        self.idle(QUIET_AFTER_RING)
+
+    def ring_reset(self, count):
+        start = self.now
+        self.ring_low.update(range(start, start + count))
+        self.ring_allowed_from = start + count + RING_AFTER_RING_RESET
+
+    def core_reset(self, count):
+        start = self.now
+        self.core_low.update(range(start, start + count))
+        return start + count + model.ACCEPT_DELAY
+
+
+def run_blocks(core, blocks, lines, offset=0):
+    return [core.step(blocks[(offset + n) % len(blocks)]) for n in range(lines)]
+
+
+# RUNNING THE MODEL
+class Case:
+    def __init__(self, name, core, comment):
+        self.name = name
+        self.core = core
+        self.comment = comment
+        self.predictor, self.outputs = model.run(core.lines)
+        self.figures = {}
+        self.window = None
+
+    def output(self, instance):
+        return self.outputs[instance.line + PIPELINE - 1]
+
+    def prediction(self, instance, position):
+        valid, confident, values = self.output(instance)
+        return ((valid >> position) & 1, (confident >> position) & 1,
+                (values >> (64 * position)) & MASK64)
+
+    def accuracy_figures(self, instances):
+        counts = {'positions_with_result': 0, 'positions_predicted': 0, 'positions_correct': 0,
+                  'positions_confident': 0, 'confident_wrong': 0}
+        for instance in instances:
+            for position, value in instance.values.items():
+                valid, confident, predicted = self.prediction(instance, position)
+                counts['positions_with_result'] += 1
+                counts['positions_predicted'] += valid
+                counts['positions_correct'] += int(bool(valid) and predicted == value)
+                counts['positions_confident'] += confident
+                counts['confident_wrong'] += int(bool(confident) and predicted != value)
+        return counts
+
+    def table_drops(self, first, last):
+        return sum(1 for partition in self.predictor.partitions
+                   for line in partition.drop_lines if first <= line <= last)
+
+    def standard_figures(self):
+        summary = self.predictor.summary()
+        figures = {}
+        for name in ('vbuf_drops', 'wbuf_drops', 'lookups', 'lookups_answered'):
+            figures['total_' + name if name in self.figures else name] = summary[name]
+        for table in range(model.TABLES):
+            figures['wbuf_drops_table%d' % table] = summary['wbuf_drops_table%d' % table]
+        figures['wbuf_discards'] = sum(summary['wbuf_discards_table%d' % t] for t in range(model.TABLES))
+        figures['base_writes_lost'] = summary['base_writes_lost']
+        return figures
+
+    def write(self, directory):
+        stim = os.path.join(directory, self.name + '.stim')
+        exp = os.path.join(directory, self.name + '.exp')
+        header = ['# Generated by model/gen_cases.py; do not edit.', '# ' + self.comment]
+        with open(stim, 'w') as handle:
+            handle.write('\n'.join(header) + '\n')
+            handle.write('# ' + ' '.join(model.STIM_FIELDS) + '\n')
+            for line in self.core.lines:
+                handle.write(line.format() + '\n')
+        with open(exp, 'w') as handle:
+            handle.write('\n'.join(header) + '\n')
+            for name, value in self.figures.items():
+                handle.write('# figure %s %d\n' % (name, value))
+            if self.window is not None:
+                handle.write('# window %d %d\n' % self.window)
+            handle.write('# pred_valid pred_confident pred_value\n')
+            for item in self.outputs:
+                handle.write(model.format_output(item) + '\n')
+
+
+# CHECKS ON THE MODEL'S STREAM
+def check_steady(case, label, instances, need_confident=True):
+    for instance in instances:
+        for position, value in instance.values.items():
+            valid, confident, predicted = case.prediction(instance, position)
+            where = '%s: lookup of line %d, position %d' % (label, instance.line, position)
+            if confident:
+                require(predicted == value, '%s confident but predicts %x for %x' % (where, predicted, value))
+            if need_confident:
+                require(valid and confident and predicted == value,
+                        '%s not correct and confident (valid %d, confident %d, %x for %x)'
+                        % (where, valid, confident, predicted, value))
+
+
+# LOOPS
+def same_bank(block, rows, chosen):
+    return not chosen or all((rows[t] & 1) == (chosen[0][t] & 1) for t in range(model.TABLES))
+
+
+def case_loops():
+    core = Core(seed=11)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    # Fixed latencies keep one result a cycle on each slot memory, so the validation buffers never drop.
+    late = 35
+    steady = []
+    weak = []
+
+    # ONE BLOCK
+    one = Block(0x7F3A_0000_1040, [(2, Stride(0x1000, 8), late), (5, Stride(0x7FFF_FFF0, -3), late)],
+                branch=1, name='one')
+    issued = run_blocks(core, [one], 450)
+    steady.append(('one-block loop', issued[-120:]))
+    core.drain()
+
+    # TWO BLOCKS IN ONE BANK
+    # The history is all ones from the loop before, so no row of another history holds the buffer.
+    branches = [None, 1]
+    addresses = choose_loop(0x0000_4421_0000, branches, same_bank, avoid=[one.address])
+    two = [Block(addresses[0], [(0, Stride(0x5000_0000, 4), late), (3, Constant(0x1234), late)], None, 'two-a'),
+           Block(addresses[1], [(1, Stride(-1000, -12), late), (7, Stride(0x20, 1), late)], 1, 'two-b')]
+    issued = run_blocks(core, two, 450)
+    steady.append(('two-block loop in one bank', issued[-120:]))
+    core.drain()
+
+    # FULL WRITE BUFFER
+    # Six rows in one bank of table 0 while lookups hold that bank: four stay buffered, the rest drop.
+    branches = [None] * 5 + [1]
+    addresses = choose_loop(0x0000_3300_0000, branches, same_bank)
+    full = [Block(address, [(k % 8, Constant(0x4000 + k), late)], branches[k], 'full-%d' % k)
+            for k, address in enumerate(addresses)]
+    issued = run_blocks(core, full, 300)
+    weak.append(('full write buffer', issued))
+    full_lines = (issued[0].line, issued[-1].line)
+    core.drain()
+
+    # THREE BLOCKS
+    branches = [None, 0, 1]
+    addresses = choose_loop(0x0000_6600_0000, branches, lambda block, rows, chosen: True)
+    three = [Block(addresses[0], [(1, Stride(0x10_0000_0000, 0x40), late)], None, 'three-a'),
+             Block(addresses[1], [(0, Stride(5, 5), late), (4, Stride(900, -9), late)], 0, 'three-b'),
+             Block(addresses[2], [(6, Stride(0xFFFF_FFFF_FFFF_0000, 0x100), late)], 1, 'three-c')]
+    issued = run_blocks(core, three, 450)
+    steady.append(('three-block loop', issued[-120:]))
+    core.drain()
+
+    # 32 BLOCKS IN ONE TABLE
+    branches = [0] * 31 + [1]
+    alternate = lambda block, rows, chosen: (rows[3] & 1) == block % 2
+    addresses = choose_loop(0x0000_9100_0000, branches, alternate)
+    wide = [Block(address, [(k % 8, Stride(k << 20, k + 1), late), ((k + 3) % 8, Constant(k * 77), late)],
+                  branches[k], 'wide-%d' % k) for k, address in enumerate(addresses)]
+    issued = run_blocks(core, wide, 800)
+    weak.append(('32-block loop', issued[-320:]))
+    wide_lines = (issued[0].line, issued[-1].line)
+    core.drain()
+
+    case = Case('loops', core, 'Stride loops of one, two, three and 32 blocks, and a full write buffer.')
+    for label, instances in steady:
+        check_steady(case, label, instances)
+    for label, instances in weak:
+        check_steady(case, label, instances, need_confident=False)
+    case.figures = case.standard_figures()
+    case.figures['wbuf_drops_wide_loop'] = case.table_drops(wide_lines[0], wide_lines[1] + 60)
+    case.figures['wbuf_drops_full_buffer'] = case.table_drops(full_lines[0], full_lines[1] + 60)
+    return case
+
+
+# LATENCIES AFTER THE PREDICTION REACHES RENAME
+ALU = (3, 5)
+LOAD = (8, 30)
+
+
+# WORKLOAD
+def workload_program():
+    inner_trips = 8
+    outer = 0x0000_5A10_2000
+    inner = 0x0000_5A10_2400
+    pointer = 0x0000_7FF0_0000_0000
+
+    def per_trip(start, step):
+        return Sequence([start + (n % inner_trips) * step for n in range(4096)])
+
+    def per_outer(start, step):
+        return Sequence([start + (n // inner_trips) * step for n in range(4096)])
+
+    head = [
+        Block(outer, [(0, Stride(0, 1), ALU), (3, Stride(pointer, 0x1000), ALU), (6, Constant(0x40), LOAD)],
+              None, 'outer-0'),
+        Block(outer + 0x20, [(1, Constant(0xFFFF_FFFF_FFFF_FFF0), ALU), (4, Constant(0x1_0000), LOAD)],
+              0, 'outer-1'),
+    ]
+    body = [
+        Block(inner, [(0, per_trip(0, 1), ALU), (2, per_trip(0x8000, 8), ALU)], None, 'inner-0'),
+        Block(inner + 0x20, [(1, per_trip(100, 3), LOAD), (5, per_trip(200, 6), ALU)], 0, 'inner-1'),
+        Block(inner + 0x40, [(3, Constant(1), LOAD), (7, per_trip(1, 1), ALU)], None, 'inner-2'),
+        Block(inner + 0x60, [(2, per_trip(0xFFFF_8000_0000_1000, 16), LOAD), (6, per_trip(0, 4), ALU)],
+              None, 'inner-3'),
+        Block(inner + 0x80, [(4, per_trip(0, 4), ALU), (5, per_outer(0x2000, 0x40), LOAD)], 1, 'inner-4'),
+    ]
+    tail = [Block(outer + 0x40, [(0, Constant(0), ALU), (2, Stride(1, 1), ALU)], 1, 'outer-2')]
+    order = list(head)
+    for trip in range(inner_trips):
+        order.extend(body)
+    order.extend(tail)
+    return order, body[-1], inner_trips
+
+
+def case_workload():
+    core = Core(seed=2)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    order, back_edge, trips = workload_program()
+    warmup = 700
+    measured = 1600
+
+    issued = []
+    position = 0
+    trip = 0
+    for _ in range(warmup + measured):
+        block = order[position % len(order)]
+        if block is back_edge:
+            block.branch = 0 if trip == trips - 1 else 1
+            trip = (trip + 1) % trips
+        issued.append(core.step(block))
+        position += 1
+    core.drain()
+    core.idle(PIPELINE + 2)
+
+    case = Case('workload', core, 'Sustained loops at one lookup a line; the figures cover the last %d lines.'
+                % measured)
+    window = issued[warmup:]
+    first, last = window[0].line, window[-1].line
+    answered = [i for i in window if case.output(i)[0]]
+    require(len(answered) == len(window), 'workload: %d lookups in the measured window unanswered'
+            % (len(window) - len(answered)))
+
+    last_lookup = max(n for n, line in enumerate(core.lines, 1) if line.fetch_valid)
+    last_answer = max(n for n, item in enumerate(case.outputs, 1) if item[0])
+    latency = last_answer - last_lookup + 1
+    for line, answer in case.predictor.answers.items():
+        require(answer - line + 1 == latency, 'workload: latency differs at line %d' % line)
+
+    case.figures['lookup_rate_pct'] = 100 * len(answered) // (last - first + 1)
+    case.figures['latency_cycles'] = latency
+    case.figures['vbuf_drops'] = sum(1 for n in case.predictor.vbuf_drop_lines if first <= n)
+    case.figures['wbuf_drops'] = case.table_drops(first, len(core.lines))
+    case.window = (first + PIPELINE, last + PIPELINE)
+    case.figures.update(case.accuracy_figures(window))
+    case.figures.update(case.standard_figures())
+    return case
+
+
+# SMALL LOOP FOR TRAFFIC AROUND EVENTS
+def small_loop(start, latency=LOAD):
+    branches = [None, 0, None, 1]
+    addresses = choose_loop(start, branches, lambda block, rows, chosen: True)
+    return [
+        Block(addresses[0], [(0, Stride(0x100, 4), ALU), (3, Constant(0x55), latency)], branches[0], 'small-0'),
+        Block(addresses[1], [(2, Constant(0xFFFF_FFFF_0000_0001), latency)], branches[1], 'small-1'),
+        Block(addresses[2], [(1, Stride(0x7000_0000_0000, 0x20), latency), (6, Stride(9, -1), ALU)],
+              branches[2], 'small-2'),
+        Block(addresses[3], [(5, Constant(3), ALU), (7, Stride(0, 2), latency)], branches[3], 'small-3'),
+    ]
+
+
+# RESETS
+def case_reset_core():
+    core = Core(seed=3)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    blocks = small_loop(0x0000_2340_0000)
+    before = run_blocks(core, blocks, 420)
+
+    # Predictor reset alone: the core keeps its numbering and its traffic.
+    accepted = core.core_reset(3)
+    during = run_blocks(core, blocks, accepted - core.now, len(before))
+    first_after = core.step(blocks[(len(before) + len(during)) % 4])
+    require(first_after.line == accepted, 'reset_core: no lookup in the first accepted line')
+    after = run_blocks(core, blocks, 5, len(before) + len(during) + 1)
+    predictor_ids = set(range(len(after) + 1))
+    require(core.next_id not in predictor_ids, 'reset_core: first flush inside the predictor range')
+    core.flush(core.next_id)
+    trained = run_blocks(core, blocks, model.INIT_LINES + 520, 1)
+    core.drain()
+
+    case = Case('reset_core', core, 'Core reset alone in mid-traffic, a lookup in the first accepted line, '
+                'then the first flush and traffic that trains.')
+    silent = range(during[0].line, accepted + model.INIT_LINES + PIPELINE)
+    require(all(case.outputs[n - 1] == (0, 0, 0) for n in silent),
+            'reset_core: a prediction during the reset or the initialization')
+    require(any(case.output(i)[0] for i in before), 'reset_core: no prediction before the reset')
+    require(any(case.output(i)[2] and case.output(i)[0] for i in trained[-100:]),
+            'reset_core: no prediction after the reset')
+    case.figures = case.standard_figures()
+    case.figures['first_accepted_line'] = accepted
+    return case
+
+
+def case_reset_ring():
+    core = Core(seed=4)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    blocks = small_loop(0x0000_3450_0000, latency=(8, 20))
+    run_blocks(core, blocks, 400)
+    core.ring_reset(8)
+    run_blocks(core, blocks, 8, 400)
+    core.drain()
+    core.until(core.ring_allowed_from)
+    word = model.ring_word(hist_length0=2, hist_length1=9, hist_length2=20, hist_length3=50,
+                           conf_threshold=2, odds0=0, odds1=0, odds2=1, odds3=0, accuracy_threshold=2)
+    core.step(ring=word)
+    core.idle(QUIET_AFTER_RING)
+    run_blocks(core, blocks, 420)
+    core.drain()
+    case = Case('reset_ring', core, 'Ring reset in mid-traffic, then a ring update as soon as the ring '
+                'accepts it.')
+    case.figures = case.standard_figures()
+    return case
+
+
+# FLUSH
+def case_flush():
+    core = Core(seed=5)
+    core.start(sync=False)
+    zeros = []
+    shown = []
+
+    # FIRST FLUSH AFTER RESET
+    early = Block(0x0000_1200_0000, [(0, Constant(1), 0), (1, Constant(2), 0)], None, 'early')
+    for _ in range(5):
+        core.step(early)
+    core.idle(8)
+    core.flush(20)
+    core.until(FIRST_PREDICTED)
+
+    branches = [None, None, 0, 1]
+    addresses = choose_loop(0x0000_1280_0000, branches, lambda block, rows, chosen: True)
+    loop = [Block(address, [(k, Constant(0x1111 * (k + 1)), ALU)], branches[k], 'loop-%d' % k)
+            for k, address in enumerate(addresses)]
+    state = {'next': 0}
+
+    def run(lines, results=True):
+        issued = []
+        for _ in range(lines):
+            issued.append(core.step(loop[state['next'] % 4], results=results))
+            state['next'] += 1
+        return issued
+
+    def refetch(instance):
+        state['next'] = loop.index(instance.block)
+
+    run(240)
+
+    # KILLS IN S2 TO S8
+    for stage in range(2, 10):
+        issued = run(40)
+        target = issued[-(stage - 1)]
+        core.flush(target)
+        zeros.extend(issued[-min(stage - 1, 7):])
+        shown.extend(issued[-20:-(stage - 1)] + issued[-8:-7] * (stage == 9))
+        refetch(target)
+
+    # DISCARDED IN S1
+    issued = run(40)
+    core.step(loop[state['next'] % 4], flush=core.next_id)
+    shown.extend(issued[-20:])
+
+    # FLUSH TO THE NEXT ID
+    issued = run(40)
+    core.flush(core.next_id)
+    shown.extend(issued[-20:])
+
+    # RESULTS WAITING IN THE VALIDATION BUFFER
+    issued = run(40)
+    core.drain()
+    waiting = run(4, results=False)
+    core.idle(5)
+    due = core.now + 1
+    for instance in waiting:
+        position, source, _latency = instance.block.outputs[0]
+        core.schedule(instance, position, source.value(instance.serial), due)
+    core.idle(2)
+    core.flush(waiting[2])
+    refetch(waiting[2])
+    run(4, results=False)
+    run(60)
+
+    # A RESULT WITH THE FLUSH THAT DISCARDS ITS BLOCK
+    issued = run(40)
+    target = issued[-9]
+    core.cancel(target)
+    core.schedule(target, target.block.outputs[0][0], 0xDEAD, core.now)
+    core.flush(target, discarded_results=True)
+    refetch(target)
+    run(60)
+
+    # FLUSH PAST A BLOCK SELECTED FOR TRAINING
+    wide = Block(0x0000_1290_0000, [(p, Stride(p << 8, p + 1), 1) for p in range(4)], None, 'wide')
+    for delay in (11, 12, 13, 30):
+        core.drain()
+        core.idle(60)
+        selected = core.step(wide)
+        run(delay - 1)
+        core.flush(selected)
+        core.step(wide)
+        run(40)
+    core.drain()
+
+    case = Case('flush', core, 'Flushes of lookups in S1 to S8, of waiting results, to the next ID, past a '
+                'block selected for training, and the first flush after reset.')
+    for instance in zeros:
+        require(case.output(instance) == (0, 0, 0), 'flush: killed lookup of line %d predicts' % instance.line)
+    for instance in shown:
+        require(case.output(instance)[0] != 0, 'flush: lookup of line %d lost its prediction' % instance.line)
+    case.figures = case.standard_figures()
+    return case
+
+
+# RING
+def case_ring():
+    core = Core(seed=6)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    blocks = small_loop(0x0000_4560_0000, latency=(14, 28))
+    blocks.append(Block(0x0000_4560_1000, [(0, Stride(0x8000_0000, 0x10), (20, 28)),
+                                           (4, Constant(0xABCD), (20, 28))], 0, 'ring-extra'))
+    phases = []
+    phases.append(run_blocks(core, blocks, 350))
+    updates = [
+        model.ring_word(hist_length0=0, hist_length1=6, hist_length2=16, hist_length3=40,
+                        table_enable=0b0111, conf_threshold=2, odds0=8, odds1=4, odds2=0, odds3=0,
+                        accuracy_threshold=2),
+        model.ring_word(hist_length0=7, hist_length1=20, hist_length2=45, hist_length3=100,
+                        table_enable=0b1010, conf_threshold=6, odds0=15, odds1=8, odds2=8, odds3=3,
+                        accuracy_threshold=8),
+        model.ring_word(predict_enable=0),
+    ]
+    for word in updates:
+        core.ring_update(word)
+        phases.append(run_blocks(core, blocks, 350 if word != updates[-1] else 150))
+    core.drain()
+    case = Case('ring', core, 'Three ring updates that change lengths, enables, thresholds and odds, '
+                'then clear predict_enable.')
+    require(all(case.output(i) == (0, 0, 0) for i in phases[-1]), 'ring: predictions with predict_enable 0')
+    require(any(case.output(i)[1] for i in phases[1]), 'ring: nothing confident after the first update')
+    case.figures = case.standard_figures()
+    for number, phase in enumerate(phases):
+        case.figures['confident_positions_phase%d' % number] = sum(
+            bin(case.output(i)[1]).count('1') for i in phase)
+    return case
+
+
+# SLOTS
+def case_slots():
+    core = Core(seed=7)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    ends_early = Block(0x0000_5670_0180, [(p, Stride(p * 1000, p + 2), (6, 10)) for p in (1, 2, 3, 4)],
+                       0, 'early')
+    blocks = [
+        Block(0x0000_5670_0000, [(1, Stride(10, 1), 4), (6, Constant(0x600), 12)], None, 'two'),
+        Block(0x0000_5670_0060, [(0, Constant(7), 3), (2, Stride(0, 8), 5), (3, Stride(1 << 40, 1 << 20), 14),
+                                 (5, Constant(-1), 9)], 0, 'four'),
+        Block(0x0000_5670_00C0, [(p, Stride(p, p + 1), 3 + p) for p in (0, 1, 2, 4, 5, 7)], None, 'six'),
+        ends_early,
+        Block(0x0000_5670_0240, [(0, Stride(3, 3), 3), (3, Constant(0x33), 4), (5, Stride(0x500, 5), 30)],
+              1, 'late'),
+    ]
+    issued = []
+    for round_number in range(170):
+        for block in blocks:
+            latencies = None
+            if block is ends_early and round_number % 3 == 2:
+                latencies = {1: 6, 2: 7}
+            issued.append(core.step(block, latencies=latencies))
+            core.idle(1)
+    core.drain()
+    case = Case('slots', core, 'Blocks with 2, 4 and 6 values, a block that ends early and a late load '
+                'that claims a free slot.')
+    case.figures = case.standard_figures()
+    case.figures.update(case.accuracy_figures(issued[-500:]))
+    return case
+
+
+# COLLIDE
+def case_collide():
+    core = Core(seed=8)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    blocks = [Block(0x0000_6780_0000 + 0x20 * k, [(k % 8, Constant(0x1000 + k), None)], [None, 0][k % 2],
+                    'one-value-%d' % k) for k in range(16)]
+    for burst in (8, 5):
+        for group in range(100):
+            issued = [core.step(blocks[(group * burst + k) % 16], results=False) for k in range(burst)]
+            due = core.now + PIPELINE + 4
+            for instance in issued:
+                position, source, _latency = instance.block.outputs[0]
+                core.schedule(instance, position, source.value(instance.serial), due)
+        core.drain()
+        if burst == 8:
+            fives_start = core.now
+    core.idle(10)
+    case = Case('collide', core, 'Bursts of eight and of five results a line on one slot memory at one '
+                'lookup a line.')
+    drops = case.predictor.vbuf_drop_lines
+    require(drops, 'collide: the validation buffer never dropped')
+    case.figures = case.standard_figures()
+    case.figures['vbuf_drops_bursts_of_8'] = sum(1 for n in drops if n < fives_start)
+    case.figures['vbuf_drops_bursts_of_5'] = sum(1 for n in drops if n >= fives_start)
+    return case
+
+
+# CLASSES
+def case_classes():
+    core = Core(seed=9)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    blocks = []
+    for number, load in enumerate((4, 12, 24, 30)):
+        outputs = [(0, Stride(0x4000 * (number + 1), 8), load),     # load
+                   (1, Stride(number, 1), 3),                        # independent ALU op
+                   (2, Stride(0x100 * number, 16), load + 1)]        # ALU op on the load
+        blocks.append(Block(0x0000_7890_0000 + 0x40 * number, outputs, [None, 0, None, 1][number],
+                            'classes-%d' % number))
+    # A lookup every other line leaves each request's bank free in its R0 cycle.
+    issued = []
+    for _ in range(180):
+        for block in blocks:
+            issued.append(core.step(block))
+            core.idle(1)
+    core.drain()
+    case = Case('classes', core, 'A load, an independent ALU op and a dependent ALU op one line after the '
+                'load, with the load at 12, 20, 32 and 38 lines after the lookup.')
+    case.figures = case.standard_figures()
+    for klass in range(4):
+        case.figures['validated_class%d' % klass] = case.predictor.classes_validated[klass]
+        case.figures['increments_class%d' % klass] = case.predictor.increments_granted[klass]
+    case.figures.update(case.accuracy_figures(issued[-400:]))
+    return case
+
+
+# WINDOW
+def case_window():
+    core = Core(seed=10)
+    core.start()
+    core.until(FIRST_PREDICTED)
+
+    # 64 BLOCKS IN FLIGHT
+    # The second result of each block comes 63 lines after its lookup, so the core holds 64 blocks.
+    blocks = [Block(0x0000_89A0_0000 + 0x20 * k, [(k % 4, Stride(k << 12, 1), ALU), (5, Constant(k), 55)],
+                    [None, 0][k % 2], 'full-%d' % k) for k in range(16)]
+    run_blocks(core, blocks, 400)
+    core.drain()
+
+    # TRAINING IN TRANSIT
+    # Four results at once make the block ready exactly 11 lines after its lookup.
+    block = Block(0x0000_89B0_0000, [(p, Stride(p * 0x100, 3 + p), 1) for p in range(4)], None, 'transit')
+    offsets = list(range(10, 17))
+    checked = []
+    for round_number in range(6 * len(offsets)):
+        offset = offsets[round_number % len(offsets)]
+        core.idle(20)
+        core.step(block)
+        core.idle(offset - 1)
+        second = core.step(block)
+        if round_number >= 4 * len(offsets):
+            checked.append(second)
+    core.drain()
+
+    # A BLOCK THAT NEVER VALIDATES
+    silent = Block(0x0000_89A0_0400, [(2, Constant(5), None)], 1, 'silent')
+    for _ in range(3):
+        run_blocks(core, blocks, 20)
+        core.step(silent)
+        run_blocks(core, blocks, 20)
+        core.drain()
+
+    case = Case('window', core, '64 blocks in flight with reused IDs, training in transit between S1 and '
+                'S4, and a block that never validates.')
+    require(core.most_in_flight == model.WINDOW_ENTRIES, 'window: the core never held 64 blocks')
+    for instance in checked:
+        for position, value in instance.values.items():
+            valid, _confident, predicted = case.prediction(instance, position)
+            require(valid and predicted == value, 'window: lookup of line %d, position %d predicts %x for %x'
+                    % (instance.line, position, predicted, value))
+    case.figures = case.standard_figures()
+    case.figures['blocks_in_flight_max'] = core.most_in_flight
+    return case
+
+
+# MEMORY
+def same_base_index(address, start):
+    target = model.base_index_of(address)
+    candidate = start
+    while model.base_index_of(candidate) != target:
+        candidate += 32
+    return candidate
+
+
+def case_memory():
+    core = Core(seed=11)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    patterns = [0x5555_5555_5555_5555, 0xAAAA_AAAA_AAAA_AAAA, 0x3333_3333_CCCC_CCCC, 0x0F0F_0F0F_F0F0_F0F0]
+    alternating = Sequence([p for p in patterns * 4 for _ in range(25)])
+    moved = Block(0x0000_9AB0_0080, [(3, Stride(0x7F, 1), ALU)], None, 'moves')
+    shared = 0x0000_9AB0_00C0
+    blocks = [
+        Block(0x0000_9AB0_0000, [(1, stride_changes(1000, 3, 4, 40), LOAD),
+                                 (4, stride_changes(0x10_0000, 0x30, 0x40, 40), ALU)], None, 'three-four'),
+        Block(0x0000_9AB0_0040, [(2, alternating, LOAD), (6, Sequence(patterns * 50), ALU)], 0, 'patterns'),
+        moved,
+        Block(shared, [(0, Constant(0x155_5555), ALU), (5, Constant(0x2AA_AAAA), ALU)], None, 'base-a'),
+        Block(same_base_index(shared, 0x0000_9AC0_0000), [(3, Constant(0x2AA_AAAA), ALU),
+                                                          (4, Constant(0x155_5555), ALU)], 1, 'base-b'),
+    ]
+    # A lookup every other line leaves each request's bank free in its R0 cycle.
+    issued = []
+    for round_number in range(220):
+        if round_number == 90:
+            moved.outputs = [(4, Stride(0x80, 1), ALU)]
+        for block in blocks:
+            issued.append(core.step(block))
+            core.idle(1)
+    core.drain()
+    case = Case('memory', core, 'Strides of 3 then 4, alternating bit patterns, a moved offset and two '
+                'blocks on one base row, over reused rows and window IDs.')
+    check_steady(case, 'stride of 3 then 4', [i for i in issued[-150:] if i.block is blocks[0]],
+                 need_confident=False)
+    for instance in issued[-150:]:
+        if instance.block is blocks[0]:
+            for position, value in instance.values.items():
+                require(case.prediction(instance, position)[2] == value,
+                        'memory: stride of 4 mispredicted at line %d' % instance.line)
+    case.figures = case.standard_figures()
+    return case
+
+
+# RANDOM
+def case_random():
+    core = Core(seed=12)
+    rng = random.Random(12)
+    core.start()
+    pool = []
+    for number in range(20):
+        region = rng.choice((0x0000_AB00_0000, 0x0000_AB00_4000, 0x7FFF_F000_0000))
+        address = region + 0x20 * rng.randrange(64)
+        positions = sorted(rng.sample(range(8), rng.choice((0, 1, 2, 2, 3, 3, 4, 5))))
+        outputs = []
+        for position in positions:
+            kind = rng.random()
+            if kind < 0.45:
+                source = Stride(rng.getrandbits(rng.choice((12, 32, 48, 64))), rng.randrange(-300, 300))
+            elif kind < 0.8:
+                source = Constant(rng.getrandbits(rng.choice((8, 26, 40, 64))))
+            elif kind < 0.9:
+                source = stride_changes(rng.getrandbits(20), rng.randrange(1, 9), rng.randrange(1, 9),
+                                        rng.randrange(5, 40))
+            else:
+                source = Noise(rng.getrandbits(16))
+            outputs.append((position, source, rng.choice((ALU, LOAD, (0, 2), (20, 38)))))
+        pool.append(Block(address, outputs, rng.choice((None, 0, 1)), 'random-%d' % number))
+
+    current = 0
+    while core.now < 3200:
+        roll = rng.random()
+        if roll < 0.06:
+            core.step()
+        elif roll < 0.075 and core.now > FIRST_ACCEPTED + 20:
+            live = [i for i in core.instances if not i.discarded]
+            recent = [i for i in core.owner.values() if i not in live and not i.discarded
+                      and core.now - i.line < 60]
+            choice = rng.random()
+            if choice < 0.3 or not live:
+                target = core.next_id
+            elif choice < 0.8 or not recent:
+                target = rng.choice(live)
+            else:
+                target = rng.choice(recent)
+            core.flush(target, discarded_results=rng.random() < 0.3)
+            if isinstance(target, Instance):
+                current = pool.index(target.block)
+        else:
+            block = pool[current]
+            if block.branch is not None and rng.random() < 0.2:
+                block.branch ^= 1
+            instance = core.step(block)
+            if instance.values and rng.random() < 0.05:
+                position = rng.choice(sorted(instance.values))
+                core.schedule(instance, position, instance.values[position],
+                              instance.line + PIPELINE + rng.randrange(1, 30))
+            current = (current + 1) % len(pool) if rng.random() < 0.75 else rng.randrange(len(pool))
+    core.drain()
+    case = Case('random', core, 'Random legal traffic with flushes, seed 12.')
+    case.figures = case.standard_figures()
+    return case
+
+
+CASES = {
+    'workload': case_workload,
+    'loops': case_loops,
+    'reset_core': case_reset_core,
+    'reset_ring': case_reset_ring,
+    'flush': case_flush,
+    'ring': case_ring,
+    'slots': case_slots,
+    'collide': case_collide,
+    'classes': case_classes,
+    'window': case_window,
+    'memory': case_memory,
+    'random': case_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Generate the test stimulus and expected streams.')
+    parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      '..', 'tests', 'cases'))
+    parser.add_argument('names', nargs='*', help='cases to generate (default: all)')
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    for name in names:
+        started = time.time()
+        case = CASES[name]()
+        case.write(arguments.out)
+        print('%-10s %5d lines  %5.1f s  %s' % (
+            name, len(case.core.lines), time.time() - started,
+            ' '.join('%s=%d' % item for item in case.figures.items())))
+
+
+if __name__ == '__main__':
+    main()
