@@ -90,7 +90,7 @@ map               16     valid and offset of each slot
 delivered         4      the slot's value reached its position on the outputs
 code              32     8-bit check code of each delivered value
 confidence        12     the provider slot's confidence, for base training
-confident         4      the slot's prediction was delivered as confident
+confident         4      the slot was delivered with confidence at least the threshold
 validated         4      the slot's result is in the window memory
 untrained         4      the slot's result was dropped by the validation buffer
 class             8      latency class of each validated result
@@ -112,8 +112,9 @@ S3     partition bank address and enable, the macros sample at E3; base table li
 S4     partition read data, write-buffer search, tag compare, flops at E4
 S5     partition slot arithmetic, output flops at E5
 S6     top       longest-match select, flops at E6
-S7     top       high-half expansion, confidence and failure-list gating, flops at E7
-S8     top       slot-to-position alignment, output flops at E8, window entry update
+S7     top       high-half expansion, confidence threshold, flops at E7
+S8     top       slot-to-position alignment, failure-list gating, output flops at E8,
+                 window entry update
 ====== ========= =============================================================================
 
 Hashing
@@ -156,11 +157,11 @@ Select, expansion and alignment
 
 In S6 the provider is the highest-numbered table that hits, or else the base table. A table slot is valid when its map bit is set. A base slot is valid when its confidence is not zero, and its value is the 26-bit value sign-extended.
 
-In S7 the upper half of a table slot's value is the high-half buffer entry at its pointer (mode 0) or the sign extension of bit 31 (mode 1). A slot is confident when it is valid, its confidence is at least the threshold and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1.
+In S7 the upper half of a table slot's value is the high-half buffer entry at its pointer (mode 0) or the sign extension of bit 31 (mode 1). A slot is confident when it is valid and its confidence is at least the threshold.
 
-In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value and confidence flag. A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
+In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value, and its confidence flag is set when the slot is confident and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1. A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
 
-At the end of S8 the window entry of a lookup that was not killed takes the provider, the map (valid slots and their offsets), the delivered, code, confidence and confident bits of each slot, and is marked predicted. A lookup in the initialization period writes provider none and an empty map. The window update does not depend on ``predict_enable``.
+At the end of S8 the window entry of a lookup that was not killed takes the provider, the map (valid slots and their offsets), the delivered, code, confidence and confident bits of each slot, and is marked predicted. The confident bit is the S7 flag of a delivered slot and ignores the block, so it can differ from the confidence flag on the outputs. A lookup in the initialization period writes provider none and an empty map. The window update does not depend on ``predict_enable``.
 
 Kills
 ~~~~~
@@ -223,7 +224,9 @@ For slot s with result r:
 
 * correct when the slot is validated, it was delivered and code(r) equals the stored code;
 * mispredicted when it is validated and not correct (a slot with no delivered prediction counts here);
-* confident-wrong when it is validated, was confident and is not correct.
+* confident-wrong when it is validated, its confident bit is set and it is not correct.
+
+The confident bit does not look at the failure list. A blocked block whose slots are correct with confidence at least the threshold therefore counts its own failure-list entry down, and the third such training releases it unless a confident miss renews the entry meanwhile.
 
 High half
 ~~~~~~~~~
@@ -274,11 +277,11 @@ In R0 the partition reads its record for the window ID, which gives the row and 
 #. for an update, the row's bank is not used by S3 or the sweep this cycle: the partition reads it (a training read);
 #. otherwise the request is dropped.
 
-An allocation needs no read. A request that takes a new buffer row is dropped when no row is free after the request in R1 has taken its own.
+An allocation needs no read. A request that takes a new buffer row is dropped when no row is free after the request in R1 has taken its own. A request dropped because no buffer row is free makes no training read, so its bank can write back a buffered row in the same cycle.
 
 In R1 the update merges the request into the row and the result enters the write buffer at the end of the cycle, so lookups see it from the following cycle. An update whose row has a different tag from the record is discarded, because the row now holds another block. For each slot of an update:
 
-* a slot that the request does not map becomes invalid;
+* a slot that the request does not map becomes invalid, and all its fields are cleared;
 * a mapped slot that the row already holds at the same offset is updated if its update bit is set: the stride becomes the difference between the new and the last value when it fits the mode's signed width (8 bits in mode 0, 13 bits in mode 1), else 0; mode and pointer come from the request in mode 0; the confidence follows the confidence rules; the last value becomes the new value. Without the update bit the slot is kept;
 * a mapped slot that the row does not hold is started: valid, the request's offset, last value, mode and pointer if its update bit is set (else last value 0 and mode 1), stride 0 and confidence 0.
 
@@ -289,7 +292,7 @@ Write buffer and banks
 
 Each bank serves one access a cycle, in this order: the sweep, the lookup in S3, a training read, and the write-back of the lowest-numbered buffer row of that bank that the R0 request does not use. A written-back row becomes free at the end of the cycle unless R1 writes it in the same cycle. Lookups therefore always keep their bank. Rows written back are never lost, and a row that lookups keep busy stays in the buffer, where lookups see it.
 
-A dropped request's instance has already left the in-flight count, so the block predicts one stride short until its row trains again, and the next training lowers its confidence. The workload reports no drops in the tagged tables for the loops that it runs.
+A dropped request's instance has already left the in-flight count, so the block predicts one stride short until its row trains again, and the next training lowers its confidence. With a lookup every cycle, a request whose row lies in the bank that the lookup in S3 reads finds no free bank unless that lookup reads the same row, so about half of the requests to rows that lookups do not keep busy are dropped. The sustained workload drops 706 of 1,612 tagged requests in its measured window (model run of the ``workload`` case). The stride loops in ``loops`` reach correct, confident predictions all the same, because their rows are read by their own lookups.
 
 Initialization
 --------------

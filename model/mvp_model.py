@@ -928,7 +928,7 @@ class Predictor:
                 else:
                     high = MASK32 if (value >> 31) & 1 else 0
                 value = (high << 32) | value
-            confident = int(bool(valid) and confidence >= config.threshold and not lookup.blocked)
+            confident = int(bool(valid) and confidence >= config.threshold)
             expanded.append((valid, offset, value, confidence, confident))
         lookup.expanded = expanded
 
@@ -942,12 +942,13 @@ class Predictor:
         valid_bits = 0
         confident_bits = 0
         values = 0
+        unblocked = 0 if lookup.blocked else 1
         for position in range(POSITIONS):
             for number, (valid, offset, value, _confidence, confident) in enumerate(lookup.expanded):
                 if valid and offset == position:
                     delivered[number] = 1
                     valid_bits |= 1 << position
-                    confident_bits |= confident << position
+                    confident_bits |= (confident & unblocked) << position
                     values |= value << (64 * position)
                     break
         if not config.predict_enable:

@@ -155,6 +155,51 @@ def test_reset_acceptance():
     require_equal(accepted, [0, 0, 0, 0, 0, 0, 1, 1], 'lookups accepted around the reset')
 
 
+def test_dropped_request_leaves_its_bank_to_a_write_back():
+    # Four buffered rows and an update for row 3 (bank 1), which is neither buffered nor read by
+    # a lookup: the request is dropped without a training read, and row 1 of bank 1 writes back.
+    partition = model.Partition(0)
+    for number, index in enumerate((2, 1, 4, 6)):
+        partition.buffer[number] = (index, model.TableEntry(0x40 + index))
+    partition.record[7] = (3, 0x43)
+    partition.request = model.TableRequest(7, False)
+    partition.cycle(None, None, None, True, 4, False, None)
+    require_equal(partition.drops_full, 1, 'requests dropped for want of a row')
+    require_equal([item and item[0] for item in partition.buffer], [None, None, 4, 6],
+                  'buffered rows after the write-backs')
+    require_equal(partition.read_row(1).tag, 0x41, 'tag written back to bank 1')
+
+
+def test_blocked_block_counts_down():
+    # A blocked block shows no confident position, but its window entry keeps the confident bit
+    # of each delivered slot, so a correct training counts its failure-list entry down.
+    predictor = reset_and_sync()
+    address = 0x2000
+    signature = model.signature_of(address)
+    predictor.failure.mispredicted(signature)
+    lookup = model.Lookup(300, 5, address, 1, predictor.failure.find(signature) is not None, False)
+    lookup.provider = 0
+    lookup.selected = [(1, 2, 0x1234, 1, 0, 5, False), (1, 3, 0x99, 1, 0, 2, False),
+                       (0, 0, 0, 0, 0, 0, False), (0, 0, 0, 0, 0, 0, False)]
+    predictor.expand(lookup, predictor.config)
+    outputs, update = predictor.align(lookup, predictor.config)
+    require_equal((outputs[0], outputs[1]), (0b1100, 0), 'valid and confident positions when blocked')
+
+    entry = predictor.entries[5]
+    entry.state = model.WAITING
+    entry.signature = signature
+    predictor.commit_window(None, None, {}, [], [], update, None, 0)
+    require_equal(entry.confident, [1, 0, 0, 0], 'window confident bits when blocked')
+
+    entry.validated = [1, 1, 0, 0]
+    snapshot = entry.snapshot(5, [0x1234, 0x98, 0, 0])
+    effects = predictor.train(snapshot, predictor.config)
+    require_equal(effects['failure'], 'confirmed', 'failure-list action')
+    predictor.commit_training(effects)
+    number = predictor.failure.find(signature)
+    require_equal(predictor.failure.count[number], 2, 'failure-list count after the training')
+
+
 def main():
     checks = [(name, item) for name, item in sorted(globals().items())
               if name.startswith('test_') and callable(item)]

@@ -6,6 +6,7 @@ module mvp_align (
   input  logic          lookup_valid,       // a lookup in S8 that no flush kills
   input  logic          initializing,       // the lookup is among the first 260 lines
   input  logic          predict_enable,
+  input  logic          blocked,            // the signature matched the failure list in S1
 
   // S7 FLOPS
   input  logic [2:0]    expand_provider,
@@ -86,7 +87,7 @@ module mvp_align (
   always_comb begin
     for (int position = 0; position < 8; position++) begin
       next_valid[position]          = deliver & position_valid[position];
-      next_confident[position]      = deliver & position_confident[position];
+      next_confident[position]      = deliver & !blocked & position_confident[position];
       next_value[64*position +: 64] = {64{deliver}} & position_value[64*position +: 64];
     end
   end

@@ -1,10 +1,9 @@
-// S7 high-half expansion and confidence gating of the selected slots.
+// S7 high-half expansion and confidence threshold of the selected slots.
 module mvp_expand (
   input  logic         core_clk,
   input  logic         scan_en,
   input  logic         enable,              // a live lookup in S7
   input  logic [2:0]   conf_threshold,
-  input  logic         blocked,             // the signature matched the failure list in S1
 
   // S6 FLOPS
   input  logic [2:0]   select_provider,
@@ -42,7 +41,7 @@ module mvp_expand (
       end else begin
         next_value[64*slot+32 +: 32] = hh_value[32*slot +: 32];
       end
-      next_confident[slot] = select_valid[slot] & (select_confidence[3*slot +: 3] >= conf_threshold) & !blocked;
+      next_confident[slot] = select_valid[slot] & (select_confidence[3*slot +: 3] >= conf_threshold);
     end
   end
 

@@ -313,14 +313,15 @@ module mvp_table (
   logic [19:0]  slot_pointer;
   logic [11:0]  slot_confidence;
 
-  // An invalid slot shows zeros, as it would if its fields were cleared in the row.
+  // The merge clears every field of an invalid slot and the sweep clears whole rows, so an
+  // invalid slot already reads as zeros and its fields pass without a mask.
   for (genvar s = 0; s < 4; s++) begin : g_field
     assign slot_map[s] = s5_slots[4 * s];
-    assign slot_offset[3 * s +: 3] = slot_map[s] ? s5_slots[4 * s + 1 +: 3] : '0;
-    assign slot_value[32 * s +: 32] = slot_map[s] ? predicted[32 * s +: 32] : '0;
-    assign slot_mode[s] = slot_map[s] && s5_slots[16 + s];
-    assign slot_pointer[5 * s +: 5] = slot_map[s] ? s5_strides[16 * s + 11 +: 5] : '0;
-    assign slot_confidence[3 * s +: 3] = slot_map[s] ? s5_strides[16 * s +: 3] : '0;
+    assign slot_offset[3 * s +: 3] = s5_slots[4 * s + 1 +: 3];
+    assign slot_value[32 * s +: 32] = predicted[32 * s +: 32];
+    assign slot_mode[s] = s5_slots[16 + s];
+    assign slot_pointer[5 * s +: 5] = s5_strides[16 * s + 11 +: 5];
+    assign slot_confidence[3 * s +: 3] = s5_strides[16 * s +: 3];
   end
 
   // Clock the outputs while a hit enters or leaves, and under reset so that they start at zero.

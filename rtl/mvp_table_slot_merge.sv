@@ -99,6 +99,14 @@ module mvp_table_slot_merge (
       new_pointer = (update && !mode) ? pointer : 5'd0;
       new_stride = 8'd0;
       new_confidence = 3'd0;
+    end else if (!mapped) begin
+      // The lookup passes an invalid slot on without a mask, so its fields must read as zeros.
+      new_offset = 3'd0;
+      new_mode = 1'b0;
+      new_last = 32'd0;
+      new_pointer = 5'd0;
+      new_stride = 8'd0;
+      new_confidence = 3'd0;
     end
   end
 

@@ -236,8 +236,8 @@ module mvp_table_wbuf (
     endcase
   end
 
-  // A training read takes its bank even when the request is then dropped for want of a row.
-  assign train_read = r0_live && !r0_in_buffer && !r0_alloc && !r0_shares_lookup && !r0_bank_busy;
+  // A request dropped for want of a row makes no training read, so its bank stays free for a write-back.
+  assign train_read = r0_live && !r0_in_buffer && !r0_alloc && !r0_shares_lookup && !r0_bank_busy && r0_room;
   assign train_index = r0_index;
   assign r0_accept = r0_live && (r0_in_buffer || (r0_room && (r0_alloc || r0_shares_lookup || !r0_bank_busy)));
 

@@ -71,6 +71,14 @@ module mvp_top #(
     table_rst_n <= core_rst_n_sync;
   end
 
+  // The window's reset is held one edge longer, so its LFSR and cycle count start at the first
+  // accepted line.
+  logic window_rst;
+
+  always_ff @(posedge core_clk) begin
+    window_rst <= rst;
+  end
+
   // CONFIGURATION
   logic [55:0]     config_shadow;
   logic            config_request;
@@ -216,7 +224,7 @@ module mvp_top #(
   logic [8:2]      lookup_live;
   logic [8:2][5:0] lookup_wid;
   logic [8:2]      lookup_initializing;
-  logic [7:2]      lookup_blocked;
+  logic [8:2]      lookup_blocked;
   logic         s1_accept;
   logic [5:0]   s1_wid;
   logic [6:0]   s1_count;
@@ -251,7 +259,7 @@ module mvp_top #(
     .FAILURE_ENTRIES (FAILURE_ENTRIES)
   ) u_window (
     .core_clk               (core_clk),
-    .rst                    (rst),
+    .rst                    (window_rst),
     .scan_en                (scan_en),
     .cfg_table_enable       (cfg_table_enable),
     .cfg_threshold          (cfg_conf_threshold),
@@ -333,7 +341,7 @@ module mvp_top #(
   always_ff @(posedge core_clk) begin
     lookup_wid          <= {lookup_wid[7:2], s1_wid};
     lookup_initializing <= {lookup_initializing[7:2], s1_initializing};
-    lookup_blocked      <= {lookup_blocked[6:2], s1_blocked};
+    lookup_blocked      <= {lookup_blocked[7:2], s1_blocked};
   end
 
   // The S8 kill gates every output flop and the discard mask settles late, so S8 also holds
@@ -559,7 +567,6 @@ module mvp_top #(
     .scan_en           (scan_en),
     .enable            (lookup_valid[7] & !lookup_initializing[7]),
     .conf_threshold    (cfg_conf_threshold),
-    .blocked           (lookup_blocked[7]),
     .select_provider   (s7_provider),
     .select_valid      (s7_valid),
     .select_offset     (s7_offset),
@@ -585,6 +592,7 @@ module mvp_top #(
     .lookup_valid      (s8_valid),
     .initializing      (lookup_initializing[8]),
     .predict_enable    (cfg_predict_enable),
+    .blocked           (lookup_blocked[8]),
     .expand_provider   (s8_expand_provider),
     .expand_valid      (s8_expand_valid),
     .expand_offset     (s8_expand_offset),
