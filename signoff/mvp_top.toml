@@ -1,0 +1,55 @@
+include = "signoff/mvp_top.limits.toml"
+design = "designs/mvp_top.json"
+
+[files]
+synth = "build/synth/mvp_top/mvp_top.v"
+def = "build/pnr/mvp_top/final.def"
+gds = "build/pnr/mvp_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "mvp_table"
+lef = "build/pnr/mvp_table/mvp_table.lef"
+gds = "build/pnr/mvp_table/final.gds"
+lib = { slow = "build/pnr/mvp_table/mvp_table_slow.lib", typical = "build/pnr/mvp_table/mvp_table_typical.lib", fast = "build/pnr/mvp_table/mvp_table_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvp_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request", "u_config.acknowledge"]
+reason = "configuration handshake between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow"]
+reason = "the shadow is held while a copy is pending and is copied on the synchronized request"
