@@ -1,0 +1,38 @@
+# SYNTHESIS (gatesyn)
+GATESYN ?= gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_SLVT_MAX_PCT ?= 25
+
+# $(call synthesize,LEVEL,SDC,EXTRA WORDS)
+define synthesize
+	mkdir -p $(SYNTH_DIR)/$(1)
+	$(PYTHON) scripts/design_files.py $(1) > $(SYNTH_DIR)/$(1)/files.f
+	$(GATESYN) tools/synth.tcl top=$(1) out=$(SYNTH_DIR)/$(1) files=$(SYNTH_DIR)/$(1)/files.f \
+	  sdc=$(2) kit=$(KIT) threads=$(SYNTH_THREADS) leak_price=$(SYNTH_LEAK_PRICE) \
+	  slvt_max_pct=$(SYNTH_SLVT_MAX_PCT) $(3) 2>&1 | tee $(SYNTH_DIR)/$(1)/synth.log
+	grep -h '\[FLOW-040\]' $(SYNTH_DIR)/$(1)/synth.log
+	cat $(SYNTH_DIR)/$(1)/summary.txt
+endef
+
+# PARTITION VIEW FOR TOP SYNTHESIS (laypnr)
+LAYPNR ?= laypnr
+
+# $(call timing_view,LEVEL,SDC,LIBERTY)
+define timing_view
+	KIT=$(KIT) NETLIST=$(SYNTH_DIR)/$(1)/$(1).v TOP=$(1) SDC=$(2) VIEW=$(3) \
+	  $(LAYPNR) -exit tools/timing_view.tcl > $(SYNTH_DIR)/$(1)/timing_view.log 2>&1
+endef
+
+# EQUIVALENCE (eqcheck, with a reference written by gatesyn ref)
+EQCHECK_THREADS ?= 8
+EQCHECK_WALL_S ?= 3600
+
+# $(call eqcheck,LEVEL,CLOCKS,EXTRA OPTIONS)
+define eqcheck
+	$(PYTHON) tools/eqcheck.py --top $(1) --netlist $(SYNTH_DIR)/$(1)/$(1).v \
+	  --stages $(SYNTH_DIR)/$(1)/stages --files $(SYNTH_DIR)/$(1)/files.f \
+	  --lib $(KIT)/lib/SS --lib $(KIT)/macros \
+	  $(foreach clock,$(2),--clock $(clock)) --constant scan_en=0 --remove-port scan_out \
+	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) --work $(EQCHECK_DIR)/$(1) $(3)
+endef
