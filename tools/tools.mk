@@ -28,8 +28,8 @@ endef
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 3600
 
-# $(call eqcheck,LEVEL,CLOCKS,EXTRA OPTIONS)
-define eqcheck
+# $(call equivalence,LEVEL,CLOCKS,EXTRA OPTIONS)
+define equivalence
 	$(PYTHON) tools/eqcheck.py --top $(1) --netlist $(SYNTH_DIR)/$(1)/$(1).v \
 	  --stages $(SYNTH_DIR)/$(1)/stages --files $(SYNTH_DIR)/$(1)/files.f \
 	  --lib $(KIT)/lib/SS --lib $(KIT)/macros \
