@@ -57,5 +57,5 @@ check-macros-selftest: $(KIT)/manifest.json
 
 # EQUIVALENCE
 equiv-table: $(TABLE_NETLIST)
-	$(call eqcheck,mvp_table,core_clk)
+	$(call equivalence,mvp_table,core_clk)
 
