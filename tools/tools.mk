@@ -34,5 +34,15 @@ define equivalence
 	  --stages $(SYNTH_DIR)/$(1)/stages --files $(SYNTH_DIR)/$(1)/files.f \
 	  --lib $(KIT)/lib/SS --lib $(KIT)/macros \
 	  $(foreach clock,$(2),--clock $(clock)) --constant scan_en=0 --remove-port scan_out \
-	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) --work $(EQCHECK_DIR)/$(1) $(3)
+	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) --work $(EQUIV_DIR)/$(1) $(3)
+endef
+
+# FOUR-STATE SIMULATION (Poppy)
+POPPY ?= poppy
+SIM_THREADS ?= 4
+
+# $(call four_state,FILE LIST,TEST)
+define four_state
+	$(POPPY) sim -f $(1) --top mvp_tb --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+	  +test=$(2) +period_ns=1.25
 endef

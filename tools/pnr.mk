@@ -1,0 +1,62 @@
+PNR            ?= laypnr
+PNR_THREADS    ?= 8
+KIT            ?= build/kit
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PNR_DIR        ?= build/pnr
+TABLE_NETLIST  ?= build/synth/mvp_table/mvp_table.v
+TOP_NETLIST    ?= build/synth/mvp_top/mvp_top.v
+TABLE_SDC      ?= constraints/mvp_table.func.sdc
+TOP_SDC        ?= constraints/mvp_top.func.sdc
+TABLE_SDCS     := $(wildcard constraints/mvp_table.*.sdc)
+TOP_SDCS       := $(wildcard constraints/mvp_top.*.sdc)
+
+TABLE_DIR      := $(PNR_DIR)/mvp_table
+TOP_DIR        := $(PNR_DIR)/mvp_top
+VIEWS_DIR      := $(TABLE_DIR)/abstract
+PNR_COMMON     := flow/common/settings.tcl flow/common/kit.tcl
+PNR_FLOORPLAN  := $(PNR_COMMON) flow/common/sizes.tcl flow/common/macros.tcl flow/common/pins.tcl \
+                  flow/common/scan_swap.tcl
+PNR_PLACE      := $(PNR_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl
+
+# $(call pnr_run,level folder,script,log name,extra environment)
+define pnr_run
+	@mkdir -p $(1)
+	KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) $(4) $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(1)/$(3).log 2>&1 \
+	  || { tail -20 $(1)/$(3).log; exit 1; }
+endef
+
+.PHONY: pnr-table pnr-top pnr-views
+pnr-table: $(TABLE_DIR)/3_place.odb
+pnr-views: $(VIEWS_DIR)/mvp_table.lef $(VIEWS_DIR)/mvp_table_SS.lib $(VIEWS_DIR)/mvp_table_FF.lib $(VIEWS_DIR)/mvp_table_TT.lib
+pnr-top: $(TOP_DIR)/3_place.odb
+
+# PARTITION
+$(TABLE_DIR)/1_floorplan.odb: flow/mvp_table/floorplan.tcl flow/mvp_table/settings.tcl $(PNR_FLOORPLAN) \
+    $(TABLE_NETLIST) $(TOP_NETLIST)
+	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/floorplan.tcl,1_floorplan,NETLIST=$(TABLE_NETLIST) TOP_NETLIST=$(TOP_NETLIST))
+
+$(TABLE_DIR)/2_pdn.odb: flow/common/pdn_table.tcl flow/mvp_table/settings.tcl $(PNR_COMMON) $(TABLE_DIR)/1_floorplan.odb
+	$(call pnr_run,$(TABLE_DIR),flow/common/pdn_table.tcl,2_pdn)
+
+$(TABLE_DIR)/3_place.odb: flow/mvp_table/place.tcl flow/mvp_table/settings.tcl $(PNR_PLACE) $(TABLE_SDCS) \
+    $(TABLE_DIR)/2_pdn.odb
+	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/place.tcl,3_place,SDC=$(TABLE_SDC))
+
+# One session a corner, since a model written with several corners loaded takes the slow
+# corner's clock-to-output into every one.
+$(VIEWS_DIR)/mvp_table_%.lib: flow/mvp_table/abstract.tcl $(PNR_COMMON) $(TABLE_SDCS) $(TABLE_DIR)/3_place.odb
+	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/abstract.tcl,4_abstract_$*,SDC=$(TABLE_SDC) CORNER=$*)
+
+$(VIEWS_DIR)/mvp_table.lef: $(VIEWS_DIR)/mvp_table_SS.lib
+
+# TOP
+$(TOP_DIR)/1_floorplan.odb: flow/mvp_top/floorplan.tcl flow/mvp_top/settings.tcl $(PNR_FLOORPLAN) \
+    flow/pins/mvp_top.pins $(TOP_NETLIST) $(VIEWS_DIR)/mvp_table.lef
+	$(call pnr_run,$(TOP_DIR),flow/mvp_top/floorplan.tcl,1_floorplan,NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(VIEWS_DIR))
+
+$(TOP_DIR)/2_pdn.odb: flow/common/pdn_top.tcl flow/mvp_top/settings.tcl $(PNR_COMMON) $(TOP_DIR)/1_floorplan.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/pdn_top.tcl,2_pdn)
+
+$(TOP_DIR)/3_place.odb: flow/mvp_top/place.tcl flow/mvp_top/settings.tcl $(PNR_PLACE) $(TOP_SDCS) \
+    $(TOP_DIR)/2_pdn.odb $(VIEWS_DIR)/mvp_table_SS.lib
+	$(call pnr_run,$(TOP_DIR),flow/mvp_top/place.tcl,3_place,SDC=$(TOP_SDC) PARTITION_VIEWS=$(VIEWS_DIR))
