@@ -23,6 +23,7 @@ define pnr_run
 	@mkdir -p $(1)
 	KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) $(4) $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(1)/$(3).log 2>&1 \
 	  || { tail -20 $(1)/$(3).log; exit 1; }
+	! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches no|no such|does nothing)' $(1)/$(3).log
 endef
 
 .PHONY: pnr-table pnr-top pnr-views
