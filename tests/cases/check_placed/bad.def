@@ -7,6 +7,7 @@ DIEAREA ( 0 0 ) ( 39420 23760 ) ;
 ROW ROW_0 asap7sc7p5t 1296 1080 FS DO 682 BY 1 STEP 54 0 ;
 ROW ROW_79 asap7sc7p5t 1296 22410 N DO 682 BY 1 STEP 54 0 ;
 COMPONENTS 45 ;
+    # ram_left is not mirrored, so its pins face the core edge
     - ram_left fakeram_256x64 + FIXED ( 1296 6680 ) N ;
     - ram_right fakeram_256x64 + FIXED ( 24096 6680 ) N ;
     - f0a SDFHx1_ASAP7_75t_R + PLACED ( 2052 1080 ) FS ;
@@ -17,6 +18,7 @@ COMPONENTS 45 ;
     - f2b SDFHx1_ASAP7_75t_R + PLACED ( 12042 1080 ) FS ;
     - f3a SDFHx1_ASAP7_75t_R + PLACED ( 14040 1080 ) FS ;
     - f3b SDFHx1_ASAP7_75t_R + PLACED ( 16038 1080 ) FS ;
+    # the clock gate stands over 10 um from its registers
     - gate ICGx1_ASAP7_75t_R + PLACED ( 36990 1350 ) N ;
     - enable_buffer BUFx2_ASAP7_75t_R + PLACED ( 29970 1080 ) FS ;
     - chain_buffer BUFx2_ASAP7_75t_R + PLACED ( 4968 1350 ) N ;
@@ -34,6 +36,7 @@ COMPONENTS 45 ;
     - decap11 DECAPx10_ASAP7_75t_R + PLACED ( 24030 2700 ) FS ;
     - decap12 DECAPx10_ASAP7_75t_R + PLACED ( 24030 2970 ) N ;
     - decap13 DECAPx10_ASAP7_75t_R + PLACED ( 24030 3240 ) FS ;
+    # a cell in the keep-out of ram_left, and eight more that lift utilization past 56%
     - intruder DECAPx10_ASAP7_75t_R + PLACED ( 14000 10000 ) N ;
     - extra0 DECAPx10_ASAP7_75t_R + PLACED ( 12096 3510 ) FS ;
     - extra1 DECAPx10_ASAP7_75t_R + PLACED ( 12096 3780 ) N ;
@@ -43,6 +46,7 @@ COMPONENTS 45 ;
     - extra5 DECAPx10_ASAP7_75t_R + PLACED ( 12096 4860 ) N ;
     - extra6 DECAPx10_ASAP7_75t_R + PLACED ( 12096 5130 ) FS ;
     - extra7 DECAPx10_ASAP7_75t_R + PLACED ( 12096 5400 ) N ;
+    # a flop without scan
     - stray DFFHQNx1_ASAP7_75t_R + PLACED ( 18036 1620 ) FS ;
     - tap0 TAPCELL_ASAP7_75t_R + FIXED ( 1296 1080 ) FS ;
     - tap1 TAPCELL_ASAP7_75t_R + FIXED ( 38016 1080 ) FS ;
@@ -62,6 +66,7 @@ PINS 14 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 36012 42 ) N ;
+    # lk_valid on the north edge
     - lk_valid + NET lk_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -108,6 +113,7 @@ SPECIALNETS 2 ;
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1296 1080 ) ( 38124 1080 )
       NEW M5 120 + SHAPE STRIPE ( 3000 1080 ) ( 3000 22680 )
       NEW M6 288 + SHAPE STRIPE ( 1296 3000 ) ( 38124 3000 )
+      # a supply strap on M7, above the partition's layers
       NEW M7 544 + SHAPE STRIPE ( 5000 1080 ) ( 5000 22680 ) ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1296 1350 ) ( 38124 1350 )
@@ -128,6 +134,7 @@ NETS 20 ;
     - q0a_buffered ( chain_buffer Y ) ( f0b SI ) + USE SIGNAL ;
     - q1a ( f1a QN ) ( f1b SI ) ( f1b D ) + USE SIGNAL ;
     - q2a ( f2a QN ) ( f2b SI ) ( f2b D ) + USE SIGNAL ;
+    # chain 3 misses the scan input of f3b
     - q3a ( f3a QN ) ( f3b D ) ( stray D ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( f0b QN ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) ( f1b QN ) + USE SIGNAL ;

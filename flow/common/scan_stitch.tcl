@@ -1,0 +1,217 @@
+# SCAN STITCH
+# Each chain runs out from its ports in one band of flops and back in the next, so that both ends
+# stay near the scan ports. Bands hold equal numbers of flops.
+set block [ord::get_db_block]
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set type [[$pin getMTerm] getSigType]
+        if {$type eq "CLOCK" || $next eq "NULL"} {
+          set next $pin
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc port_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Flops of one band in columns, up one column and down the next.
+proc band_order {flops forward} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set column [expr {int(floor($x / $::scan_column_width))}]
+    if {!$forward} {
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+  }
+  return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
+}
+
+proc split_even {items parts} {
+  set result {}
+  set count [llength $items]
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend result [lrange $items [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+  }
+  return $result
+}
+
+# Chains for the flops of one clock: bands by height, then each chain takes two neighbouring bands.
+proc flop_chains {flops chains start_east} {
+  set by_height [lmap item [lsort -index 1 -real [lmap flop $flops {list $flop [lindex [center $flop] 1]}]] {lindex $item 0}]
+  set result {}
+  foreach {outbound inbound} [split_even $by_height [expr {2 * [llength $chains]}]] {
+    set elements {}
+    foreach flop [concat [band_order $outbound [expr {!$start_east}]] [band_order $inbound $start_east]] {
+      lappend elements [list $flop SI QN]
+    }
+    lappend result $elements
+  }
+  return $result
+}
+
+proc drop_if_unused {net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach inst $drivers {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc output_net {element chain position} {
+  lassign $element inst input output
+  set iterm [$inst findITerm $output]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_chain${chain}_$position"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+proc connect_input {element net} {
+  lassign $element inst input output
+  set iterm [$inst findITerm $input]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    drop_if_unused $old
+  }
+  $iterm connect $net
+}
+
+proc stitch {chain elements} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach element $elements {
+    connect_input $element $net
+    set net [output_net $element $chain $position]
+    incr position
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  drop_if_unused $old
+  $port connect $net
+}
+
+# FLOPS BY CLOCK
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+  }
+}
+foreach domain [dict keys $domains] {
+  if {![dict exists $scan_domains $domain]} {
+    error "scan: [llength [dict get $domains $domain]] scan flops on clock '$domain', which has no chain"
+  }
+}
+
+# CHAINS
+set report [open $results/scan_chains.txt w]
+set start_east [expr {[lindex [port_center "scan_in\[0\]"] 0] > [ord::dbu_to_microns [[$block getCoreArea] xCenter]]}]
+foreach {domain chains} $scan_domains {
+  if {![dict exists $domains $domain]} {
+    error "scan: no scan flop on clock $domain"
+  }
+  foreach chain $chains elements [flop_chains [dict get $domains $domain] $chains $start_east] {
+    stitch $chain $elements
+    puts "scan: chain $chain on $domain, [llength $elements] flops"
+    foreach element $elements {
+      puts $report "$chain $domain [[lindex $element 0] getName]"
+    }
+  }
+}
+
+# CHAINS THROUGH PARTITIONS
+# Chain k runs through chain k of every partition, nearest port group first.
+if {[info exists partition_chains]} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+      lappend partitions $inst
+    }
+  }
+  foreach chain $partition_chains {
+    lassign [port_center "scan_in\[$chain\]"] x y
+    set left $partitions
+    set elements {}
+    while {[llength $left]} {
+      set best ""
+      foreach inst $left {
+        set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
+        set distance [expr {abs([ord::dbu_to_microns [$box xMin]] - $x) + abs([ord::dbu_to_microns [$box yMin]] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+          set best_x [ord::dbu_to_microns [$box xMin]]
+          set best_y [ord::dbu_to_microns [$box yMin]]
+        }
+      }
+      lappend elements [list $best "scan_in\[$chain\]" "scan_out\[$chain\]"]
+      set left [lsearch -all -inline -not -exact $left $best]
+      set x $best_x
+      set y $best_y
+    }
+    stitch $chain $elements
+    puts "scan: chain $chain through [lmap element $elements {[lindex $element 0] getName}]"
+    foreach element $elements {
+      puts $report "$chain $partition [[lindex $element 0] getName]"
+    }
+  }
+}
+close $report

@@ -1,0 +1,10 @@
+source flow/common/settings.tcl
+source flow/mvp_top/settings.tcl
+source flow/common/kit.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/2_pdn.odb
+read_kit_liberty SS
+read_liberty $::env(PARTITION_VIEWS)/${partition}_SS.lib
+read_sdc $::env(SDC)
+
+source flow/common/place.tcl

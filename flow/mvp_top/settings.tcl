@@ -1,0 +1,17 @@
+# FLOORPLAN
+set design                mvp_top
+set partition             mvp_table
+set partition_places      {u_table0 NW R0 u_table1 SW MX u_table2 NE MY u_table3 SE R180}
+set west_logic_width      10.8      ;# ring registers and scan ports ahead of the base table
+set trainer_width         32.4      ;# kept free of macros east of the middle
+
+# PINS
+set pin_file              flow/pins/mvp_top.pins
+
+# PLACEMENT
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+
+# SCAN
+set partition_chains      {0 1 2 3}
+set scan_domains          {core_clk {4 5 6} ring_clk {7}}
