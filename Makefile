@@ -9,7 +9,11 @@ EQUIV_DIR := build/equiv
 
 include tools/tools.mk
 
-.PHONY: kit synth-table synth-top check-macros check-macros-selftest equiv-table
+.PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
+        cases check-cases check-model bench bench-4state pins check-placed check-placed-selftest \
+        pictures signoff-function signoff-early ci
+
+all: bench check-macros pnr-top check-placed pictures
 
 # KIT
 # The script copies only the views whose content changed, and rewrites the manifest only then.
@@ -59,3 +63,72 @@ check-macros-selftest: $(KIT)/manifest.json
 equiv-table: $(TABLE_NETLIST)
 	$(call equivalence,mvp_table,core_clk)
 
+
+# REFERENCE MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed cases must equal what the generator writes now.
+check-cases:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -q --exclude=check_placed --exclude=withdrawn_macro.v tests/cases build/cases
+
+check-model:
+	$(PYTHON) model/test_model.py
+
+# TESTBENCH
+bench:
+	tb/run.sh all
+
+BENCH_FILES := $(filter-out rtl/models/%,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv) tb/models/icg_cell.sv tb/mvp_tb.sv
+TESTS := workload reset_core reset_ring flush ring loops slots collide classes window memory random
+
+bench-4state:
+	mkdir -p build/tb/four_state
+	printf '%s\n' $(BENCH_FILES) > build/tb/four_state/files.f
+	$(foreach test,$(TESTS),$(call four_state,build/tb/four_state/files.f,$(test)) && ) true
+
+# LAYOUT
+include tools/pnr.mk
+
+pins: flow/pins/mvp_top.pins
+
+flow/pins/mvp_top.pins: flow/pins/make_pins.py rtl/mvp_top.sv
+	$(PYTHON) flow/pins/make_pins.py -o $@
+
+CHECK_PLACED := $(PYTHON) scripts/check_placed.py --kit $(KIT)
+
+check-placed: $(TABLE_DIR)/3_place.odb
+	$(CHECK_PLACED) --level mvp_table --def $(TABLE_DIR)/3_place.def
+	if [ -f $(TOP_DIR)/3_place.def ]; then \
+	  $(CHECK_PLACED) --level mvp_top --def $(TOP_DIR)/3_place.def --lef $(VIEWS_DIR)/mvp_table.lef; fi
+
+# The check must pass the good case and fail the bad one on exactly the listed checks.
+check-placed-selftest: $(KIT)/manifest.json
+	$(CHECK_PLACED) --level mvp_table --def tests/cases/check_placed/good.def --lef tests/cases/check_placed/cells.lef
+	! $(CHECK_PLACED) --level mvp_table --def tests/cases/check_placed/bad.def --lef tests/cases/check_placed/cells.lef \
+	  > build/check_placed_bad.txt
+	grep '^FAIL [a-z]' build/check_placed_bad.txt | awk '{print $$2}' | tr -d ':' | sort \
+	  | diff - <(sort tests/cases/check_placed/bad.expect)
+
+PICTURE = KIT_DIR=$(KIT) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+
+pictures: $(TABLE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	DEF=$(TABLE_DIR)/3_place.def IMAGE=$(TABLE_DIR)/3_place.png RESOLUTION=0.1 $(PICTURE)
+	DEF=$(TOP_DIR)/3_place.def IMAGE=$(TOP_DIR)/3_place.png RESOLUTION=0.25 BLOCK_LEF=$(VIEWS_DIR)/mvp_table.lef $(PICTURE)
+
+# SIGN-OFF
+SIGNOFF_THREADS ?= 8
+
+signoff-function:
+	signoff run signoff/mvp_table.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function_table
+	signoff run signoff/mvp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function_top
+
+signoff-early: $(TABLE_DIR)/3_place.def $(TOP_NETLIST)
+	signoff run signoff/mvp_table.toml --early $(TABLE_DIR)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early_table
+	signoff run signoff/mvp_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out build/signoff/early_top
+
+# CONTINUOUS INTEGRATION
+ci: check-model check-cases signoff-function check-macros-selftest check-placed-selftest \
+    pnr-table check-macros equiv-table signoff-early check-placed
