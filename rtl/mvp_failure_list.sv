@@ -1,6 +1,6 @@
 // Failure list of blocks that mispredicted while confident.
 module mvp_failure_list #(
-  parameter int FAILURE_ENTRIES = 64
+  parameter int FAILURE_ENTRIES = 32
 ) (
   input  logic          core_clk,
   input  logic          rst,

@@ -1,6 +1,6 @@
 // Value predictor top: lookup front end, select, window and trainer around four tagged tables.
 module mvp_top #(
-  parameter int FAILURE_ENTRIES = 64
+  parameter int FAILURE_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,

@@ -1,6 +1,6 @@
 // Speculative window of the 64 blocks in flight, with its flush, in-flight count and training selection.
 module mvp_window #(
-  parameter int FAILURE_ENTRIES = 64
+  parameter int FAILURE_ENTRIES = 32
 ) (
   input  logic          core_clk,
   input  logic          rst,                  // synchronous, active high

@@ -20,9 +20,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "mvp_table"
-lef = "build/pnr/mvp_table/mvp_table.lef"
+lef = "build/pnr/mvp_table/abstract/mvp_table.lef"
 gds = "build/pnr/mvp_table/final.gds"
-lib = { slow = "build/pnr/mvp_table/mvp_table_slow.lib", typical = "build/pnr/mvp_table/mvp_table_typical.lib", fast = "build/pnr/mvp_table/mvp_table_fast.lib" }
+lib = { slow = "build/pnr/mvp_table/abstract/mvp_table_SS.lib", typical = "build/pnr/mvp_table/abstract/mvp_table_TT.lib", fast = "build/pnr/mvp_table/abstract/mvp_table_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -53,3 +53,10 @@ reason = "configuration handshake between ring_clk and core_clk"
 scheme = "qualified"
 from = ["u_config_ring.shadow"]
 reason = "the shadow is held while a copy is pending and is copied on the synchronized request"
+
+# scan ports in functional mode, where scan_en holds them idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
