@@ -84,7 +84,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "mvp_table"
   ],
   "platform": "asap7",
   "flow": {
