@@ -46,14 +46,14 @@ Window IDs
 
 Window IDs are implicit. The n-th accepted lookup after a flush to W gets W + n - 1 mod 64, and after a core reset the numbering starts at 0. Rename must keep the same count. A lookup sampled in the same cycle as a flush is discarded and takes no ID, so fetch must not present its first lookup of the new path with the flush.
 
-The core must hold at most 64 blocks between a block's lookup and its last validation or flush. A flush to W discards the IDs from W up to the youngest, the lookups among them still in the pipeline, and their results waiting in the validation buffer. A flush to the next ID to be allocated discards nothing. A flush to a block whose training has already begun discards every block in the window.
+The core must hold at most 64 blocks between a block's lookup and its last validation or flush. A flush to W discards the IDs from W up to the youngest, the lookups among them still in the pipeline, and their results waiting in the validation buffer. A flush to the next ID to be allocated discards nothing, unless 64 blocks are waiting, in which case it discards all of them. A flush to a block whose training has already begun discards every block in the window.
 
 After a core reset the predictor numbers lookups from 0 but ignores every result until the first flush, which sets the numbering on both sides and discards every block and every lookup in the pipeline. Without this rule a predictor reset alone would train one block's results into another.
 
 Results
 ~~~~~~~
 
-A result trains its block only while the block waits for training, that is until every slot of its entry has a result or 48 cycles after its lookup was sampled, whichever comes first. Results that come later are ignored. A block has four slots, so results at more than four positions are ignored beyond the fourth.
+A result trains its block only while the block waits for training, that is until every slot of its entry has a result or until the block times out, 48 cycles after its lookup's line. A result must be sampled at most 46 lines after its block's lookup to be written before the time-out, and only then when its slot memory's buffer is empty. Results that come later are ignored. A block has four slots, so results at more than four positions are ignored beyond the fourth.
 
 Partition ports
 ---------------
@@ -187,4 +187,4 @@ The testbench and the reference model share two text files per test in ``tests/c
 
 The ``ring`` field is 0 or a 56-bit value with bit 56 set. A value tells the testbench to start shifting it into the ring at that line and to pulse ``ring_upd`` after the last shift. The generator leaves the 600 lines that follow free of lookups, results and flushes, and the model applies the new configuration 560 lines after the start.
 
-``NAME.exp`` has one line per core cycle, line n giving the outputs after E\ :sub:`n`: ``pred_valid pred_confident pred_value`` in hexadecimal. A comment line ``# figure NAME VALUE`` carries a figure that the model computed.
+``NAME.exp`` has one line per core cycle, line n giving the outputs after E\ :sub:`n`: ``pred_valid pred_confident pred_value`` in hexadecimal. A comment line ``# figure NAME VALUE`` carries a figure that the model computed, and ``# window FIRST LAST`` gives the output lines (counted from 1, both included) over which the workload's lookup rate is measured.

@@ -37,7 +37,7 @@ write-buffer rows           4     per tagged table
 validation buffer depth     4     results per slot memory
 training time-out           48    cycles from a lookup to its forced training
 initialization sweep        256   cycles, and 260 lines of lookups without prediction
-``FAILURE_ENTRIES``         64    failure-list entries, accepted 32 to 96
+``FAILURE_ENTRIES``         32    failure-list entries, accepted 32 to 96
 block signature             16    bits
 =========================== ===== =====================================================
 
@@ -327,3 +327,146 @@ window memory             4 x 64x64 1R1W        unchanged                       
 Memory map of the rebank: in a partition bank, ``u_value_lo`` holds bits 63:0 of the 128-bit value word (slots 0 and 1) and ``u_value_hi`` bits 127:64 (slots 2 and 3), at the same row address, with the same enable and write enable. In base bank k, ``u_bank<k>_lo`` holds slots 0 and 1 and ``u_bank<k>_hi`` slots 2 and 3. The halves are read and written in the same cycle, so the prediction stream equals that of the original banking.
 
 The project's own simulation models replace the kit's. They overwrite on a write, return X on a read with the enable low, and return X after a write.
+
+Timing budgets
+--------------
+
+At the slow corner a cycle is 1,250 ps less 38 ps of setup uncertainty and the 5% derate. Port budgets count from the mean clock arrival at the registers, so the clock tree's insertion delay is not in them. The port registers must stay within 30 ps of that mean. At the top, fetch inputs leave 649 ps to reach their S0 flop, execute inputs 527 ps and flush 712 ps, and outputs leave 587 ps from the output flop's clock to the pin. The input and output flops sit at the north side of the spine under their pins.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is closed on its own, against delays at its pins that stand for
+the top's side of each path. Every budget counts from the mean clock arrival
+at the partition's registers (``at_mean_arrival core_clk``). The top builds
+its tree to the latency of the partition views, so the top's spine flops and
+the partition's flops see the same mean edge, within the 30 ps that port
+registers may stray from it.
+
+Every partition port meets a spine flop of the top through about 100 um of
+wire. We timed the pieces of such a path once in OpenSTA at the slow corner
+(SS, 0.63 V, 100 C), with RVT cells, the 5% late derate and the platform's
+signal wire of 32.3 ohm and 0.173 fF per um, laid as a ten-segment RC line.
+
+======================================================  ==========
+Piece                                                   Delay (ps)
+======================================================  ==========
+DFFHQNx2 clock to QN, into a BUFx4                      83
+BUFx4 driving 100 um of wire                            64
+100 um of wire                                          30
+BUFx4 at the far end, with the 107 ps slew of the wire  72
+Partition S5 flop and BUFx4 port buffer into 10 fF      148
+======================================================  ==========
+
+Inputs
+^^^^^^
+
+``lk_*`` leave the top's S1 flops, ``tr_*`` its trainer flops and
+``core_rst_n`` its reset register, all on the spine. Each reaches the
+partition pin after 83 + 64 + 30 = 177 ps. With 30 ps for the launching flop's
+offset from the mean arrival, that is 207 ps. We set 250 ps. The 43 ps left
+over pays for a repeater or a detour, and for the slow edge that the first
+gate inside sees, since the partition itself is timed with an ideal BUFx4 at
+its pins. The partition keeps 1250 - 38 - 250 = 962 ps before its first flop,
+which only decodes the record write, enables the S3 clock gate and loads the
+S3 flops.
+
+``cfg_*`` come from the quasi-static configuration registers at the west end
+of the spine, up to about 250 um from the partition pins. That is 83 ps of
+flop, 2.5 x 94 ps of buffered wire and 30 ps of offset, about 350 ps, and we
+set 400 ps. ``cfg_enable`` gates the S4 hit and ``cfg_threshold`` enters the
+write buffer, and both have 812 ps inside.
+
+Outputs
+^^^^^^^
+
+``pt_*`` leave the S5 output flops, so the partition needs only its flop and
+a port buffer, 148 ps. The output delay is 950 ps, which leaves the partition
+1250 - 38 - 950 = 262 ps and 114 ps of margin. The top receives the value
+950 - 38 = 912 ps before its S6 flops sample. It spends about 100 ps on the
+wire and the receiving buffer, 30 ps on the capturing flop's offset and about
+10 ps on setup, so about 770 ps remain for the longest-match select and the
+confidence and failure-list gating of S6.
+
+Summary
+^^^^^^^
+
+=========================  =========  =================  ===============  ===============
+Ports                      Direction  Top end            Func max (ps)    Partition keeps
+=========================  =========  =================  ===============  ===============
+``lk_*``                   in         S1 flops           250              962 ps
+``tr_*``                   in         trainer flops      250              962 ps
+``core_rst_n``             in         reset register     250              962 ps
+``cfg_*``                  in         config registers   400              812 ps
+``pt_*``                   out        S6 flops           950              262 ps
+``scan_in*``               in         scan chain         500              712 ps
+``scan_out*``              out        scan chain         500              712 ps
+=========================  =========  =================  ===============  ===============
+
+Every minimum delay is 0 ps. In ``shift`` mode every port takes 40% of the
+10 ns period (4,000 ps), as at the top, and the scan ports take the same share
+of the core period in ``func``. ``scan_en`` carries no budget because case
+analysis holds it in both modes.
+
+Each level subtracts the 38 ps setup uncertainty on its own side of the pin,
+so a path across the boundary carries it twice. We keep the second 38 ps as
+margin for the latency mismatch between the partition views and the layout.
+The budgets rest on estimated wires and an estimated S6 depth, and they are
+derived again from the top's first placement.
+
+Size
+----
+
+We counted the cells of each level at its first synthesis (slow corner, registers kept, clock gates kept, macros not counted) and then set ``FAILURE_ENTRIES``. The runs are recorded in ``runs/``.
+
+=================== ================= ================= ====================
+level               cells             flops             planned
+=================== ================= ================= ====================
+``mvp_table``       10,501            3,154             about 24,000
+``mvp_top`` (64)    77,997            14,135            about 19,000
+``mvp_top`` (32)    73,859            13,526            about 19,000
+four tables and top 115,863 (at 32)                     about 115,000
+=================== ================= ================= ====================
+
+Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The planned sizes in this document are corrected to these counts. The top's count stays above the ``cells`` ceiling of its limits, and that item is open.
+
+Floorplan
+---------
+
+The floorplan scripts size both levels from the measured cell area at 54% utilization, counting every flop as its scan twin and adding the growth that placement showed (9% in a partition, 31% at the top). The figures below are from the placement of the netlists above (run ``r03`` in ``runs/``).
+
+================================ ==========================================
+item                             value
+================================ ==========================================
+partition die                    230.424 x 59.400 um, 54.0% utilization
+partition macros                 4,915.7 um2 (8 macros along the north edge)
+top die                          475.146 x 206.820 um, 2.297 to 1
+top core                         472.554 x 204.660 um
+spine height                     85.86 um
+channel between partitions       11.69 um
+top utilization (outside the     53.5%
+partition outlines)
+================================ ==========================================
+
+The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 pins lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate. The base table's eight macros stand at the west end of the spine and the four window memories east of the middle, with no macro between the middle and the trainer.
+
+The north edge carries 1,240 pins on M7. The edge has 7,424 M7 tracks, of which 6,295 are free after the corner keep-outs and the strap windows, and the pins take every fifth free track (0.32 um). The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
+
+A trial global route of the top found no overflowing edge, but 14% of the die above the capacity that detailed routing can fill, with a peak of 142% where the four port groups meet the north channel. That region is the first to watch in routing.
+
+Clocks, scan and power
+----------------------
+
+``core_clk`` enters on the west edge in the spine and runs along the spine to its middle, where the four partition clock pins and the spine's clusters branch. The SRAM clock pins hang on the register tree. Each partition balances its own tree, and the top's tree allows for the latency in the partition views. ``ring_clk`` serves only the ring registers at the west end. Clock gating is by ``mvp_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: 74 gates in a partition and 292 at the top.
+
+Scan is full. Flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. A partition has four chains on ``scan_in[3:0]`` (788 or 789 flops each). At the top, chains 0 to 3 run through the four partitions' chain k, chains 4 to 6 hold the top's ``core_clk`` flops and chain 7 its ``ring_clk`` flops. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree.
+
+The static IR drop is at most 2.5% per rail in total, shared as 1.0% for a partition (fed at its M6 pins) and 1.5% for the top (fed at its M9 straps). The partition grid has M1 rails with M5 and M6 straps, and the top adds M7, M8 and M9 straps over the whole die.
+
+Limitations
+-----------
+
+* The latency class stands in for the op kind, because the lanes carry no op type. A dependent ALU op validated just after its load is classed with loads and gets the load's odds. The integration notes ask for a class field on each lane.
+* A request that finds neither its row nor a free bank is dropped, and its block then predicts one stride short until its row trains again.
+* A flush back past blocks that have already trained leaves their training in the tables.
+* The window's 64 entries bound the blocks in flight, and a result more than 46 lines after its lookup is lost.
