@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
         cases check-cases check-model bench bench-4state pins check-placed check-placed-selftest \
-        pictures signoff-function signoff-early ci
+        pictures signoff-function signoff-early ci ci-steps
 
 all: bench check-macros pnr-top check-placed pictures
 
@@ -130,5 +130,10 @@ signoff-early: $(TABLE_DIR)/3_place.def $(TOP_NETLIST)
 	signoff run signoff/mvp_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out build/signoff/early_top
 
 # CONTINUOUS INTEGRATION
-ci: check-model check-cases signoff-function check-macros-selftest check-placed-selftest \
-    pnr-table check-macros equiv-table signoff-early check-placed
+CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest signoff-function \
+            pnr-table check-macros equiv-table signoff-early check-placed
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
