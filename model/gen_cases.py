@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import heapq
+import io
 import os
 import random
 import sys
@@ -119,33 +120,37 @@ def table_rows(address, history):
     return [model.table_index_and_tag(address, history, DEFAULT_LENGTHS[t])[0] for t in range(model.TABLES)]
 
 
-def choose_loop(start, branches, bank_rule, avoid=()):
+def choose_loop(start, branches, bank_rule, avoid=(), period=None):
+    # With a period, block k also runs at k + period, k + 2 x period and so on, under other histories,
+    # and the bank rule holds for each of them.
     histories = loop_histories(branches)
+    period = period or len(branches)
     addresses = []
     used_rows = [set() for _ in range(model.TABLES)]
     used_signatures = set(model.signature_of(address) for address in avoid)
     used_base = set(model.base_index_of(address) for address in avoid)
     candidate = start
     chosen = []
-    for block in range(len(branches)):
+    for block in range(period):
         for _attempt in range(1 << 16):
-            rows = table_rows(candidate, histories[block])
+            contexts = [table_rows(candidate, history) for history in histories[block::period]]
             signature = model.signature_of(candidate)
             base = model.base_index_of(candidate)
             good = (signature not in used_signatures and base not in used_base
-                    and all(rows[t] not in used_rows[t] for t in range(model.TABLES))
-                    and bank_rule(block, rows, chosen))
+                    and all(rows[t] not in used_rows[t] for rows in contexts for t in range(model.TABLES))
+                    and all(bank_rule(block, rows, chosen) for rows in contexts))
             if good:
                 break
             candidate += 32
         else:
             raise CaseError('no address fits the bank rule for block %d' % block)
-        chosen.append(rows)
+        chosen.append(contexts[0])
         addresses.append(candidate)
         used_signatures.add(signature)
         used_base.add(base)
-        for t in range(model.TABLES):
-            used_rows[t].add(rows[t])
+        for rows in contexts:
+            for t in range(model.TABLES):
+                used_rows[t].add(rows[t])
         candidate += 32
     return addresses
 
@@ -328,9 +333,28 @@ class Case:
         self.name = name
         self.core = core
         self.comment = comment
-        self.predictor, self.outputs = model.run(core.lines)
+        self.trace = io.StringIO()
+        self.predictor, self.outputs = model.run(core.lines, trace=self.trace)
         self.figures = {}
         self.window = None
+
+    def trace_lookups(self, address):
+        # (line, blocked, provider of its training) for each lookup of the address, from the model's trace
+        lookups = []
+        waiting = {}
+        for text in self.trace.getvalue().splitlines():
+            words = text.split()
+            if words[1] == 'lookup':
+                waiting.pop(int(words[4]), None)
+                if int(words[2], 16) == address:
+                    item = [int(words[0]), words[-1] == 'blocked', None]
+                    lookups.append(item)
+                    waiting[int(words[4])] = item
+            elif words[1] == 'train':
+                item = waiting.pop(int(words[3]), None)
+                if item is not None:
+                    item[2] = int(words[5])
+        return lookups
 
     def output(self, instance):
         return self.outputs[instance.line + PIPELINE - 1]
@@ -465,7 +489,38 @@ def case_loops():
     wide_lines = (issued[0].line, issued[-1].line)
     core.drain()
 
-    case = Case('loops', core, 'Stride loops of one, two, three and 32 blocks, and a full write buffer.')
+    # TABLE 2 AT HALF RATE
+    # The head's branch reaches the last five blocks 13 to 17 branches back, past table 1's 12 bits, so
+    # their values follow it in table 2. It changes every second pass, not every pass, because the
+    # previous pass is still in flight at each lookup and the tables predict from the one before. A
+    # lookup every other line leaves S3 idle in the cycles between, where table 2 reads and writes back
+    # rows of bank 1, the bank of all five.
+    followers = 5
+    passes = [0, 0, 1, 1]
+    branches = []
+    for outcome in passes:
+        branches += [outcome] + [0] * (13 + followers)
+    on_bank1 = lambda block, rows, chosen: block <= 13 or rows[2] & 1 == 1
+    addresses = choose_loop(0x0000_A200_0000, branches, on_bank1, period=14 + followers)
+    head = Block(addresses[0], [], 0, 'head')
+    chain = [Block(address, [], 0, 'chain-%d' % k) for k, address in enumerate(addresses[1:14])]
+    tails = []
+    for k, address in enumerate(addresses[14:]):
+        values = Sequence([(k + 1) << (12 + 4 * passes[n % 4]) for n in range(4096)])
+        tails.append(Block(address, [((2 * k) % 8, values, late)], 0, 'tail-%d' % k))
+    half_rate = []
+    for iteration in range(72):
+        head.branch = passes[iteration % 4]
+        for block in [head] + chain + tails:
+            instance = core.step(block)
+            if block in tails and iteration >= 60:
+                half_rate.append(instance)
+            core.idle(1)
+    steady.append(('table 2 at half rate', half_rate))
+    core.drain()
+
+    case = Case('loops', core, 'Stride loops of one, two, three and 32 blocks, a full write buffer, and '
+                'blocks that only tables 2 and 3 tell apart, at half rate.')
     for label, instances in steady:
         check_steady(case, label, instances)
     for label, instances in weak:
@@ -473,6 +528,11 @@ def case_loops():
     case.figures = case.standard_figures()
     case.figures['wbuf_drops_wide_loop'] = case.table_drops(wide_lines[0], wide_lines[1] + 60)
     case.figures['wbuf_drops_full_buffer'] = case.table_drops(full_lines[0], full_lines[1] + 60)
+    for block in tails:
+        providers = [provider for line, _blocked, provider in case.trace_lookups(block.address)
+                     if line >= half_rate[0].line and provider is not None]
+        require(providers and set(providers) == {2}, 'loops: %s not provided by table 2 (%s)'
+                % (block.name, providers))
     return case
 
 
@@ -811,13 +871,65 @@ def case_collide():
         if burst == 8:
             fives_start = core.now
     core.idle(10)
+
+    # LAST RESULT ON EACH LANE
+    # A block with four values gets three results, then its last one behind k results of younger blocks,
+    # so it arrives on lane k and readies the block. Every ninth round four results on slot memory 3 come
+    # first, so the last one is dropped and its untrained mark readies the block instead. The blocks of
+    # the bursts time out first, so that the block is the oldest waiting one when its last result comes.
+    core.idle(model.TRAINING_TIMEOUT)
+    lanes_start = core.now
+    four = Block(0x0000_6790_0000, [(p, Stride(p << 12, 3 + p), None) for p in range(4)], None, 'four')
+    others = [Block(0x0000_6790_0400 + 0x20 * k, [(4 + p, Constant(0x700 * k + p), None) for p in range(4)],
+                    [None, 0][k % 2], 'others-%d' % k) for k in range(4)]
+    last_results = []
+    for round_number in range(99):
+        lane = round_number % 9
+        dropping = lane == 8
+        last = core.step(four, results=False)
+        younger = [core.step(block, results=False) for block in others]
+        due = last.line + PIPELINE + 3
+        for position in range(3):
+            core.schedule(last, position, four.outputs[position][1].value(last.serial), due)
+        ahead = []
+        for instance in younger:
+            for position, source, _latency in instance.block.outputs:
+                ahead.append((instance, position, source.value(instance.serial)))
+        if dropping:
+            first = [item for item in ahead if item[1] == 7]
+            rest = [item for item in ahead if item[1] != 7]
+        else:
+            first = ahead[:lane]
+            rest = ahead[lane:]
+        for instance, position, value in first:
+            core.schedule(instance, position, value, due + 2)
+        core.schedule(last, 3, four.outputs[3][1].value(last.serial), due + 2)
+        for instance, position, value in rest:
+            core.schedule(instance, position, value, due + 3)
+        last_results.append((last, due + 2, len(first)))
+        core.until(last.line + 20)
+    core.drain()
+    core.idle(10)
+
     case = Case('collide', core, 'Bursts of eight and of five results a line on one slot memory at one '
-                'lookup a line.')
+                'lookup a line, then the last result of a block on each lane.')
     drops = case.predictor.vbuf_drop_lines
     require(drops, 'collide: the validation buffer never dropped')
+    lane_drops = [n for n in drops if n >= lanes_start]
+    require(len(lane_drops) == 11, 'collide: %d drops where 11 last results should drop' % len(lane_drops))
+    trainings = [(int(words[0]), int(words[3])) for words in map(str.split, case.trace.getvalue().splitlines())
+                 if words[1] == 'train']
+    for instance, line, lane in last_results:
+        sampled = core.lines[line - 1]
+        on_lane = ((sampled.exe_wid >> (6 * lane)) & 0x3F, (sampled.exe_slot >> (3 * lane)) & 7)
+        require(on_lane == (instance.wid, 3),
+                'collide: the last result of line %d is not on lane %d' % (line, lane))
+        trained = [n for n, wid in trainings if wid == instance.wid and n > line]
+        require(trained and trained[0] <= line + 4,
+                'collide: block of line %d not trained soon after its last result' % instance.line)
     case.figures = case.standard_figures()
     case.figures['vbuf_drops_bursts_of_8'] = sum(1 for n in drops if n < fives_start)
-    case.figures['vbuf_drops_bursts_of_5'] = sum(1 for n in drops if n >= fives_start)
+    case.figures['vbuf_drops_bursts_of_5'] = sum(1 for n in drops if fives_start <= n < lanes_start)
     return case
 
 
@@ -840,13 +952,49 @@ def case_classes():
             issued.append(core.step(block))
             core.idle(1)
     core.drain()
+
+    # CONFIDENT MISSES
+    # Long loads always increment, so each block is confident again a few trainings after a jump of its
+    # value, and its failure-list entry counts down and releases it. A jump is too wide for a stride,
+    # so the slot predicts the new value from its next training. Each block comes back every 64 lines,
+    # after its previous instance has trained. The 16 blocks jump together every 12 instances, so the
+    # insertions wrap the list, and the second jump of some blocks lands while they are blocked.
+    jumps = []
+    for number in range(16):
+        jump_at = [12, 24, 36, 48] + [30] * (number % 4 == 0)
+        values = Sequence([0x1_0000 * (number + 1) + 0x40_0000 * sum(1 for n in jump_at if serial >= n)
+                           for serial in range(4096)])
+        jumps.append(Block(0x0000_78A0_0000 + 0x20 * number, [(number % 8, values, 30)], None,
+                           'jumps-%d' % number))
+    for _ in range(64):
+        for block in jumps:
+            core.step(block)
+            core.idle(3)
+    core.drain()
+
     case = Case('classes', core, 'A load, an independent ALU op and a dependent ALU op one line after the '
-                'load, with the load at 12, 20, 32 and 38 lines after the lookup.')
+                'load, with the load at 12, 20, 32 and 38 lines after the lookup, then loads that jump '
+                'while confident.')
     case.figures = case.standard_figures()
     for klass in range(4):
         case.figures['validated_class%d' % klass] = case.predictor.classes_validated[klass]
         case.figures['increments_class%d' % klass] = case.predictor.increments_granted[klass]
     case.figures.update(case.accuracy_figures(issued[-400:]))
+
+    # Every stretch of blocked lookups of a block must end in a lookup that shows its load confident.
+    releases = 0
+    for block in jumps:
+        position = block.outputs[0][0]
+        lookups = case.trace_lookups(block.address)
+        for before, after in zip(lookups, lookups[1:]):
+            if before[1] and not after[1]:
+                releases += 1
+                shown = case.outputs[after[0] + PIPELINE - 1][1] >> position & 1
+                require(shown, 'classes: %s released at line %d without a confident load'
+                        % (block.name, after[0]))
+        require(not lookups[-1][1], 'classes: %s still blocked at the end' % block.name)
+    require(releases > model.FAILURE_ENTRIES, 'classes: %d releases from the failure list' % releases)
+    case.figures['failure_list_releases'] = releases
     return case
 
 
@@ -934,8 +1082,29 @@ def case_memory():
             issued.append(core.step(block))
             core.idle(1)
     core.drain()
+
+    # UPPER HALVES THAT WRAP THE BUFFER
+    # One load's upper half takes 40 values in turn, so each of its trainings replaces an entry of the
+    # high-half buffer, and the entry of the other load's fixed upper half is replaced every 32 of them.
+    uppers = Sequence([((0x1234 + 0x111 * (n % 40)) << 32) | 0x100 for n in range(4096)])
+    turning = Block(0x0000_9AD0_0000, [(1, uppers, ALU)], None, 'turning')
+    fixed = 0x7654_3210_0000_0040
+    kept = Block(0x0000_9AD0_0020, [(6, Constant(fixed), ALU)], None, 'kept')
+    wrapped = []
+    for _ in range(120):
+        core.step(turning)
+        core.idle(1)
+        wrapped.append(core.step(kept))
+        core.idle(1)
+    core.drain()
+
     case = Case('memory', core, 'Strides of 3 then 4, alternating bit patterns, a moved offset and two '
-                'blocks on one base row, over reused rows and window IDs.')
+                'blocks on one base row, over reused rows and window IDs, then upper halves that wrap the '
+                'high-half buffer.')
+    predicted = [case.prediction(instance, 6) for instance in wrapped]
+    replaced = sum(1 for valid, _confident, value in predicted
+                   if valid and value != fixed and value & model.MASK32 == fixed & model.MASK32)
+    require(replaced >= 2, 'memory: the high-half entry of the fixed load was never replaced')
     check_steady(case, 'stride of 3 then 4', [i for i in issued[-150:] if i.block is blocks[0]],
                  need_confident=False)
     for instance in issued[-150:]:
@@ -944,6 +1113,7 @@ def case_memory():
                 require(case.prediction(instance, position)[2] == value,
                         'memory: stride of 4 mispredicted at line %d' % instance.line)
     case.figures = case.standard_figures()
+    case.figures['high_half_replaced'] = replaced
     return case
 
 
