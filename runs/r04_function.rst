@@ -22,7 +22,19 @@ The sign-off command's function checks then passed::
   mvp_top:   PASS lock, PASS design (14 items), PASS bench (16 items), PASS mutants (2 items, 420 s)
   figures: bench_lookup_rate_pct=100 bench_latency_cycles=9 bench_vbuf_drops=124
 
-Five mutants survived within the bars: a failure-list entry that never expires, a changed failure-list renewal count, the validation lanes' drop mark stuck, bank 1 of table 2 seen busy when idle, and a changed high-half replacement order. Each gets a better test in the generated cases.
+Five mutants survived within the bars. Each got a better test in the generated cases, and each mutation was then made by hand in a copy of the RTL and run against the twelve runs:
+
+=========================================================== ================== =========================
+mutant                                                      killed by          first mismatch
+=========================================================== ================== =========================
+failure-list entry never expires (6), every entry alone     ``classes``        line 3076, confident 0
+renewed entry gets count 2 (109), every entry alone         ``classes``        line 3012, confident 1
+lane drop mark stuck (26), every lane alone                 ``collide``        line 1754, value 0
+bank 1 of table 2 busy when idle (90), every table and bank ``loops``          line 3287, value
+high-half replacement order (94)                            none               none
+=========================================================== ================== =========================
+
+Mutant 94 changes the round-robin order of the high-half buffer, but its pointer still visits all 32 entries in a fixed cycle from reset. The pointer is only a label, stored in a slot and read back at the same entry, and entries never hold equal values, so every state of the mutant is the original's with entries renamed and no output can differ. A pointer that skips entries is caught by ``memory`` and ``random``. The sign-off command's mutant check has not been rerun on the new cases.
 
 The same run found that a blocked block could never count its failure-list entry down, because its slots were never confident. The window's confident bit now ignores the block, and only ``pred_confident`` keeps it.
 
