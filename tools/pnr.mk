@@ -17,19 +17,25 @@ PNR_COMMON     := flow/common/settings.tcl flow/common/kit.tcl
 PNR_FLOORPLAN  := $(PNR_COMMON) flow/common/sizes.tcl flow/common/macros.tcl flow/common/pins.tcl \
                   flow/common/scan_swap.tcl
 PNR_PLACE      := $(PNR_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl
+PNR_STAGE      := $(PNR_COMMON) flow/common/load.tcl flow/common/report.tcl
 
 # $(call pnr_run,level folder,script,log name,extra environment)
+# A stage fails on a constraint that matches nothing. STA-1122 is left out: it tells of a fast-corner
+# Liberty arc that the slow corner's cell lacks, in sessions that load both.
 define pnr_run
 	@mkdir -p $(1)
 	KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) $(4) $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(1)/$(3).log 2>&1 \
 	  || { tail -20 $(1)/$(3).log; exit 1; }
-	! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches no|no such|does nothing)' $(1)/$(3).log
+	! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches no|no such|does nothing)' $(1)/$(3).log \
+	  | grep -v 'STA-1122'
 endef
 
-.PHONY: pnr-table pnr-top pnr-views
+.PHONY: pnr-table pnr-table-route pnr-top pnr-top-route pnr-views
 pnr-table: $(TABLE_DIR)/3_place.odb
+pnr-table-route: $(TABLE_DIR)/6_final.odb
 pnr-views: $(VIEWS_DIR)/mvp_table.lef $(VIEWS_DIR)/mvp_table_SS.lib $(VIEWS_DIR)/mvp_table_FF.lib $(VIEWS_DIR)/mvp_table_TT.lib
 pnr-top: $(TOP_DIR)/3_place.odb
+pnr-top-route: $(TOP_DIR)/6_final.odb
 
 # PARTITION
 $(TABLE_DIR)/1_floorplan.odb: flow/mvp_table/floorplan.tcl flow/mvp_table/settings.tcl $(PNR_FLOORPLAN) \
@@ -43,10 +49,27 @@ $(TABLE_DIR)/3_place.odb: flow/mvp_table/place.tcl flow/mvp_table/settings.tcl $
     $(TABLE_DIR)/2_pdn.odb
 	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/place.tcl,3_place,SDC=$(TABLE_SDC))
 
+TABLE_STAGE    = LEVEL=mvp_table SDC=$(TABLE_SDC) INPUT=$(1)
+TABLE_DEPS     := flow/mvp_table/settings.tcl $(PNR_STAGE) $(TABLE_SDCS)
+
+$(TABLE_DIR)/4_cts.odb: flow/common/cts.tcl $(TABLE_DEPS) $(TABLE_DIR)/3_place.odb
+	$(call pnr_run,$(TABLE_DIR),flow/common/cts.tcl,4_cts,$(call TABLE_STAGE,3_place))
+
+$(TABLE_DIR)/5_1_global.odb: flow/common/global_route.tcl $(TABLE_DEPS) $(TABLE_DIR)/4_cts.odb
+	$(call pnr_run,$(TABLE_DIR),flow/common/global_route.tcl,5_1_global,$(call TABLE_STAGE,4_cts))
+
+$(TABLE_DIR)/5_route.odb: flow/common/route.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_1_global.odb
+	$(call pnr_run,$(TABLE_DIR),flow/common/route.tcl,5_route,$(call TABLE_STAGE,5_1_global))
+
+$(TABLE_DIR)/6_final.odb: flow/common/finish.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_route.odb
+	$(call pnr_run,$(TABLE_DIR),flow/common/finish.tcl,6_final,$(call TABLE_STAGE,5_route))
+
+$(TABLE_DIR)/6_final.def $(TABLE_DIR)/6_final.spef $(TABLE_DIR)/6_final.v: $(TABLE_DIR)/6_final.odb
+
 # One session a corner, since a model written with several corners loaded takes the slow
-# corner's clock-to-output into every one.
-$(VIEWS_DIR)/mvp_table_%.lib: flow/mvp_table/abstract.tcl $(PNR_COMMON) $(TABLE_SDCS) $(TABLE_DIR)/3_place.odb
-	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/abstract.tcl,4_abstract_$*,SDC=$(TABLE_SDC) CORNER=$*)
+# corner's clock-to-output into every one. The views come from the routed partition.
+$(VIEWS_DIR)/mvp_table_%.lib: flow/mvp_table/abstract.tcl $(PNR_COMMON) $(TABLE_SDCS) $(TABLE_DIR)/6_final.odb
+	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/abstract.tcl,7_abstract_$*,SDC=$(TABLE_SDC) CORNER=$* INPUT=6_final)
 
 $(VIEWS_DIR)/mvp_table.lef: $(VIEWS_DIR)/mvp_table_SS.lib
 
@@ -61,3 +84,21 @@ $(TOP_DIR)/2_pdn.odb: flow/common/pdn_top.tcl flow/mvp_top/settings.tcl $(PNR_CO
 $(TOP_DIR)/3_place.odb: flow/mvp_top/place.tcl flow/mvp_top/settings.tcl $(PNR_PLACE) $(TOP_SDCS) \
     $(TOP_DIR)/2_pdn.odb $(VIEWS_DIR)/mvp_table_SS.lib
 	$(call pnr_run,$(TOP_DIR),flow/mvp_top/place.tcl,3_place,SDC=$(TOP_SDC) PARTITION_VIEWS=$(VIEWS_DIR))
+
+TOP_STAGE      = LEVEL=mvp_top SDC=$(TOP_SDC) PARTITION_VIEWS=$(VIEWS_DIR) INPUT=$(1)
+TOP_DEPS       := flow/mvp_top/settings.tcl $(PNR_STAGE) $(TOP_SDCS) $(VIEWS_DIR)/mvp_table_SS.lib \
+                  $(VIEWS_DIR)/mvp_table_FF.lib
+
+$(TOP_DIR)/4_cts.odb: flow/common/cts.tcl $(TOP_DEPS) $(TOP_DIR)/3_place.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/cts.tcl,4_cts,$(call TOP_STAGE,3_place))
+
+$(TOP_DIR)/5_1_global.odb: flow/common/global_route.tcl $(TOP_DEPS) $(TOP_DIR)/4_cts.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/global_route.tcl,5_1_global,$(call TOP_STAGE,4_cts))
+
+$(TOP_DIR)/5_route.odb: flow/common/route.tcl $(TOP_DEPS) $(TOP_DIR)/5_1_global.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/route.tcl,5_route,$(call TOP_STAGE,5_1_global))
+
+$(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_route))
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb

@@ -46,3 +46,8 @@ define four_state
 	$(POPPY) sim -f $(1) --top mvp_tb --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
 	  +test=$(2) +period_ns=1.25
 endef
+
+# $(call reset_four_state,FILE LIST)
+define reset_four_state
+	$(POPPY) sim -f $(1) --top mvp_reset_tb --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS)
+endef
