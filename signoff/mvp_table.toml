@@ -3,8 +3,8 @@ design = "designs/mvp_table.json"
 
 [files]
 synth = "build/synth/mvp_table/mvp_table.v"
-def = "build/pnr/mvp_table/final.def"
-gds = "build/pnr/mvp_table/final.gds"
+def = "build/pnr/mvp_table/6_final.def"
+gds = "build/pnr/mvp_table/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

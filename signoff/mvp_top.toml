@@ -3,8 +3,8 @@ design = "designs/mvp_top.json"
 
 [files]
 synth = "build/synth/mvp_top/mvp_top.v"
-def = "build/pnr/mvp_top/final.def"
-gds = "build/pnr/mvp_top/final.gds"
+def = "build/pnr/mvp_top/6_final.def"
+gds = "build/pnr/mvp_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -21,7 +21,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "mvp_table"
 lef = "build/pnr/mvp_table/abstract/mvp_table.lef"
-gds = "build/pnr/mvp_table/final.gds"
+gds = "build/pnr/mvp_table/6_final.gds"
 lib = { slow = "build/pnr/mvp_table/abstract/mvp_table_SS.lib", typical = "build/pnr/mvp_table/abstract/mvp_table_TT.lib", fast = "build/pnr/mvp_table/abstract/mvp_table_FF.lib" }
 
 [[mode]]

@@ -56,3 +56,19 @@ set clock_gate_reach      10.0
 set scan_twins            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_flop_masters     {DFFASRHQNx1_ASAP7_75t_*}
 set scan_column_width     5.0
+
+# CLOCK TREE
+set repair_corners        {SS FF}
+set clock_wire_layer      M5        ;# the platform's clock estimate has 2.7 times M5's resistance
+set clock_max_skew        25
+set cts_setup_margin      20
+set cts_hold_margin       15
+
+# ROUTING
+set route_iterations      100
+set route_setup_margin    10
+set route_hold_margin     10
+set route_slack_floor     -30       ;# worst global-route slack that still goes on to detailed routing
+
+# FINISH
+set fill_cells            {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold flavour, since a filler must match the implant beside it

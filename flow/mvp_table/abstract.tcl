@@ -4,7 +4,7 @@ source flow/common/kit.tcl
 set results $::env(RESULTS_DIR)
 set corner $::env(CORNER)
 file mkdir $results/abstract
-read_db $results/3_place.odb
+read_db $results/$::env(INPUT).odb
 read_kit_liberty $corner
 
 # The model is timed without the ports' driving cell, which the top puts in its own paths. The
@@ -22,10 +22,19 @@ foreach file [glob [file dirname $::env(SDC)]/*.sdc] {
   close $source
   close $target
 }
-read_sdc $views_sdc/[file tail $::env(SDC)]
 
-read_kit_rc
-estimate_parasitics -placement
+# A routed partition is timed on its tree and its extracted wires, a placed one on estimates.
+set spef $results/$::env(INPUT).spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_sdc $views_sdc/[file tail $::env(SDC)]
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  read_sdc $views_sdc/[file tail $::env(SDC)]
+  read_kit_rc
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/abstract/$design.lef

@@ -1,0 +1,51 @@
+set clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/report.tcl
+
+# Global routing fails the stage on any overflow, and so does a slack below the floor after
+# repair, because detailed routing would not mend either. The DEF is written first, so that a
+# failed route can still be looked at.
+proc overflow_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# GLOBAL ROUTE
+set congestion $results/reports/5_1_congestion.rpt
+file delete $congestion
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_routed
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $route_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+
+# ANTENNAS
+set antennas [check_antennas -report_file $results/reports/5_1_antenna.rpt]
+
+estimate_parasitics -global_routing
+report_stage 5_1_global
+write_db $results/5_1_global.odb
+write_def $results/5_1_global.def
+
+set overflow [overflow_count $congestion]
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "global route: %d overflowing edges, %d antenna violations, worst setup slack %.1f ps" \
+  $overflow $antennas $worst]
+if {$overflow > 0 || $antennas > 0 || $worst < $route_slack_floor} {
+  error "global route: not fit for detailed routing"
+}
