@@ -10,8 +10,10 @@ EQUIV_DIR := build/equiv
 include tools/tools.mk
 
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
-        cases check-cases check-model bench bench-4state pins check-placed check-placed-selftest \
-        pictures signoff-function signoff-early ci ci-steps
+        cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
+        check-placed check-placed-selftest scan-shift-table scan-shift-top scan-shift-selftest \
+        pictures signoff-function signoff-early ci ci-steps route-table views-table gds-table \
+        route-top gds-top pictures-routed
 
 all: bench check-macros pnr-top check-placed pictures
 
@@ -89,6 +91,26 @@ bench-4state:
 	printf '%s\n' $(BENCH_FILES) > build/tb/four_state/files.f
 	$(foreach test,$(TESTS),$(call four_state,build/tb/four_state/files.f,$(test)) && ) true
 
+# RESET FROM UNKNOWN STATE
+RESET_FILES := $(filter-out rtl/models/%,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv) tb/models/icg_cell.sv \
+               tb/mvp_reset_tb.sv
+RESET_BAD := build/tb/reset_bad
+
+reset-4state:
+	mkdir -p build/tb/reset
+	printf '%s\n' $(RESET_FILES) > build/tb/reset/files.f
+	$(call reset_four_state,build/tb/reset/files.f)
+
+# The bench must fail on a copy of the top whose initialization counter keeps its value under reset.
+reset-4state-selftest:
+	mkdir -p $(RESET_BAD)
+	sed "s/lines_sampled <= '0;/lines_sampled <= lines_sampled;/" rtl/mvp_top.sv > $(RESET_BAD)/mvp_top.sv
+	! cmp -s rtl/mvp_top.sv $(RESET_BAD)/mvp_top.sv
+	printf '%s\n' $(patsubst rtl/mvp_top.sv,$(RESET_BAD)/mvp_top.sv,$(RESET_FILES)) > $(RESET_BAD)/files.f
+	! $(call reset_four_state,$(RESET_BAD)/files.f) > $(RESET_BAD)/run.log 2>&1
+	grep 'RESET FAIL' $(RESET_BAD)/run.log
+	grep -m 1 'ERROR: pred_valid or pred_confident is unknown' $(RESET_BAD)/run.log
+
 # LAYOUT
 include tools/pnr.mk
 
@@ -112,11 +134,64 @@ check-placed-selftest: $(KIT)/manifest.json
 	grep '^FAIL [a-z]' build/check_placed_bad.txt | awk '{print $$2}' | tr -d ':' | sort \
 	  | diff - <(sort tests/cases/check_placed/bad.expect)
 
+# SCAN SHIFT
+SCAN_THREADS ?= 8
+SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --cells $(KIT)/lib/SS --model tb/models/icg_cell.sv \
+              $(foreach model,$(wildcard rtl/models/*.sv),--model $(model)) --threads $(SCAN_THREADS)
+
+scan-shift-table: $(TABLE_DIR)/3_place.odb
+	$(SCAN_SHIFT) --netlist $(TABLE_DIR)/3_place.v --chains $(TABLE_DIR)/scan_chains.txt --out build/scan/mvp_table
+
+scan-shift-top: $(TOP_DIR)/3_place.odb
+	$(SCAN_SHIFT) --netlist $(TOP_DIR)/3_place.v --chains $(TOP_DIR)/scan_chains.txt \
+	  --partition mvp_table=$(TABLE_DIR)/3_place.v:$(TABLE_DIR)/scan_chains.txt \
+	  --clock core_clk --clock ring_clk --out build/scan/mvp_top
+
+# The shift must fail on a copy of the partition with one link of chain 2 cut, and on no other chain.
+scan-shift-selftest: $(TABLE_DIR)/3_place.odb
+	! $(SCAN_SHIFT) --netlist $(TABLE_DIR)/3_place.v --chains $(TABLE_DIR)/scan_chains.txt \
+	  --cut 2:400 --out build/scan/cut > build/scan/cut.txt
+	grep '^FAIL' build/scan/cut.txt | cut -d: -f1 | diff - <(echo 'FAIL chain 2')
+
 PICTURE = KIT_DIR=$(KIT) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
 
 pictures: $(TABLE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	DEF=$(TABLE_DIR)/3_place.def IMAGE=$(TABLE_DIR)/3_place.png RESOLUTION=0.1 $(PICTURE)
 	DEF=$(TOP_DIR)/3_place.def IMAGE=$(TOP_DIR)/3_place.png RESOLUTION=0.25 BLOCK_LEF=$(VIEWS_DIR)/mvp_table.lef $(PICTURE)
+
+# ROUTED PARTITION
+route-table: pnr-table-route
+views-table: pnr-views
+gds-table: $(TABLE_DIR)/6_final.gds
+
+# The stream takes the cells' layouts from the kit. The SRAMs have none, so their cells stay empty
+# and the sign-off reads them as black boxes.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call gds_merge,level folder,top,macro LEFs,block layouts)
+define gds_merge
+	$(LAYOUT_PYTHON) flow/common/gds.py --def $(1)/6_final.def --top $(2) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(CELL_LEFS) $(3),--lef $(lef)) $(foreach gds,$(4),--block $(gds)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty 'fakeram.*|fakeregfile.*' -o $(1)/6_final.gds > $(1)/6_final_gds.log 2>&1 \
+	  || { grep -v '^Warning' $(1)/6_final_gds.log | tail -20; exit 1; }
+	tail -1 $(1)/6_final_gds.log
+endef
+
+$(TABLE_DIR)/6_final.gds: flow/common/gds.py $(TABLE_DIR)/6_final.odb
+	$(call gds_merge,$(TABLE_DIR),mvp_table,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeram7_256x32.lef)
+
+# ROUTED TOP
+route-top: pnr-top-route
+gds-top: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(TABLE_DIR)/6_final.gds
+	$(call gds_merge,$(TOP_DIR),mvp_top,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeregfile_64x64.lef \
+	  $(VIEWS_DIR)/mvp_table.lef,$(TABLE_DIR)/6_final.gds)
+
+pictures-routed: $(TABLE_DIR)/6_final.odb
+	DEF=$(TABLE_DIR)/6_final.def IMAGE=$(TABLE_DIR)/6_final.png RESOLUTION=0.1 $(PICTURE)
 
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
