@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
         check-placed check-placed-selftest scan-shift-table scan-shift-top scan-shift-selftest \
-        pictures signoff-function signoff-early ci ci-steps route-table views-table gds-table \
+        pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
         route-top gds-top pictures-routed
 
 all: bench check-macros pnr-top check-placed pictures
@@ -204,9 +204,16 @@ signoff-early: $(TABLE_DIR)/3_place.def $(TOP_NETLIST)
 	signoff run signoff/mvp_table.toml --early $(TABLE_DIR)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early_table
 	signoff run signoff/mvp_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out build/signoff/early_top
 
+# WHOLE SIGN-OFF, one level at a time, partition first
+signoff: gds-table views-table scan-shift-table reset-4state check-placed
+	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_table
+	$(MAKE) gds-top scan-shift-top
+	signoff run signoff/mvp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_top
+
 # CONTINUOUS INTEGRATION
-CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest signoff-function \
-            pnr-table check-macros equiv-table signoff-early check-placed
+CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest reset-4state \
+            reset-4state-selftest signoff-function pnr-table check-macros equiv-table signoff-early \
+            check-placed scan-shift-table scan-shift-selftest
 
 ci: $(CI_STEPS)
 

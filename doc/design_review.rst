@@ -44,7 +44,7 @@ First round
      - The kit's memory models OR a write into the old word, and the register file's model has the wrong ports.
      - high
      - Own models with the Liberty pins that overwrite, return X when idle and X after a write. The register file's mask is tied to all ones.
-     - ``memory`` (a stride of 3 then 4 in reused rows); the four-state reset simulation is not run yet
+     - ``memory`` (a stride of 3 then 4 in reused rows), and the four-state reset bench (``make reset-4state``)
    * - DR7
      - At full rate two lanes on one slot memory leave a backlog that never drains, and the plan did not say what is lost.
      - medium
@@ -59,7 +59,7 @@ First round
      - A macro between the middle of the spine and the trainer leaves only M6 for about 625 east-west signals.
      - medium
      - Base table at the west end, window memories and trainer east of the middle, no macro between.
-     - the top's global-route congestion map, not run yet
+     - the top's global route (``runs/r07_top_route.rst``): no macro stands between, but the route still overflows at the window memories' pins, which stays open
    * - DR10
      - A dependent ALU op validated one cycle after its load is classed as a load and gets the load's odds.
      - medium, open
