@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
-        check-placed check-placed-selftest scan-shift-table scan-shift-top scan-shift-selftest \
+        check-placed check-placed-selftest check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
         pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
         route-top gds-top pictures-routed
 
@@ -134,6 +134,14 @@ check-placed-selftest: $(KIT)/manifest.json
 	grep '^FAIL [a-z]' build/check_placed_bad.txt | awk '{print $$2}' | tr -d ':' | sort \
 	  | diff - <(sort tests/cases/check_placed/bad.expect)
 
+# SLVT SHARE of every layout that exists, and the check's own bad case
+check-slvt: $(TABLE_DIR)/3_place.odb
+	$(PYTHON) scripts/check_slvt.py $(wildcard $(TABLE_DIR)/3_place.def $(TABLE_DIR)/6_final.def \
+	  $(TOP_DIR)/3_place.def $(TOP_DIR)/6_final.def)
+
+check-slvt-selftest:
+	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt/heavy.def
+
 # SCAN SHIFT
 SCAN_THREADS ?= 8
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --cells $(KIT)/lib/SS --model tb/models/icg_cell.sv \
@@ -213,7 +221,7 @@ signoff: gds-table views-table scan-shift-table reset-4state check-placed
 # CONTINUOUS INTEGRATION
 CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest reset-4state \
             reset-4state-selftest signoff-function pnr-table check-macros equiv-table signoff-early \
-            check-placed scan-shift-table scan-shift-selftest
+            check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest
 
 ci: $(CI_STEPS)
 

@@ -17,7 +17,7 @@ spine / channel                                 83.70 / 10.54 um
 worst slack, SS           +95.6 ps              +22.5 ps
 TNS                       0                     0
 standard cells placed     14,315 (2,913 taps)   111,356 (5,839 taps)
-SLVT share                2.1%                  9.8%
+SLVT share                2.1%                  9.8% of all cells with taps
 scan chains               4 x 788 or 789        8, every flop stitched
 ========================= ===================== =====================
 
