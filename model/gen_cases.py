@@ -759,32 +759,39 @@ def case_flush():
     # DISCARDED RESULTS BEHIND THE HEAD OF SLOT MEMORY 2
     # The flushed slot 2 results of the third and fourth block leave buffer 2 after new blocks have taken
     # their IDs. These map all four slots and get their slot 2 value last, so an entry that took a dead
-    # head as a write would train early with an old value of slot memory 2.
+    # head as a write would train early with an old value of slot memory 2. A flush to an idle ID sets
+    # the numbering before each round, so that the first dead ID goes round every window entry.
     quad = Block(0x0000_12A0_0000, [(p, Stride((p + 1) << 16, 8 + p), 1) for p in range(4)], None, 'quad')
     core.drain()
     core.idle(model.TRAINING_TIMEOUT + 4)
     for _ in range(6):
         core.step(quad)
         core.idle(12)
-    burst = [core.step(quad, results=False) for _ in range(4)]
-    core.idle(PIPELINE)
-    due = core.now
-    for instance in burst:
-        for position in (0, 1):
-            core.schedule(instance, position, quad.outputs[position][1].value(instance.serial), due)
-    # four slot 2 results in one line
-    for instance in burst:
-        core.schedule(instance, 2, quad.outputs[2][1].value(instance.serial), due + 1)
-    for instance in burst[:2]:
-        core.schedule(instance, 3, quad.outputs[3][1].value(instance.serial), due + 1)
-    core.idle(2)
-    core.flush(burst[2])
     late = {0: 2, 1: 2, 2: 30, 3: 2}
-    reused = [core.step(quad, latencies=late) for _ in range(2)]
-    core.drain()
-    for _ in range(8):
-        core.step(quad)
-        core.idle(5)
+    rounds = []
+    for dead in range(model.WINDOW_ENTRIES):
+        core.drain()
+        core.idle(model.TRAINING_TIMEOUT + 4)
+        core.flush((dead - 2) % model.WINDOW_ENTRIES)
+        burst = [core.step(quad, results=False) for _ in range(4)]
+        core.idle(PIPELINE)
+        due = core.now
+        for instance in burst:
+            for position in (0, 1):
+                core.schedule(instance, position, quad.outputs[position][1].value(instance.serial), due)
+        # four slot 2 results in one line
+        for instance in burst:
+            core.schedule(instance, 2, quad.outputs[2][1].value(instance.serial), due + 1)
+        for instance in burst[:2]:
+            core.schedule(instance, 3, quad.outputs[3][1].value(instance.serial), due + 1)
+        core.idle(2)
+        core.flush(burst[2])
+        reused = [core.step(quad, latencies=late) for _ in range(2)]
+        core.drain()
+        for _ in range(2 if rounds else 8):
+            core.step(quad)
+            core.idle(5)
+        rounds.append((burst, reused))
     core.drain()
 
     # A RESULT WITH THE FLUSH THAT DISCARDS ITS BLOCK
@@ -815,17 +822,21 @@ def case_flush():
         require(case.output(instance) == (0, 0, 0), 'flush: killed lookup of line %d predicts' % instance.line)
     for instance in shown:
         require(case.output(instance)[0] != 0, 'flush: lookup of line %d lost its prediction' % instance.line)
-    require([i.wid for i in reused] == [i.wid for i in burst[2:]],
-            'flush: the discarded IDs were not taken again')
     trainings = [(int(words[0]), int(words[3])) for words in map(str.split, case.trace.getvalue().splitlines())
                  if words[1] == 'train']
-    for instance in reused:
-        require(case.output(instance)[0] & 0xF == 0xF,
-                'flush: lookup of line %d does not predict positions 0 to 3' % instance.line)
-        arrival = instance.line + PIPELINE + late[2]
-        trained = [n for n, wid in trainings if wid == instance.wid and n > instance.line]
-        require(trained and trained[0] > arrival,
-                'flush: block of line %d trained before its slot 2 result' % instance.line)
+    dead_ids = set()
+    for burst, reused in rounds:
+        require([i.wid for i in reused] == [i.wid for i in burst[2:]],
+                'flush: the discarded IDs were not taken again')
+        dead_ids.update(i.wid for i in reused)
+        for instance in reused:
+            require(case.output(instance)[0] & 0xF == 0xF,
+                    'flush: lookup of line %d does not predict positions 0 to 3' % instance.line)
+            arrival = instance.line + PIPELINE + late[2]
+            trained = [n for n, wid in trainings if wid == instance.wid and n > instance.line]
+            require(trained and trained[0] > arrival,
+                    'flush: block of line %d trained before its slot 2 result' % instance.line)
+    require(dead_ids == set(range(model.WINDOW_ENTRIES)), 'flush: the dead IDs missed some window entries')
     case.figures = case.standard_figures()
     return case
 
