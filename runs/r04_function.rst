@@ -34,7 +34,10 @@ bank 1 of table 2 busy when idle (90), every table and bank ``loops``          l
 high-half replacement order (94)                            none               none
 =========================================================== ================== =========================
 
-Mutant 94 changes the round-robin order of the high-half buffer, but its pointer still visits all 32 entries in a fixed cycle from reset. The pointer is only a label, stored in a slot and read back at the same entry, and entries never hold equal values, so every state of the mutant is the original's with entries renamed and no output can differ. A pointer that skips entries is caught by ``memory`` and ``random``. The sign-off command's mutant check on the new cases (CI run of ``e90429c``) passed again, with 94 and a new survivor, 108: the validated mark of slot 2 stuck on for the entry at the head of its buffer even when the head is not written. ``flush`` gained a flush that kills results queued behind that head before new blocks take their IDs. A hand-made copy that marks every entry so failed ``flush``, but the sign-off's mutant marks only entry 41 and still survived, because the case's dead IDs were 34 and 35. The case now repeats the flush with the dead IDs starting at every one of the 64 entries (9,792 lines, 0.6 s), and hand-made copies for entries 34, 40 and 41 each fail ``flush`` (entry 41 at line 6436, position 0). The mutant check has not been rerun since.
+Mutant 94 changes the round-robin order of the high-half buffer, but its pointer still visits all 32 entries in a fixed cycle from reset. The pointer is only a label, stored in a slot and read back at the same entry, and entries never hold equal values, so every state of the mutant is the original's with entries renamed and no output can differ. A pointer that skips entries is caught by ``memory`` and ``random``. The sign-off command's mutant check on the new cases (CI run of ``e90429c``) passed again, with 94 and a new survivor, 108: the validated mark of slot 2 stuck on for the entry at the head of its buffer even when the head is not written. ``flush`` gained a flush that kills results queued behind that head before new blocks take their IDs. A hand-made copy that marks every entry so failed ``flush``, but the sign-off's mutant marks only entry 41 and still survived, because the case's dead IDs were 34 and 35. The case now repeats the flush with the dead IDs starting at every one of the 64 entries (9,792 lines, 0.6 s), and hand-made copies for entries 34, 40 and 41 each fail ``flush`` (entry 41 at line 6436, position 0). The rerun of the mutant check on ``f05425c`` leaves only the equivalent mutant 94::
+
+  PASS  mutants      2 of 2 items passed, 346 s
+        note: survivor 94 (control): rtl/mvp_high_buffer.sv:58: ... replace_pointer[2] inverted in 'replace_pointer + 5'd1'
 
 The same run found that a blocked block could never count its failure-list entry down, because its slots were never confident. The window's confident bit now ignores the block, and only ``pred_confident`` keeps it.
 
