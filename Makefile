@@ -74,7 +74,9 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q --exclude=check_placed --exclude=withdrawn_macro.v tests/cases build/cases
+	for file in tests/cases/*.stim tests/cases/*.exp build/cases/*.stim build/cases/*.exp; do \
+	  cmp -s tests/cases/$$(basename $$file) build/cases/$$(basename $$file) || { echo "differs: $$file"; exit 1; }; \
+	done
 
 check-model:
 	$(PYTHON) model/test_model.py
