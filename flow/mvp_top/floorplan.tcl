@@ -45,8 +45,8 @@ foreach {name corner orient} $partition_places {
 }
 
 # SPINE MACROS
-# The base table fills the spine's west end after the ring logic, the window stands east of the
-# middle beyond the trainer's room, and nothing stands between the middle and the trainer.
+# The base table fills the spine's west end after the ring logic, the window memories stand at its
+# east end, and nothing stands between the middle and the trainer.
 set spine_bottom [expr {$core_margin_y + $partition_height}]
 set middle [expr {($core_margin_x + $core_right) / 2.0}]
 proc place_row {pairs x spine_bottom spine} {
@@ -62,11 +62,49 @@ set base_end [place_row [macro_pairs [find_macros fakeram_256x64]] \
 if {$base_end > $middle} {
   error [format "floorplan: the base table reaches %.2f um, past the middle at %.2f um" $base_end $middle]
 }
-set window_end [place_row [macro_pairs [find_macros fakeregfile_64x64]] \
-  [expr {$middle + $trainer_width}] $spine_bottom $spine]
-if {$window_end > $core_right} {
-  error [format "floorplan: the window reaches %.2f um, past the core at %.2f um" $window_end $core_right]
+
+# WINDOW MEMORIES
+# The memories stand at the east end, where the fewest nets cross the spine, because each takes
+# M2 and M4 from a third of the spine's height. Their read data runs west to the trainer, and only
+# M6 crosses a macro, so each memory faces west (R0) a step lower than its west neighbour, and the
+# read-data pins in its bottom rows look along open rows.
+set port_group_east 0
+foreach name {u_table2 u_table3} {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set port_group_east [expr {max($port_group_east, [ord::dbu_to_microns [[$iterm getBBox] xMax]])}]
+    }
+  }
 }
+set window [find_macros fakeregfile_64x64]
+set window_width [expr {-$macro_pin_channel}]
+foreach inst $window {
+  set window_width [expr {$window_width + [snap_up [expr {[macro_width $inst] + $macro_pin_channel}] $track_grid]}]
+}
+set window_x [snap_down [expr {$core_right - $macro_halo - $window_width}] $track_grid]
+set window_limit [expr {max($port_group_east, $middle + $trainer_width)}]
+if {$window_x - $macro_pin_channel < $window_limit} {
+  error [format "floorplan: the window at %.2f um leaves no logic channel east of %.2f um" $window_x $window_limit]
+}
+set window_top [expr {$spine_bottom + $spine - $macro_halo}]
+foreach inst $window {
+  set y [expr {$window_top - [macro_height $inst]}]
+  if {$y < $spine_bottom + $macro_halo} {
+    error [format "floorplan: window memory [$inst getName] at %.2f um, below the spine" $y]
+  }
+  place_fixed $inst $window_x $y R0
+
+  # Global placement keeps the rows in front of the pins free, so that the pin wires have room to
+  # turn. The blockage is soft because it covers fixed taps, which a partial one refuses.
+  set box [$inst getBBox]
+  set row_end [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+  create_blockage -soft -region [list [expr {$row_end - $window_pin_keepout}] \
+    [ord::dbu_to_microns [$box yMin]] $row_end [ord::dbu_to_microns [$box yMax]]]
+  set window_x [snap_up [expr {$window_x + [macro_width $inst] + $macro_pin_channel}] $track_grid]
+  set window_top [expr {$window_top - $window_drop}]
+}
+puts [format "floorplan: port groups end at %.2f um, window memories from %.2f um" \
+  $port_group_east [expr {$core_right - $macro_halo - $window_width}]]
 
 # PINS
 set north_ports {}
