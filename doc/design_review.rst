@@ -59,7 +59,7 @@ First round
      - A macro between the middle of the spine and the trainer leaves only M6 for about 625 east-west signals.
      - medium
      - Base table at the west end, window memories and trainer east of the middle, no macro between.
-     - the top's global route (``runs/r07_top_route.rst``): no macro stands between, but the route still overflows at the window memories' pins, which stays open
+     - the top's global route: with the window memories just east of the trainer it overflowed at their pins (``runs/r07_top_route.rst``); with them at the east end it has no overflowing edge (``runs/r08_top_window.rst``)
    * - DR10
      - A dependent ALU op validated one cycle after its load is classed as a load and gets the load's odds.
      - medium, open

@@ -448,11 +448,11 @@ top utilization (outside the     53.5%
 partition outlines)
 ================================ ==========================================
 
-The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 pins lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate. The base table's eight macros stand at the west end of the spine and the four window memories east of the middle, with no macro between the middle and the trainer.
+The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 pins lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate. The base table's eight macros stand at the west end of the spine and the four window memories at its east end, with no macro between the middle and the trainer. The memories first stood in mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, and each 28 um memory took M2 and M4 from a third of the spine's height, so the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. The memories face west, each a step of 13.5 um lower than its west neighbour, so that the read data leaves along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``).
 
 The north edge carries 1,240 pins on M7. The edge has 7,424 M7 tracks, of which 6,295 are free after the corner keep-outs and the strap windows, and the pins take every fifth free track (0.32 um). The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
-A trial global route of the top found no overflowing edge, but 14% of the die above the capacity that detailed routing can fill, with a peak of 142% where the four port groups meet the north channel. That region is the first to watch in routing.
+With the memories at the east end the top's global route has no overflowing edge, with a peak of 145%, but it misses setup by 100 ps at SS (run ``r08``).
 
 Clocks, scan and power
 ----------------------
