@@ -13,7 +13,7 @@ r03    global placement             ``mvp_table``    +95.6      0         not ru
 r03    global placement             ``mvp_top``      +22.5      0         not run  trial     n/a   95,268 core      e4756fe
 r06    final (routed, extracted)    ``mvp_table``    +68.2      0         +14.3 FF 0 edges    0     2,357 cells      ed7d03e
 r07    global route                 ``mvp_top``      -438.4     -693,833  -25.5 FF 2,882      n/a   18,873 cells     ed7d03e
-r08    global route                 ``mvp_top``      -100.5     -690      +13.1 FF 0 edges    n/a   16,424 cells     (this)
+r08    global route                 ``mvp_top``      -100.5     -690      +13.1 FF 0 edges    n/a   16,424 cells     497a296
 ====== ============================ ================ ========== ========= ======== ========== ===== ================ =========
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. The top's trial global route is described in ``r03_placement.rst``.
