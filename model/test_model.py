@@ -12,7 +12,7 @@ def require_equal(found, expected, what):
         raise AssertionError('%s: expected %r, found %r' % (what, expected, found))
 
 
-# PORT-LEVEL HELPERS
+# PORT-LEVEL STEPS
 def reset_and_sync():
     predictor = model.Predictor()
     for _ in range(4):
