@@ -93,8 +93,8 @@ $(TOP_DIR)/4_cts.odb: flow/common/cts.tcl tools/noise_cures.tcl $(TOP_DEPS) $(TO
 	$(call pnr_run,$(TOP_DIR),flow/common/cts.tcl,4_cts,$(call TOP_STAGE,3_place))
 	$(call pnr_run,$(TOP_DIR),tools/noise_cures.tcl,4_cts_noise,INPUT=4_cts)
 
-$(TOP_DIR)/5_1_global.odb: flow/common/global_route.tcl $(TOP_DEPS) $(TOP_DIR)/4_cts.odb
-	$(call pnr_run,$(TOP_DIR),flow/common/global_route.tcl,5_1_global,$(call TOP_STAGE,4_cts))
+$(TOP_DIR)/5_1_global.odb: flow/common/global_route.tcl tools/setup_pass.tcl $(TOP_DEPS) $(TOP_DIR)/4_cts.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/global_route.tcl,5_1_global,$(call TOP_STAGE,4_cts) SETUP_PASS_HOOK=tools/setup_pass.tcl)
 
 $(TOP_DIR)/5_route.odb: flow/common/route.tcl $(TOP_DEPS) $(TOP_DIR)/5_1_global.odb
 	$(call pnr_run,$(TOP_DIR),flow/common/route.tcl,5_route,$(call TOP_STAGE,5_1_global))
