@@ -14,6 +14,9 @@ set pin_file              flow/pins/mvp_top.pins
 set signal_layers         M2-M7
 set clock_layers          M4-M7
 
+# ROUTING
+set route_setup_pass      1         ;# repair setup again on the routes that the repair's reroute left
+
 # SCAN
 set partition_chains      {0 1 2 3}
 set scan_domains          {core_clk {4 5 6} ring_clk {7}}
