@@ -452,7 +452,7 @@ The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north
 
 The north edge carries 1,240 pins on M7. The edge has 7,424 M7 tracks, of which 6,295 are free after the corner keep-outs and the strap windows, and the pins take every fifth free track (0.32 um). The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
-With the memories at the east end the top's global route has no overflowing edge, with a peak of 145%, but it misses setup by 100 ps at SS (run ``r08``).
+With the memories at the east end the top's global route has no overflowing edge, with a peak of 145% (run ``r08``), and a second setup repair on its routes brings it within 9 ps at SS (run ``r09``).
 
 Clocks, scan and power
 ----------------------

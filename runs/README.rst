@@ -14,6 +14,7 @@ r03    global placement             ``mvp_top``      +22.5      0         not ru
 r06    final (routed, extracted)    ``mvp_table``    +68.2      0         +14.3 FF 0 edges    0     2,357 cells      ed7d03e
 r07    global route                 ``mvp_top``      -438.4     -693,833  -25.5 FF 2,882      n/a   18,873 cells     ed7d03e
 r08    global route                 ``mvp_top``      -100.5     -690      +13.1 FF 0 edges    n/a   16,424 cells     497a296
+r09    global route                 ``mvp_top``      -8.9       -8.9      -10.8 FF 0 edges    n/a   17,058 cells     eef4e2d
 ====== ============================ ================ ========== ========= ======== ========== ===== ================ =========
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. The top's trial global route is described in ``r03_placement.rst``.
@@ -28,3 +29,4 @@ Records
 * ``r06_table_full.rst``: the partition's clock tree, routing, GDS and whole sign-off.
 * ``r07_top_route.rst``: the top's clock tree and its overflow at global route.
 * ``r08_top_window.rst``: the window memories moved east, and the top routes globally without overflow.
+* ``r09_top_setup.rst``: a second setup repair brings the top's global route within 9 ps.
