@@ -3,19 +3,19 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. The partition's r06 figures are the sign-off command's.
 
-====== ============================ ================ ========== ========= ======== ========== ===== ================ =========
-run    stage                        level            WNS (ps)   TNS (ps)  hold     overflow   DRC   area (um2)       commit
-====== ============================ ================ ========== ========= ======== ========== ===== ================ =========
-r01    first synthesis (64 entries) ``mvp_table``    +6 (est.)  n/a       not run  not run    n/a   1,719 cells      07d6607
-r01    first synthesis (64 entries) ``mvp_top``      -127 (est.) n/a      not run  not run    n/a   11,204 cells     07d6607
-r02    synthesis (32 entries)       ``mvp_top``      0 (est.)   n/a       not run  not run    n/a   10,701 cells     e4756fe
-r03    global placement             ``mvp_table``    +95.6      0         not run  not run    n/a   13,037 core      e4756fe
-r03    global placement             ``mvp_top``      +22.5      0         not run  trial     n/a   95,268 core      e4756fe
-r06    final (routed, extracted)    ``mvp_table``    +68.2      0         +14.3 FF 0 edges    0     2,357 cells      ed7d03e
-r07    global route                 ``mvp_top``      -438.4     -693,833  -25.5 FF 2,882      n/a   18,873 cells     ed7d03e
-r08    global route                 ``mvp_top``      -100.5     -690      +13.1 FF 0 edges    n/a   16,424 cells     497a296
-r09    global route                 ``mvp_top``      -8.9       -8.9      -10.8 FF 0 edges    n/a   17,058 cells     eef4e2d
-====== ============================ ================ ========== ========= ======== ========== ===== ================ =========
+=== ============================ ============= =========== ======== ======== =========== ====== ================= =======
+run stage                        level         WNS (ps)    TNS (ps) hold     overflow    DRC    area (um2)        commit
+=== ============================ ============= =========== ======== ======== =========== ====== ================= =======
+r01 first synthesis (64 entries) ``mvp_table`` +6 (est.)   n/a      not run  not run     n/a    1,719 cells       07d6607
+r01 first synthesis (64 entries) ``mvp_top``   -127 (est.) n/a      not run  not run     n/a    11,204 cells      07d6607
+r02 synthesis (32 entries)       ``mvp_top``   0 (est.)    n/a      not run  not run     n/a    10,701 cells      e4756fe
+r03 global placement             ``mvp_table`` +95.6       0        not run  not run     n/a    13,037 core       e4756fe
+r03 global placement             ``mvp_top``   +22.5       0        not run  trial       n/a    95,268 core       e4756fe
+r06 final (routed, extracted)    ``mvp_table`` +68.2       0        +14.3 FF 0 edges     0      2,357 cells       ed7d03e
+r07 global route                 ``mvp_top``   -438.4      -693,833 -25.5 FF 2,882       n/a    18,873 cells      ed7d03e
+r08 global route                 ``mvp_top``   -100.5      -690     +13.1 FF 0 edges     n/a    16,424 cells      497a296
+r09 global route                 ``mvp_top``   -8.9        -8.9     -10.8 FF 0 edges     n/a    17,058 cells      eef4e2d
+=== ============================ ============= =========== ======== ======== =========== ====== ================= =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. The top's trial global route is described in ``r03_placement.rst``.
 
