@@ -13,7 +13,7 @@ include tools/tools.mk
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
         check-placed check-placed-selftest check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
         pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
-        route-top gds-top pictures-routed
+        route-top gds-top pictures-routed ir-budget ir-budget-selftest
 
 all: bench check-macros pnr-top check-placed pictures
 
@@ -219,11 +219,19 @@ signoff: gds-table views-table scan-shift-table reset-4state check-placed
 	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_table
 	$(MAKE) gds-top scan-shift-top
 	signoff run signoff/mvp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_top
+	$(MAKE) ir-budget
+
+# The levels' static drops add, so each rail's two drops together must stay within the total.
+ir-budget:
+	$(PYTHON) scripts/ir_budget.py --top build/signoff/mvp_top/report.json --partition build/signoff/mvp_table/report.json
+
+ir-budget-selftest:
+	! $(PYTHON) scripts/ir_budget.py --top tests/cases/ir_budget/top.json --partition tests/cases/ir_budget/partition.json
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest reset-4state \
             reset-4state-selftest signoff-function pnr-table check-macros equiv-table signoff-early \
-            check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest
+            check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest ir-budget-selftest
 
 ci: $(CI_STEPS)
 
