@@ -64,6 +64,86 @@ proc band_order {flops forward} {
   return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
 }
 
+# Flops behind one clock gate, or a flop on the clock's root net alone, with their center.
+proc gate_groups {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    set key [$flop getName]
+    set net [[$flop findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match $::clock_gate_master [[[$iterm getInst] getMaster] getName]]} {
+        set key [[$iterm getInst] getName]
+      }
+    }
+    dict lappend groups $key $flop
+  }
+  set result {}
+  dict for {key members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      lassign [center $flop] flop_x flop_y
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
+    }
+    set count [llength $members]
+    lappend result [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  return $result
+}
+
+# A band of groups in columns by their centers, each group's flops together.
+proc group_band_order {groups forward} {
+  set keyed {}
+  foreach group $groups {
+    lassign $group x y members
+    set column [expr {int(floor($x / $::scan_column_width))}]
+    if {!$forward} {
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $members]
+  }
+  set order {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {
+    lappend order {*}[band_order [lindex $item 2] $forward]
+  }
+  return $order
+}
+
+# Chains with each clock gate's flops in one run: a shift path into a gated branch, whose clock
+# comes later than its neighbours', then needs a hold cure only where the chain enters the group.
+proc grouped_flop_chains {flops chains start_east} {
+  set groups [lsort -index 1 -real [gate_groups $flops]]
+  set bands [expr {2 * [llength $chains]}]
+  set total [llength $flops]
+  set band_groups {}
+  set current {}
+  set count 0
+  set band 0
+  foreach group $groups {
+    lappend current $group
+    incr count [llength [lindex $group 2]]
+    if {$band < $bands - 1 && $count >= ($band + 1) * $total / $bands} {
+      lappend band_groups $current
+      set current {}
+      incr band
+    }
+  }
+  lappend band_groups $current
+  while {[llength $band_groups] < $bands} {
+    lappend band_groups {}
+  }
+  set result {}
+  foreach {outbound inbound} $band_groups {
+    set elements {}
+    foreach flop [concat [group_band_order $outbound [expr {!$start_east}]] [group_band_order $inbound $start_east]] {
+      lappend elements [list $flop SI QN]
+    }
+    lappend result $elements
+  }
+  return $result
+}
+
 proc split_even {items parts} {
   set result {}
   set count [llength $items]
@@ -168,7 +248,12 @@ foreach {domain chains} $scan_domains {
   if {![dict exists $domains $domain]} {
     error "scan: no scan flop on clock $domain"
   }
-  foreach chain $chains elements [flop_chains [dict get $domains $domain] $chains $start_east] {
+  if {[info exists scan_gate_groups] && $scan_gate_groups} {
+    set domain_chains [grouped_flop_chains [dict get $domains $domain] $chains $start_east]
+  } else {
+    set domain_chains [flop_chains [dict get $domains $domain] $chains $start_east]
+  }
+  foreach chain $chains elements $domain_chains {
     stitch $chain $elements
     puts "scan: chain $chain on $domain, [llength $elements] flops"
     foreach element $elements {

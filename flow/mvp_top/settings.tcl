@@ -20,3 +20,4 @@ set route_setup_pass      1         ;# repair setup again on the routes that the
 # SCAN
 set partition_chains      {0 1 2 3}
 set scan_domains          {core_clk {4 5 6} ring_clk {7}}
+set scan_gate_groups      1         ;# each clock gate's flops in one run of a chain
