@@ -13,7 +13,13 @@ check_placement -verbose
 # DETAILED ROUTE
 set top [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $results/reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
+
+# A route that stalls on a few crowded spots ends at the time limit, and the markers it leaves are
+# mended on the routed wires.
+if {[router_violations $results/reports/5_route_drc.rpt] > 0} {
+  finish_route -verbose
+}
 
 # REPAIR ON EXTRACTED WIRES
 # The repair takes fillers out where it needs room, routes its changes and puts them back.

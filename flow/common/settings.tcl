@@ -66,6 +66,7 @@ set cts_hold_margin       15
 
 # ROUTING
 set route_iterations      100
+set route_time_limit      3600      ;# seconds of detailed routing before the leftover markers are mended
 set route_setup_margin    10
 set route_hold_margin     10
 set route_slack_floor     -30       ;# worst global-route slack that still goes on to detailed routing
