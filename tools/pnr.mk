@@ -103,3 +103,8 @@ $(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.od
 	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_route))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+
+# CONGESTION MAP
+$(TOP_DIR)/reports/5_1_global_crowded.rpt: tools/routability.tcl $(TOP_DIR)/5_1_global.odb
+	$(call pnr_run,$(TOP_DIR),tools/routability.tcl,5_1_crowded,$(call TOP_STAGE,5_1_global))
+
