@@ -13,7 +13,7 @@ include tools/tools.mk
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
         check-placed check-placed-selftest check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
         pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
-        route-top gds-top pictures-routed ir-budget ir-budget-selftest
+        route-top gds-top pictures-routed ir-budget ir-budget-selftest congestion-map-top
 
 all: bench check-macros pnr-top check-placed pictures
 
@@ -200,8 +200,15 @@ $(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(TABLE_DIR)/6
 	$(call gds_merge,$(TOP_DIR),mvp_top,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeregfile_64x64.lef \
 	  $(VIEWS_DIR)/mvp_table.lef,$(TABLE_DIR)/6_final.gds)
 
-pictures-routed: $(TABLE_DIR)/6_final.odb
+pictures-routed: $(TABLE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	DEF=$(TABLE_DIR)/6_final.def IMAGE=$(TABLE_DIR)/6_final.png RESOLUTION=0.1 $(PICTURE)
+	DEF=$(TOP_DIR)/6_final.def IMAGE=$(TOP_DIR)/6_final.png RESOLUTION=0.25 BLOCK_LEF=$(VIEWS_DIR)/mvp_table.lef $(PICTURE)
+
+# The top's crowded areas after global routing, over its blocks and macros
+congestion-map-top: $(TOP_DIR)/reports/5_1_global_crowded.rpt
+	$(LAYOUT_PYTHON) scripts/congestion_map.py --def $(TOP_DIR)/5_1_global.def --block mvp_table \
+	  --lef $(KIT)/macros/fakeram_256x64.lef --lef $(KIT)/macros/fakeregfile_64x64.lef --lef $(VIEWS_DIR)/mvp_table.lef \
+	  --report $< -o $(TOP_DIR)/5_1_crowded.png
 
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
