@@ -126,6 +126,11 @@ set clearance 0.1
 for {set x [expr {$core_margin_x + $m7_strap_offset}]} {$x < $core_right} {set x [expr {$x + $m7_strap_pitch}]} {
   lappend blocked [list [expr {$x - $clearance}] [expr {$x + 2 * $m7_strap_width + $m7_strap_spacing + $clearance}]]
 }
+# Nor do they stand over a partition's inner edge, where the gcells that take their wires down
+# straddle the partition and have no room to turn.
+foreach edge [list [expr {$core_margin_x + $partition_width}] $east] {
+  lappend blocked [list [expr {$edge - 1.0}] [expr {$edge + 1.0}]]
+}
 set die_right [expr {$core_right + $core_margin_x}]
 set tracks [free_tracks $north_layer north $pin_corner_keepout [expr {$die_right - $pin_corner_keepout}] $blocked]
 set step [expr {[llength $tracks] / [llength $north_ports]}]
