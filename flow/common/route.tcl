@@ -31,9 +31,15 @@ repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_
 set_case_analysis 0 [get_ports scan_en]
 
 # CHECKS
+# The repair's reroutes can leave a marker or a ring of wire, which the mending pass removes.
 set violations [router_violations $results/reports/5_route_drc.rpt]
-set antennas [check_antennas -report_file $results/reports/5_route_antenna.rpt]
 set faults [check_wiring]
+if {$violations > 0 || $faults > 0} {
+  finish_route -verbose
+  set violations [router_violations $results/reports/5_route_drc.rpt]
+  set faults [check_wiring]
+}
+set antennas [check_antennas -report_file $results/reports/5_route_antenna.rpt]
 check_placement -verbose
 write_db $results/5_route.odb
 write_def $results/5_route.def
