@@ -49,11 +49,29 @@ write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 
 # TIMING
+# An input that nothing reads (the top's fetch_addr[4:0], the offset within a block) is listed as
+# an unconstrained endpoint once parasitics are read, and has no path to time.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [string trim [sta::redirect_string_end]]
-if {$unconstrained ne ""} {
-  puts $unconstrained
+set report [sta::redirect_string_end]
+set unconstrained {}
+set unread {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [[$port getNet] getITermCount] == 0} {
+    lappend unread $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+if {[llength $unread]} {
+  puts "finish: [llength $unread] inputs that nothing reads: $unread"
+}
+if {[llength $unconstrained] || ([string trim $report] ne "" && [llength $unread] == 0)} {
+  puts $report
   lappend problems "unconstrained endpoints"
 }
 report_stage 6_final
