@@ -202,7 +202,7 @@ $(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(TABLE_DIR)/6
 
 pictures-routed: $(TABLE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	DEF=$(TABLE_DIR)/6_final.def IMAGE=$(TABLE_DIR)/6_final.png RESOLUTION=0.1 $(PICTURE)
-	DEF=$(TOP_DIR)/6_final.def IMAGE=$(TOP_DIR)/6_final.png RESOLUTION=0.25 BLOCK_LEF=$(VIEWS_DIR)/mvp_table.lef $(PICTURE)
+	DEF=$(TOP_DIR)/6_final.def IMAGE=$(TOP_DIR)/6_final.png RESOLUTION=0.8 BLOCK_LEF=$(VIEWS_DIR)/mvp_table.lef $(PICTURE)
 
 # The top's crowded areas after global routing, over its blocks and macros
 congestion-map-top: $(TOP_DIR)/reports/5_1_global_crowded.rpt
@@ -214,8 +214,8 @@ congestion-map-top: $(TOP_DIR)/reports/5_1_global_crowded.rpt
 SIGNOFF_THREADS ?= 8
 
 signoff-function:
-	signoff run signoff/mvp_table.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function_table
-	signoff run signoff/mvp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function_top
+	signoff run signoff/mvp_table.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function_table
+	signoff run signoff/mvp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function_top
 
 signoff-early: $(TABLE_DIR)/3_place.def $(TOP_NETLIST)
 	signoff run signoff/mvp_table.toml --early $(TABLE_DIR)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early_table

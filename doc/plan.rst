@@ -428,40 +428,58 @@ level               cells             flops             planned
 four tables and top 115,863 (at 32)                     about 115,000
 =================== ================= ================= ====================
 
-Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The planned sizes in this document are corrected to these counts. The top's count stays above the ``cells`` ceiling of its limits, and that item is open.
+Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The planned sizes in this document are corrected to these counts. The top's count stays above the ``cells`` ceiling of its limits, and that item is open. Three attempts on the window unit (trainer-only fields in two more register files, and finer clock gates on the entries) reached 64,556 cells at best, still above the 57,000 that the sign-off accepts, and were not adopted (run ``r11``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e4756fe``, the last one that changed ``rtl/``. The runs since then changed constraints, scripts and the layout only, and a later change to the function is made as an ECO on the frozen design. Coverage runs in CI from the freeze on.
+
+At 54% utilization the floorplan scripts give these outlines, which join the limits as goals on ``die_area_um2``:
+
+=============== ========================= ================ =============
+level           die                       area             aspect
+=============== ========================= ================ =============
+``mvp_table``   229.320 x 59.670 um       13,683.5 um2     3.84 to 1
+``mvp_top``     471.798 x 205.200 um      96,812.9 um2     2.299 to 1
+=============== ========================= ================ =============
 
 Floorplan
 ---------
 
-The floorplan scripts size both levels from the measured cell area at 54% utilization, counting every flop as its scan twin and adding the growth that placement showed (9% in a partition, 31% at the top). The figures below are from the placement of the netlists above (run ``r03`` in ``runs/``).
+The floorplan scripts size both levels from the measured cell area at 54% utilization, counting every flop as its scan twin and adding the growth that placement showed (9% in a partition, 31% at the top). The figures below are from the routed top of run ``r10`` in ``runs/`` and the routed partition of run ``r06``.
 
 ================================ ==========================================
 item                             value
 ================================ ==========================================
-partition die                    230.424 x 59.400 um, 54.0% utilization
+partition die                    229.320 x 59.670 um
 partition macros                 4,915.7 um2 (8 macros along the north edge)
-top die                          475.146 x 206.820 um, 2.297 to 1
-top core                         472.554 x 204.660 um
-spine height                     85.86 um
-channel between partitions       11.69 um
-top utilization (outside the     53.5%
+top die                          471.798 x 205.200 um, 2.299 to 1
+top core                         469.206 x 203.040 um
+spine height                     83.70 um
+channel between partitions       10.57 um
+top utilization (outside the     53.4% (placed)
 partition outlines)
 ================================ ==========================================
 
-The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 pins lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate. The base table's eight macros stand at the west end of the spine and the four window memories at its east end, with no macro between the middle and the trainer. The memories first stood in mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, and each 28 um memory took M2 and M4 from a third of the spine's height, so the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. The memories face west, each a step of 13.5 um lower than its west neighbour, so that the read data leaves along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``).
+The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 pins lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine, from 167 um to 305 um. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate.
 
-The north edge carries 1,240 pins on M7. The edge has 7,424 M7 tracks, of which 6,295 are free after the corner keep-outs and the strap windows, and the pins take every fifth free track (0.32 um). The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
+The base table's eight macros stand at the west end of the spine, in four pairs whose pin edges face an 8.64 um channel, after a 5.4 um strip for the ring registers and scan ports. The row ends at 175 um, west of most of the port groups. With 10.8 um for both it ended at 189 um, over the first 22 um of the north-west and south-west port groups, and the nets of both met the nets around the macro row in the 20 um channels at its east corners, where the top's detailed route stalled at about 800 markers (runs ``r09`` and ``r10``).
 
-With the memories at the east end the top's global route has no overflowing edge, with a peak of 145% (run ``r08``), and a second setup repair on its routes brings it within 9 ps at SS (run ``r09``).
+The four window memories stand at the east end, with no macro between the middle and the trainer. In mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, each 28 um memory took M2 and M4 from a third of the spine's height and the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. The memories face west, each a step of 13.5 um lower than its west neighbour, so that the read data leaves along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``).
+
+The north edge carries 1,240 pins on M7, on every fifth free track (0.32 um). A track is free outside the corner keep-outs, the windows of the M7 straps and 1 um on either side of both inner edges of the partitions, where the gcells that take a pin's wire down straddle the partition and have no horizontal room. The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
+
+The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 123% (run ``r10``). Detailed routing ends with no marker in four iterations.
 
 Clocks, scan and power
 ----------------------
 
-``core_clk`` enters on the west edge in the spine and runs along the spine to its middle, where the four partition clock pins and the spine's clusters branch. The SRAM clock pins hang on the register tree. Each partition balances its own tree, and the top's tree allows for the latency in the partition views. ``ring_clk`` serves only the ring registers at the west end. Clock gating is by ``mvp_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: 74 gates in a partition and 292 at the top.
+``core_clk`` enters on the west edge in the spine and runs along the spine to its middle, where the four partition clock pins and the spine's clusters branch. Each partition balances its own tree, and the top's tree allows for the latency in the partition views. ``ring_clk`` serves only the ring registers at the west end. Clock gating is by ``mvp_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: 74 gates in a partition and 292 at the top.
 
-The clock tree script measures insertion delay and spread at every stage. On the routed partition the sign-off reads 285 ps of latency at SS and 26 ps of skew, with the port registers within 16 ps of the mean (run ``r06``). At the top, after the tree and before routing, ``core_clk`` had 576 ps of latency and 23 ps of spread and ``ring_clk`` 191 ps and 4 ps, and the partitions' registers came 25 to 40 ps after the top's mean (run ``r07``). The SRAM clock pins stay on the clock net, because the tree builder balances them with the registers; hung on the nearest leaf after the tree, they shared too few buffers.
+The clock tree script measures insertion delay and spread at every stage. On the routed partition the sign-off reads 285 ps of latency at SS and 26 ps of skew, with the port registers within 16 ps of the mean (run ``r06``). On the routed top the flow reads 596 ps of ``core_clk`` latency at SS with 35 ps of spread, and 126 ps and 6 ps for ``ring_clk`` (run ``r10``). The SRAM clock pins stay on the clock net, because the tree builder balances them with the registers; hung on the nearest leaf after the tree, they shared too few buffers.
 
-Scan is full. Flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. A partition has four chains on ``scan_in[3:0]`` (788 or 789 flops each). At the top, chains 0 to 3 run through the four partitions' chain k, chains 4 to 6 hold the top's ``core_clk`` flops and chain 7 its ``ring_clk`` flops. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree. ``scripts/scan_shift.py`` shifts a pattern through every chain of a placed netlist in a gate-level simulation and checks each chain's length and inversion (chains 1 and 3 of a partition invert, because the scan flops have only an inverted output).
+Scan is full. Flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. A partition has four chains on ``scan_in[3:0]`` (788 or 789 flops each). At the top, chains 0 to 3 run through the four partitions' chain k, chains 4 to 6 hold the top's ``core_clk`` flops and chain 7 its ``ring_clk`` flops. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. At the top each clock gate's flops stand together in one chain, because a shift path into a gated branch, whose clock comes later than its neighbour's, needs a hold buffer: stitched by place alone, 6,715 scan inputs needed one, and stitched by gate the tree's hold repair adds 1,096 buffers in all (run ``r10``). ``scan_en`` is buffered as a tree. ``scripts/scan_shift.py`` shifts a pattern through every chain of a placed netlist in a gate-level simulation and checks each chain's length and inversion (chains 1 and 3 of a partition invert, because the scan flops have only an inverted output).
 
 The static IR drop is at most 2.5% per rail in total, shared as 1.0% for a partition (fed at its M6 pins) and 1.5% for the top (fed at its M9 straps). The partition grid has M1 rails with M5 and M6 straps, and the top adds M7, M8 and M9 straps over the whole die. The routed partition drops 0.32% on VDD and 0.31% on VSS at the workload's power (run ``r06``).
 
