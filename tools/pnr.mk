@@ -7,8 +7,8 @@ TABLE_NETLIST  ?= build/synth/mvp_table/mvp_table.v
 TOP_NETLIST    ?= build/synth/mvp_top/mvp_top.v
 TABLE_SDC      ?= constraints/mvp_table.func.sdc
 TOP_SDC        ?= constraints/mvp_top.func.sdc
-TABLE_SDCS     := $(wildcard constraints/mvp_table.*.sdc)
-TOP_SDCS       := $(wildcard constraints/mvp_top.*.sdc)
+TABLE_SDCS     := constraints/mvp_table.func.sdc constraints/mvp_table.common.sdc
+TOP_SDCS       := constraints/mvp_top.func.sdc constraints/mvp_top.common.sdc
 
 TABLE_DIR      := $(PNR_DIR)/mvp_table
 TOP_DIR        := $(PNR_DIR)/mvp_top
@@ -99,8 +99,12 @@ $(TOP_DIR)/5_1_global.odb: flow/common/global_route.tcl tools/setup_pass.tcl $(T
 $(TOP_DIR)/5_route.odb: flow/common/route.tcl $(TOP_DEPS) $(TOP_DIR)/5_1_global.odb
 	$(call pnr_run,$(TOP_DIR),flow/common/route.tcl,5_route,$(call TOP_STAGE,5_1_global))
 
-$(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb
-	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_route))
+# The top's last slew misses are repaired on the routed database.
+$(TOP_DIR)/5_2_eco.odb: flow/common/eco.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/eco.tcl,5_2_eco,$(call TOP_STAGE,5_route))
+
+$(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_2_eco.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_2_eco))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
