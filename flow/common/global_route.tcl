@@ -26,6 +26,16 @@ report_stage 5_1_global_routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+
+# The functional SDC holds scan_en low, and a net under case analysis has no slew, so the repairs
+# after placement leave the scan enable tree alone. At the top it then ended up to 10% over the scan
+# flops' slew limit once routed, in the crowded rows under the north port groups, where no repair
+# after routing could place a buffer. Here it is repaired with a margin before detailed routing.
+if {[info exists scan_enable_slew_margin]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $scan_enable_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
