@@ -13,7 +13,8 @@ include tools/tools.mk
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
         check-placed check-placed-selftest check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
         pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
-        route-top gds-top pictures-routed ir-budget ir-budget-selftest congestion-map-top
+        route-top gds-top pictures-routed ir-budget ir-budget-selftest congestion-map-top \
+        flat-timing flat-timing-selftest
 
 all: bench check-macros pnr-top check-placed pictures
 
@@ -210,6 +211,40 @@ congestion-map-top: $(TOP_DIR)/reports/5_1_global_crowded.rpt
 	  --lef $(KIT)/macros/fakeram_256x64.lef --lef $(KIT)/macros/fakeregfile_64x64.lef --lef $(VIEWS_DIR)/mvp_table.lef \
 	  --report $< -o $(TOP_DIR)/5_1_crowded.png
 
+# FLAT TIMING
+# The top and its four partitions timed flat from their netlists and SPEFs, setup at SS and hold at FF.
+FLAT_TIMING := $(PYTHON) scripts/flat_timing.py --kit $(KIT)
+FLAT_CASE := tests/cases/flat_timing
+FLAT_SELFTEST := build/flat_timing/selftest
+FLAT_CASE_INPUTS := --top flat_top --instances u_part0 u_part1 --top-netlist $(FLAT_CASE)/top.v \
+                    --partition-netlist $(FLAT_CASE)/part.v --sdc $(FLAT_CASE)/top.sdc
+
+flat-timing: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TABLE_DIR)/6_final.v $(TABLE_DIR)/6_final.spef \
+             $(KIT)/manifest.json
+	$(FLAT_TIMING) --top-netlist $(TOP_DIR)/6_final.v --top-spef $(TOP_DIR)/6_final.spef \
+	  --partition-netlist $(TABLE_DIR)/6_final.v --partition-spef $(TABLE_DIR)/6_final.spef \
+	  --sdc $(TOP_SDC) --out build/flat_timing/final
+
+# The check must pass the small case, and fail it with the partition's SPEF cut before its last net,
+# with the top's SPEF naming a partition that is not there, and with the top's SPEF missing.
+flat-timing-selftest: $(KIT)/manifest.json
+	rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
+	$(FLAT_TIMING) $(FLAT_CASE_INPUTS) --top-spef $(FLAT_CASE)/top.spef --partition-spef $(FLAT_CASE)/part.spef \
+	  --out $(FLAT_SELFTEST)/good
+	sed '/^\*D_NET n2 /,$$d' $(FLAT_CASE)/part.spef > $(FLAT_SELFTEST)/cut.spef
+	! $(FLAT_TIMING) $(FLAT_CASE_INPUTS) --top-spef $(FLAT_CASE)/top.spef --partition-spef $(FLAT_SELFTEST)/cut.spef \
+	  --out $(FLAT_SELFTEST)/cut > $(FLAT_SELFTEST)/cut.txt
+	grep '^FAIL SS: partition parasitics incomplete: 2 drivers' $(FLAT_SELFTEST)/cut.txt
+	grep '^FAIL FF: partition parasitics incomplete: 2 drivers' $(FLAT_SELFTEST)/cut.txt
+	sed 's/u_part1:/u_part9:/' $(FLAT_CASE)/top.spef > $(FLAT_SELFTEST)/misnamed.spef
+	! $(FLAT_TIMING) $(FLAT_CASE_INPUTS) --top-spef $(FLAT_SELFTEST)/misnamed.spef --partition-spef $(FLAT_CASE)/part.spef \
+	  --out $(FLAT_SELFTEST)/misnamed > $(FLAT_SELFTEST)/misnamed.txt
+	grep '^FAIL SS: .* SPEF names not in the netlist' $(FLAT_SELFTEST)/misnamed.txt
+	grep '^FAIL SS: top or boundary parasitics incomplete' $(FLAT_SELFTEST)/misnamed.txt
+	! $(FLAT_TIMING) $(FLAT_CASE_INPUTS) --top-spef $(FLAT_SELFTEST)/none.spef --partition-spef $(FLAT_CASE)/part.spef \
+	  --out $(FLAT_SELFTEST)/none > $(FLAT_SELFTEST)/none.txt
+	grep '^flat_timing: FAIL missing input' $(FLAT_SELFTEST)/none.txt
+
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
 
@@ -226,7 +261,7 @@ signoff: gds-table views-table scan-shift-table reset-4state check-placed
 	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_table
 	$(MAKE) gds-top scan-shift-top
 	signoff run signoff/mvp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_top
-	$(MAKE) ir-budget
+	$(MAKE) ir-budget flat-timing
 
 # The levels' static drops add, so each rail's two drops together must stay within the total.
 ir-budget:
@@ -238,7 +273,8 @@ ir-budget-selftest:
 # CONTINUOUS INTEGRATION
 CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest reset-4state \
             reset-4state-selftest signoff-function pnr-table check-macros equiv-table signoff-early \
-            check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest ir-budget-selftest
+            check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest ir-budget-selftest \
+            flat-timing-selftest
 
 ci: $(CI_STEPS)
 
