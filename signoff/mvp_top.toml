@@ -24,6 +24,11 @@ lef = "build/pnr/mvp_table/abstract/mvp_table.lef"
 gds = "build/pnr/mvp_table/6_final.gds"
 lib = { slow = "build/pnr/mvp_table/abstract/mvp_table_SS.lib", typical = "build/pnr/mvp_table/abstract/mvp_table_TT.lib", fast = "build/pnr/mvp_table/abstract/mvp_table_FF.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["fetch_addr[0]", "fetch_addr[1]", "fetch_addr[2]", "fetch_addr[3]", "fetch_addr[4]"]
+reason = "the byte offset within a 32-byte fetch block, which the predictor does not use: it looks up the block number fetch_addr[47:5]"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvp_top.func.sdc"]
