@@ -38,6 +38,10 @@ proc clock_source {iterm} {
   return ""
 }
 
+proc compare_instance_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -263,7 +267,8 @@ foreach {domain chains} $scan_domains {
 }
 
 # CHAINS THROUGH PARTITIONS
-# Chain k runs through chain k of every partition, nearest port group first.
+# Chain k runs through chain k of every partition in the RTL's order, so that each partition's scan
+# inputs are driven as in the synthesized netlist, which the equivalence proof compares.
 if {[info exists partition_chains]} {
   set partitions {}
   foreach inst [$block getInsts] {
@@ -271,26 +276,11 @@ if {[info exists partition_chains]} {
       lappend partitions $inst
     }
   }
+  set partitions [lsort -command compare_instance_names $partitions]
   foreach chain $partition_chains {
-    lassign [port_center "scan_in\[$chain\]"] x y
-    set left $partitions
     set elements {}
-    while {[llength $left]} {
-      set best ""
-      foreach inst $left {
-        set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
-        set distance [expr {abs([ord::dbu_to_microns [$box xMin]] - $x) + abs([ord::dbu_to_microns [$box yMin]] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $inst
-          set best_distance $distance
-          set best_x [ord::dbu_to_microns [$box xMin]]
-          set best_y [ord::dbu_to_microns [$box yMin]]
-        }
-      }
-      lappend elements [list $best "scan_in\[$chain\]" "scan_out\[$chain\]"]
-      set left [lsearch -all -inline -not -exact $left $best]
-      set x $best_x
-      set y $best_y
+    foreach inst $partitions {
+      lappend elements [list $inst "scan_in\[$chain\]" "scan_out\[$chain\]"]
     }
     stitch $chain $elements
     puts "scan: chain $chain through [lmap element $elements {[lindex $element 0] getName}]"
