@@ -247,6 +247,7 @@ flat-timing-selftest: $(KIT)/manifest.json
 
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 4      # the top's whole run peaks near 40 GB at four
 
 signoff-function:
 	signoff run signoff/mvp_table.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function_table
@@ -257,10 +258,10 @@ signoff-early: $(TABLE_DIR)/3_place.def $(TOP_NETLIST)
 	signoff run signoff/mvp_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out build/signoff/early_top
 
 # WHOLE SIGN-OFF, one level at a time, partition first
-signoff: gds-table views-table scan-shift-table reset-4state check-placed
+signoff: gds-table views-table scan-shift-table reset-4state check-placed check-macros
 	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_table
-	$(MAKE) gds-top scan-shift-top
-	signoff run signoff/mvp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_top
+	$(MAKE) gds-top scan-shift-top check-slvt
+	signoff run signoff/mvp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/mvp_top
 	$(MAKE) ir-budget flat-timing
 
 # The levels' static drops add, so each rail's two drops together must stay within the total.

@@ -15,6 +15,9 @@ r06 final (routed, extracted)    ``mvp_table`` +68.2       0        +14.3 FF 0 e
 r07 global route                 ``mvp_top``   -438.4      -693,833 -25.5 FF 2,882       n/a    18,873 cells      ed7d03e
 r08 global route                 ``mvp_top``   -100.5      -690     +13.1 FF 0 edges     n/a    16,424 cells      497a296
 r09 global route                 ``mvp_top``   -8.9        -8.9     -10.8 FF 0 edges     n/a    17,058 cells      eef4e2d
+r10 global route                 ``mvp_top``   -16.1       -21.4    +12.0 FF 0 edges     n/a    15,084 cells      e42740d
+r10 detailed route (extracted)   ``mvp_top``   +17.7       0        +13.5 FF 0 edges     0      15,084 cells      e42740d
+r11 synthesis, three attempts    ``mvp_top``   n/a         n/a      not run  not run     n/a    n/a               61e22da
 === ============================ ============= =========== ======== ======== =========== ====== ================= =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. The top's trial global route is described in ``r03_placement.rst``.
@@ -30,3 +33,5 @@ Records
 * ``r07_top_route.rst``: the top's clock tree and its overflow at global route.
 * ``r08_top_window.rst``: the window memories moved east, and the top routes globally without overflow.
 * ``r09_top_setup.rst``: a second setup repair brings the top's global route within 9 ps.
+* ``r10_top_routed.rst``: the base table moved west of the port groups, scan chains by clock gate, and the top routed with no marker.
+* ``r11_top_size.rst``: three attempts at the top's cell count.
