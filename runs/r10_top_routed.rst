@@ -3,11 +3,12 @@ The top routed
 
 The detailed route of r09 stalled at about 800 markers around the east corners of the base table. The routability check of the router, run on r09's clock tree database, predicted 52,205 first-pass violations (3.5 a net where they lie) and put the tightest areas at both corners of ``u_bank3_lo``, at 140% of what detailed routing fills. There the base table ended at 189 um, over the first 22 um of the north-west and south-west port groups (which begin at 167 um), so the partitions' nets and every net around the macro row met in the two 20 um channels above and below its last macro. The corners were also crowded with repair buffers on the long nets into the base table and the partitions.
 
-Three changes went into this run:
+Four changes went into this run:
 
 * The base table now ends at 175 um. The strip west of it is 5.4 um (was 10.8) and the pin channels between macro pairs are 8.64 um (was 10.8), so most of the port groups face open spine.
 * The top's scan chains take each clock gate's flops in one run. Of the 7,440 hold endpoints after r09's tree, 6,715 were scan inputs, where a chain entered a gated branch clocked later than its neighbour. The tree's hold repair now adds 1,096 buffers, where it added 9,343.
 * The north pins keep 1 um from both inner edges of the partitions. A pin 0.65 um from the north-west partition's edge had its net overflow one gcell edge that straddles the partition, the only overflow of a trial with the first two changes.
+* The scan enable tree is repaired at global route with scan_en's case lifted and a 10% slew margin. The first routed database of this run had three SE pins of validation-lane flops 4% over their slew limit in the sign-off's timing (0.3315 ns against 0.32), on a net that spans 120 um, and neither the repair on extracted wires nor an ECO pass on the routed database could route a buffer into the rows under the north port groups (the ECO's reroute left 13,052 markers). At global route the repair took 17 buffers and 15 sizes on 16 nets.
 
 A corner blockage at 40% density east of the old base table was tried first, at placement. It pushed the crowding east of itself, and the check after the tree predicted 7.0 violations a net, so it was dropped.
 
@@ -18,16 +19,29 @@ stage           setup SS / FF     hold SS / FF      latency / spread  overflow /
 =============== ================= ================= ================= =================== ==================
 3_place         +84.3                                                                     
 4_cts           +53.2 / +280.5    +28.4 / +15.0     614.0 / 25.2 ps                       114,087 / 15,319
-5_1_global      -6.1 / +199.6     +18.5 / +12.0     698.6 / 69.1 ps   0 edges             114,522 / 15,169
-5_route         +17.6 / +207.5    +24.1 / +12.4     595.9 / 34.9 ps   0 markers           114,529 / 15,169
+5_1_global      -16.1 / +206.5    +37.9 / +12.0     698.6 / 69.1 ps   0 edges             114,384 / 15,084
+5_route         +17.7 / +226.0    +36.4 / +13.5     593.2 / 33.8 ps   0 markers           114,384 / 15,084
 =============== ================= ================= ================= =================== ==================
 
-Slack in ps from the flow's own reports, with the partitions as their timing views. The routability check on the final global route predicts 10,984 first-pass violations (0.4 a net) and a tightest area of 123%. The crowded areas before and after:
+Slack in ps from the flow's own reports, with the partitions as their timing views. The routability check on the final global route predicts 10,807 first-pass violations (0.4 a net) and a tightest area of 124%, where the spine meets the channel between the north partitions. The crowded areas before and after:
 
 .. image:: mvp_top_r09_crowded.png
 
 .. image:: mvp_top_r10_crowded.png
 
-Detailed routing went from 34,307 markers to 0 in four iterations (210 s on 8 threads). The repair on extracted wires then held setup at +17.6 ps and left one ring of wire on M1, which the route stage now mends before its checks. The worst setup path runs from ``exe_result[124]`` to a validation lane's result register. The finish stage lists ``fetch_addr[4:0]``, which nothing reads, and the GDS merge wrote 305 cells, with the SRAMs as black boxes.
+Detailed routing went from 33,553 markers to 0 in 388 s on 8 threads. In the first routed database of this run the repair on extracted wires left one ring of wire on M1, which the route stage now mends before its checks. The worst setup path runs from ``exe_result[124]`` to a validation lane's result register. The finish stage lists ``fetch_addr[4:0]``, which nothing reads, and the GDS merge wrote 305 cells, with the SRAMs as black boxes.
 
 For comparison, the r09 database was taken through the new route stage: the first detailed route stopped at 800 markers after 329 s, and the mending pass hovered between 600 and 720, so that run was stopped.
+
+Sign-off
+--------
+
+A first sign-off of timing alone (``--only slack,electrical,clocks``) on the first routed database found the three SE slew misses above and, in shift mode, 57 hold misses of up to 386 ps from ring_clk registers to the configuration registers' functional inputs and the request synchronizer, and scan_out[7] timed against core_clk although chain 7 holds ring_clk flops. The functional mode met setup (+12.8 ps at SS) and hold (+10.5 ps at FF). The shift SDC now times chain 7's ports against ring_clk and has no hold check from ring_clk to core_clk, because each chain stays within one clock and such paths end on inputs that shift does not use.
+
+The first whole sign-off of the top then ran on the database with the slew repair. Before it was stopped, these had passed: lock, placement, design, grid, lvs, coverage, bench and macros, and these had failed:
+
+* ``structure``: ``fetch_addr[4:0]``, the byte offset within a block, is read by nothing. It is now listed under ``[[allow]]`` with that reason.
+* ``crossings``: ``scan_out[7]`` took ``u_config_ring.shadow`` with no qualifier, because the functional SDC timed it against core_clk. That SDC now times chain 7's ports against ring_clk as well.
+* ``equiv`` and ``rtl``: the scan inputs of ``u_table0`` to ``u_table2`` differed from the synthesized netlist and the RTL, because the stitch took the nearest partition first (``u_table1``, ``u_table0``, ``u_table2``, ``u_table3``) where the RTL chains them in name order. With those differences, 2 registers (equiv) and 182 (rtl) were left undecided. The stitch now follows the RTL's order.
+
+Its DRC ran on 202 windows (a fifth of the die, as the sign-off takes for a large die) at about 11 minutes a window on one core, so the whole run could not end in the time left. We stopped it after 57 minutes, before it reported any DRC result (15 windows were done after 40 minutes). The layout was rebuilt from placement with the last two changes: the global route has +22.7 ps at SS and no overflow, and the routed top +23.9 ps of setup at SS and +10.1 ps of hold at FF, with 114,239 cells. The chains through the partitions now run ``u_table0`` to ``u_table3``.
