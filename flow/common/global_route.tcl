@@ -64,6 +64,19 @@ if {[info exists route_setup_pass] && $route_setup_pass} {
   global_route -end_incremental -congestion_report_file $congestion
 }
 
+# LEAKAGE
+# Each repair resizes cells across the die, and takes many to SLVT on the way. This pass gives the
+# slack beyond the margin back for power, which takes most of them back to LVT and RVT.
+if {[info exists route_recover_power]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -recover_power $route_recover_power -setup_margin $route_setup_margin
+  detailed_placement
+  check_placement -verbose
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+}
+
 # ANTENNAS
 set antennas [check_antennas -report_file $results/reports/5_1_antenna.rpt]
 

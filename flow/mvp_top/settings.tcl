@@ -17,6 +17,7 @@ set clock_layers          M4-M7
 
 # ROUTING
 set scan_enable_slew_margin 10     ;# percent of the slew limit kept in hand on the scan enable tree
+set route_recover_power   100       ;# percent of the paths with slack that give it back for power
 set route_setup_pass      1         ;# repair setup again on the routes that the repair's reroute left
 
 # SCAN
