@@ -6,7 +6,7 @@ The detailed route of r09 stalled at about 800 markers around the east corners o
 Four changes went into this run:
 
 * The base table now ends at 175 um. The strip west of it is 5.4 um (was 10.8) and the pin channels between macro pairs are 8.64 um (was 10.8), so most of the port groups face open spine.
-* The top's scan chains take each clock gate's flops in one run. Of the 7,440 hold endpoints after r09's tree, 6,715 were scan inputs, where a chain entered a gated branch clocked later than its neighbour. The tree's hold repair now adds 1,096 buffers, where it added 9,343.
+* The top's scan chains take each clock gate's flops in one run. Of the 7,440 hold endpoints after r09's tree, 6,715 were scan inputs, where a chain entered a gated branch clocked later than its neighbour. In the first routed database of this run the tree's hold repair added 1,096 buffers, where it added 9,343.
 * The north pins keep 1 um from both inner edges of the partitions. A pin 0.65 um from the north-west partition's edge had its net overflow one gcell edge that straddles the partition, the only overflow of a trial with the first two changes.
 * The scan enable tree is repaired at global route with scan_en's case lifted and a 10% slew margin. The first routed database of this run had three SE pins of validation-lane flops 4% over their slew limit in the sign-off's timing (0.3315 ns against 0.32), on a net that spans 120 um, and neither the repair on extracted wires nor an ECO pass on the routed database could route a buffer into the rows under the north port groups (the ECO's reroute left 13,052 markers). At global route the repair took 17 buffers and 15 sizes on 16 nets.
 
@@ -17,19 +17,19 @@ A corner blockage at 40% density east of the old base table was tried first, at 
 =============== ================= ================= ================= =================== ==================
 stage           setup SS / FF     hold SS / FF      latency / spread  overflow / markers  cells / area (um2)
 =============== ================= ================= ================= =================== ==================
-3_place         +84.3                                                                     
-4_cts           +53.2 / +280.5    +28.4 / +15.0     614.0 / 25.2 ps                       114,087 / 15,319
-5_1_global      -16.1 / +206.5    +37.9 / +12.0     698.6 / 69.1 ps   0 edges             114,384 / 15,084
-5_route         +17.7 / +226.0    +36.4 / +13.5     593.2 / 33.8 ps   0 markers           114,384 / 15,084
+3_place         +69.2                                                                     
+4_cts           +59.4 / +289.3    +34.5 / +15.1     626.3 / 22.4 ps                       115,032 / 15,404
+5_1_global      +15.7 / +230.2    +38.3 / +10.5     690.7 / 56.5 ps   0 edges             114,226 / 14,906
+5_route         +10.7 / +240.3    +23.6 / +5.4      605.6 / 36.8 ps   0 markers           114,237 / 14,907
 =============== ================= ================= ================= =================== ==================
 
-Slack in ps from the flow's own reports, with the partitions as their timing views. The routability check on the final global route predicts 10,807 first-pass violations (0.4 a net) and a tightest area of 124%, where the spine meets the channel between the north partitions. The crowded areas before and after:
+Slack in ps from the flow's own reports of the final database (commit ``14c59c5``), with the partitions as their timing views. The share of SLVT cells is 14.9% after placement, 20.3% after the tree and 10.8% routed. The routability check on the final global route predicts 10,807 first-pass violations (0.4 a net) and a tightest area of 124%, where the spine meets the channel between the north partitions. The crowded areas before and after:
 
 .. image:: mvp_top_r09_crowded.png
 
 .. image:: mvp_top_r10_crowded.png
 
-Detailed routing went from 33,553 markers to 0 in 388 s on 8 threads. In the first routed database of this run the repair on extracted wires left one ring of wire on M1, which the route stage now mends before its checks. The worst setup path runs from ``exe_result[124]`` to a validation lane's result register. The finish stage lists ``fetch_addr[4:0]``, which nothing reads, and the GDS merge wrote 305 cells, with the SRAMs as black boxes.
+Detailed routing went from 36,319 markers to 0 in 338 s on 8 threads. In the first routed database of this run the repair on extracted wires left one ring of wire on M1, which the route stage now mends before its checks. The worst setup path runs from ``exe_result[124]`` to a validation lane's result register. The finish stage lists ``fetch_addr[4:0]``, which nothing reads, and the GDS merge wrote 305 cells, with the SRAMs as black boxes.
 
 For comparison, the r09 database was taken through the new route stage: the first detailed route stopped at 800 markers after 329 s, and the mending pass hovered between 600 and 720, so that run was stopped.
 
@@ -45,3 +45,19 @@ The first whole sign-off of the top then ran on the database with the slew repai
 * ``equiv`` and ``rtl``: the scan inputs of ``u_table0`` to ``u_table2`` differed from the synthesized netlist and the RTL, because the stitch took the nearest partition first (``u_table1``, ``u_table0``, ``u_table2``, ``u_table3``) where the RTL chains them in name order. With those differences, 2 registers (equiv) and 182 (rtl) were left undecided. The stitch now follows the RTL's order.
 
 Its DRC ran on 202 windows (a fifth of the die, as the sign-off takes for a large die) at about 11 minutes a window on one core, so the whole run could not end in the time left. We stopped it after 57 minutes, before it reported any DRC result (15 windows were done after 40 minutes). The layout was rebuilt from placement with the last two changes: the global route has +22.7 ps at SS and no overflow, and the routed top +23.9 ps of setup at SS and +10.1 ps of hold at FF, with 114,239 cells. The chains through the partitions now run ``u_table0`` to ``u_table3``.
+
+The SLVT check of the project then failed on that layout: 34.2% of the logic cells were SLVT, against at most 25%. The share was 14.9% after placement and 20.3% after the tree, and each repair at global route resized cells across the die (27,755 and 23,507 threshold swaps in its two setup repairs). A power recovery pass after them, which gives the slack beyond the 10 ps margin back for power, brings it to 10.8% with +15.7 ps at global route. That layout, routed again, is the final database of this run. The tree's hold repair added 1,450 buffers on it.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed the final top with its four partitions flat in OpenSTA, from both levels' routed netlists and the flow's SPEFs (one extraction a level, read at both corners; each partition copy with ``read_spef -path``). Every net of both levels was annotated and no endpoint was unconstrained.
+
+====== ======= ========== ========= ======================= ======================== =========
+corner check   worst (ps) TNS (ps)  into a partition (ps)   out of a partition (ps)  minutes
+====== ======= ========== ========= ======================= ======================== =========
+SS     setup   +3.8       0         +93.9                   +129.6                   29.1
+FF     hold    +7.2       0         +96.0                   +46.9                    16.0
+====== ======= ========== ========= ======================= ======================== =========
+
+The worst setup path runs from ``exe_result[127]`` to a validation lane's result register and the worst hold path from ``exe_result[333]`` into another lane, both inside the top. The flow's SPEF is one extraction with the platform's rules, read at both corners, where the sign-off extracts each corner on its own.
