@@ -61,3 +61,11 @@ FF     hold    +7.2       0         +96.0                   +46.9               
 ====== ======= ========== ========= ======================= ======================== =========
 
 The worst setup path runs from ``exe_result[127]`` to a validation lane's result register and the worst hold path from ``exe_result[333]`` into another lane, both inside the top. The flow's SPEF is one extraction with the platform's rules, read at both corners, where the sign-off extracts each corner on its own.
+
+The sign-off of the final database ran every group but DRC (``--only project,function,logic,layout,timing,lvs``). At this commit lock, design, placement, structure, grid, crossings, rtl, coverage, equiv, lvs, bench, power and macros had passed, and ``ir`` had failed::
+
+  fail drop/VDD: 6.13 % (at most 1.5), 42.9 mV at u_table2 (355.83, 172.834)
+  fail drop/VSS: 5.4051 % (at most 1.5), 37.8 mV at u_table3 (355.83, 30.59)
+  note: static, with ideal supplies: VDD over its 22 pin shapes on M9; VSS over its 22 pin shapes on M9
+
+The worst drop lies over the east partitions, which take their supply at their M6 pins from the top's M7 straps, so the next fix is the feed into the partitions. The timing checks were still running, and DRC was not started.
