@@ -28,18 +28,6 @@ set m6_strap_width        0.288
 set m6_strap_spacing      0.096
 set m6_strap_pitch        4.32
 set m6_strap_offset       1.0
-set m7_strap_width        0.544
-set m7_strap_spacing      0.256
-set m7_strap_pitch        10.8
-set m7_strap_offset       2.0
-set m8_strap_width        1.6
-set m8_strap_spacing      1.0
-set m8_strap_pitch        21.6
-set m8_strap_offset       4.0
-set m9_strap_width        1.6
-set m9_strap_spacing      1.0
-set m9_strap_pitch        21.6
-set m9_strap_offset       4.0
 set v6_cut_pitch          0.078     ;# the DRC deck wants 45 nm between V6 cuts, the LEF only 34
 set v8_cut_pitch          0.114
 

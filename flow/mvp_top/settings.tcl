@@ -8,6 +8,26 @@ set trainer_width         32.4      ;# kept free of macros east of the middle
 set window_drop           13.5      ;# each window memory this much lower than its west neighbour
 set window_pin_keepout    3.24      ;# rows kept free of logic in front of a window memory's pins
 
+# POWER GRID
+# M7, M8 and M9 are the top's own. M8 and M9 carry only power, at half the pitch of the first
+# routed top (21.6 um), which dropped 2.5% at the register files and 1.6% in the spine's east end.
+set m7_strap_width        0.544
+set m7_strap_spacing      0.256
+set m7_strap_pitch        10.8
+set m7_strap_offset       2.0
+set m8_strap_width        1.6
+set m8_strap_spacing      1.0
+set m8_strap_pitch        10.8
+set m8_strap_offset       4.0
+set m9_strap_width        1.6
+set m9_strap_spacing      1.0
+set m9_strap_pitch        10.8
+set m9_strap_offset       4.0
+# A register file draws about 8 mW on 8.36 x 28 um: its own M5 and M6 straps, four and two times
+# as dense as the spine's, carry that from its M4 pins to the M7 straps.
+set regfile_m5_pitch      1.08
+set regfile_m6_pitch      2.16
+
 # PINS
 set pin_file              flow/pins/mvp_top.pins
 
