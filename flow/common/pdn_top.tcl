@@ -41,11 +41,8 @@ define_pdn_grid -name regfile -macro -cells {fakeregfile.*} -voltage_domains COR
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid regfile -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $regfile_m5_pitch -offset [expr {$regfile_m5_pitch / 2}]
-add_pdn_stripe -grid regfile -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $regfile_m6_pitch -offset [expr {$regfile_m6_pitch / 2}]
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
-add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # The halo keeps the spine's M5 and M6 straps clear of the partitions' M5 pins on their edges.
 define_pdn_grid -name partition -macro -cells [list $partition] -voltage_domains CORE \

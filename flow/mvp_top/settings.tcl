@@ -23,10 +23,10 @@ set m9_strap_width        1.6
 set m9_strap_spacing      1.0
 set m9_strap_pitch        10.8
 set m9_strap_offset       4.0
-# A register file draws about 8 mW on 8.36 x 28 um: its own M5 and M6 straps, four and two times
-# as dense as the spine's, carry that from its M4 pins to the M7 straps.
+# A register file draws about 8 mW on 8.36 x 28 um. Its own M5 straps, four times as dense as the
+# spine's, carry that from its M4 pins to the spine's M6 straps, which cross it and reach the M7
+# straps on both sides.
 set regfile_m5_pitch      1.08
-set regfile_m6_pitch      2.16
 
 # PINS
 set pin_file              flow/pins/mvp_top.pins
