@@ -1,10 +1,14 @@
 include = "signoff/mvp_top.limits.toml"
 design = "designs/mvp_top.json"
 
+# -D pnr=FOLDER judges a layout built with make's PNR_DIR=FOLDER
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/mvp_top/mvp_top.v"
-def = "build/pnr/mvp_top/6_final.def"
-gds = "build/pnr/mvp_top/6_final.gds"
+def = "$pnr/mvp_top/6_final.def"
+gds = "$pnr/mvp_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
