@@ -481,7 +481,7 @@ The clock tree script measures insertion delay and spread at every stage. On the
 
 Scan is full. Flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. A partition has four chains on ``scan_in[3:0]`` (788 or 789 flops each). At the top, chains 0 to 3 run through the four partitions' chain k, chains 4 to 6 hold the top's ``core_clk`` flops and chain 7 its ``ring_clk`` flops. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. At the top each clock gate's flops stand together in one chain, because a shift path into a gated branch, whose clock comes later than its neighbour's, needs a hold buffer: stitched by place alone, 6,715 scan inputs needed one, and stitched by gate the tree's hold repair adds 1,096 to 1,450 buffers in all (run ``r10``). Chains 0 to 3 run through the partitions in the RTL's order, ``u_table0`` to ``u_table3``. ``scan_en`` is buffered as a tree. ``scripts/scan_shift.py`` shifts a pattern through every chain of a placed netlist in a gate-level simulation and checks each chain's length and inversion (chains 1 and 3 of a partition invert, because the scan flops have only an inverted output).
 
-The static IR drop is at most 2.5% per rail in total, shared as 1.0% for a partition (fed at its M6 pins) and 1.5% for the top (fed at its M9 straps). The partition grid has M1 rails with M5 and M6 straps, and the top adds M7, M8 and M9 straps over the whole die. The routed partition drops 0.32% on VDD and 0.31% on VSS at the workload's power (run ``r06``).
+The static IR drop is at most 2.5% per rail in total, shared as 1.0% for a partition (fed at its M6 pins) and 1.5% for the top (fed at its M9 straps). The partition grid has M1 rails with M5 straps (0.12 um at 4.32 um) and M6 straps (0.288 um at 4.32 um), and its supply pins are the M6 straps. The top has the same rails and straps in the spine, and M7 straps (0.544 um at 10.8 um), M8 and M9 straps (1.6 um at 10.8 um) over the whole die; M8 and M9 carry nothing else, and the M9 straps are the top's supply pins. The top's M7 straps take the partitions' M6 pins through a macro grid. Each of the window's register files, which draws about 8 mW on 8.36 x 28 um, has its own M5 straps at 1.08 um, tied to its M4 pins and to the spine's M6 straps, which run on over it to the M7 straps on both sides. The partition's abstract writes each M6 supply strap as pieces of 4.32 um, because the drop analysis feeds a block's current into the middle of each of its pin shapes: with whole straps the current of a partition entered at one column over its centre, and the top read 6.13% there (run ``r10``). The routed partition drops 0.32% on VDD and 0.31% on VSS at the workload's power (run ``r06``); the routed top drops 1.35% on VDD and 1.22% on VSS, worst at the register files (run ``r14``, ``runs/r12_top_ir.rst``).
 
 Limitations
 -----------

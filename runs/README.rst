@@ -18,9 +18,13 @@ r09 global route                 ``mvp_top``   -8.9        -8.9     -10.8 FF 0 e
 r10 global route                 ``mvp_top``   -16.1       -21.4    +12.0 FF 0 edges     n/a    15,084 cells      e42740d
 r10 detailed route (extracted)   ``mvp_top``   +17.7       0        +13.5 FF 0 edges     0      15,084 cells      e42740d
 r11 synthesis, three attempts    ``mvp_top``   n/a         n/a      not run  not run     n/a    n/a               61e22da
+r12 detailed route (extracted)   ``mvp_top``   +20.6       0        +13.4 FF 0 edges     0      115,532 cells     e626ce5
+r13 global route (stopped)       ``mvp_top``   -68.0       -89.5    +12.6 FF 0 edges     n/a    111,763 cells     e626ce5
+r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3 FF 0 edges     n/a    117,554 cells     7887f30
+r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5 FF 0 edges     0      117,554 cells     7887f30
 === ============================ ============= =========== ======== ======== =========== ====== ================= =======
 
-Synthesis slack marked "est." is the synthesis tool's estimate of the layout. The top's trial global route is described in ``r03_placement.rst``.
+Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
 
 Records
 -------
@@ -35,3 +39,4 @@ Records
 * ``r09_top_setup.rst``: a second setup repair brings the top's global route within 9 ps.
 * ``r10_top_routed.rst``: the base table moved west of the port groups, scan chains by clock gate, and the top routed with no marker.
 * ``r11_top_size.rst``: three attempts at the top's cell count.
+* ``r12_top_ir.rst``: the top's IR drop: the partition's supply pins in pieces, denser M8 and M9, the register files' grid (r12 to r14), and the top's whole sign-off.
