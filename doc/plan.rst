@@ -477,7 +477,7 @@ Clocks, scan and power
 
 ``core_clk`` enters on the west edge in the spine and runs along the spine to its middle, where the four partition clock pins and the spine's clusters branch. Each partition balances its own tree, and the top's tree allows for the latency in the partition views. ``ring_clk`` serves only the ring registers at the west end. Clock gating is by ``mvp_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: 74 gates in a partition and 292 at the top.
 
-The clock tree script measures insertion delay and spread at every stage. On the routed partition the sign-off reads 285 ps of latency at SS and 26 ps of skew, with the port registers within 16 ps of the mean (run ``r06``). On the routed top the flow reads 606 ps of ``core_clk`` latency at SS with 37 ps of spread, and 127 ps and 3 ps for ``ring_clk`` (run ``r10``). The SRAM clock pins stay on the clock net, because the tree builder balances them with the registers; hung on the nearest leaf after the tree, they shared too few buffers.
+The clock tree script measures insertion delay and spread at every stage. On the routed partition the sign-off reads 285 ps of latency at SS and 26 ps of skew, with the port registers within 16 ps of the mean (run ``r06``). On the routed top the flow reads 581 ps of ``core_clk`` latency at SS with 46 ps of spread, and 133 ps and 4 ps for ``ring_clk`` (run ``r14``). The SRAM clock pins stay on the clock net, because the tree builder balances them with the registers; hung on the nearest leaf after the tree, they shared too few buffers.
 
 Scan is full. Flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. A partition has four chains on ``scan_in[3:0]`` (788 or 789 flops each). At the top, chains 0 to 3 run through the four partitions' chain k, chains 4 to 6 hold the top's ``core_clk`` flops and chain 7 its ``ring_clk`` flops. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. At the top each clock gate's flops stand together in one chain, because a shift path into a gated branch, whose clock comes later than its neighbour's, needs a hold buffer: stitched by place alone, 6,715 scan inputs needed one, and stitched by gate the tree's hold repair adds 1,096 to 1,450 buffers in all (run ``r10``). Chains 0 to 3 run through the partitions in the RTL's order, ``u_table0`` to ``u_table3``. ``scan_en`` is buffered as a tree. ``scripts/scan_shift.py`` shifts a pattern through every chain of a placed netlist in a gate-level simulation and checks each chain's length and inversion (chains 1 and 3 of a partition invert, because the scan flops have only an inverted output).
 
