@@ -44,7 +44,7 @@ The first whole sign-off of the top then ran on the database with the slew repai
 * ``crossings``: ``scan_out[7]`` took ``u_config_ring.shadow`` with no qualifier, because the functional SDC timed it against core_clk. That SDC now times chain 7's ports against ring_clk as well.
 * ``equiv`` and ``rtl``: the scan inputs of ``u_table0`` to ``u_table2`` differed from the synthesized netlist and the RTL, because the stitch took the nearest partition first (``u_table1``, ``u_table0``, ``u_table2``, ``u_table3``) where the RTL chains them in name order. With those differences, 2 registers (equiv) and 182 (rtl) were left undecided. The stitch now follows the RTL's order.
 
-Its DRC ran on 202 windows (a fifth of the die, as the sign-off takes for a large die) at about 11 minutes a window on one core, so the whole run could not end in the time left. We stopped it after 57 minutes, before it reported any DRC result (15 windows were done after 40 minutes). The layout was rebuilt from placement with the last two changes: the global route has +22.7 ps at SS and no overflow, and the routed top +23.9 ps of setup at SS and +10.1 ps of hold at FF, with 114,239 cells. The chains through the partitions now run ``u_table0`` to ``u_table3``.
+Its DRC ran on 202 windows (a fifth of the die, as the sign-off takes for a large die), sharing the run's four jobs with the other checks, so the whole run could not end in the time left. (An earlier version of this record put that at about 11 minutes a window on one core; a window alone takes about 100 s, as measured in ``r12_top_ir.rst``.) We stopped it after 57 minutes, before it reported any DRC result (15 windows were done after 40 minutes). The layout was rebuilt from placement with the last two changes: the global route has +22.7 ps at SS and no overflow, and the routed top +23.9 ps of setup at SS and +10.1 ps of hold at FF, with 114,239 cells. The chains through the partitions now run ``u_table0`` to ``u_table3``.
 
 The SLVT check of the project then failed on that layout: 34.2% of the logic cells were SLVT, against at most 25%. The share was 14.9% after placement and 20.3% after the tree, and each repair at global route resized cells across the die (27,755 and 23,507 threshold swaps in its two setup repairs). A power recovery pass after them, which gives the slack beyond the 10 ps margin back for power, brings it to 10.8% with +15.7 ps at global route. That layout, routed again, is the final database of this run. The tree's hold repair added 1,450 buffers on it.
 
