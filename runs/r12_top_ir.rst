@@ -61,7 +61,7 @@ stage           setup SS / FF     hold SS / FF      latency / spread  overflow /
 
 Slack in ps from the flow's own reports, with the partitions as their timing views. The routability check predicts 11,531 first-pass violations (0.5 a net) and a tightest area of 126%; detailed routing went from 35,561 markers to 0. The SLVT share of the routed top is 9.6%, the placed-design check passes, and the scan shift simulation pushes a pattern through all eight chains.
 
-The sign-off's ``ir`` check on this database (``--only ir``, with the built layout named by ``-D pnr``) passes on both nets: 1.35% (9.5 mV) on VDD at ``u_slot_mem3`` and 1.22% on VSS at ``u_slot_mem1``, with the other two files at 0.94 to 1.01%. With the partition's 0.325% the two levels together drop 1.68% on VDD, against 2.5%.
+The sign-off's ``ir`` check on this database (``--only ir``, with the built layout named by ``-D pnr``) passes on both nets: 1.35% (9.5 mV) on VDD at ``u_slot_mem3`` and 1.22% on VSS at ``u_slot_mem1``, with the other two files at 0.94 to 1.01%. With the partition's 0.325% the two levels together drop 1.68% on VDD, against 2.5%. The flat timing of this database (``make flat-timing``) gives +30.8 ps of setup at SS and +11.5 ps of hold at FF, every net annotated, in 25.6 and 13.4 minutes (9.0 and 5.1 GB).
 
 .. image:: mvp_top_routed.png
 
