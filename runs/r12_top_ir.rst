@@ -66,3 +66,14 @@ The sign-off's ``ir`` check on this database (``--only ir``, with the built layo
 .. image:: mvp_top_routed.png
 
 .. image:: mvp_top_r14_crowded.png
+
+Sign-off of r14
+---------------
+
+The whole sign-off of r14 (``signoff run signoff/mvp_top.toml --record -j 4``) started at this record's commit. Of its checks, lock, design, structure, placement, grid, crossings, lvs, bench, equiv, rtl, electrical, parasitics, slack, corners, coverage, power, macros, ir and routing had passed when this section was written, and size was open as listed in ``signoff/pending``::
+
+  PASS  ir           2 of 2 items passed, 5386 s
+        note: static, with ideal supplies: VDD over its 43 pin shapes on M9; VSS over its 44 pin shapes on M9
+
+DRC cuts 202 windows of 10 um (a fifth of the die) and runs the deck on each on one core, about 100 s a window when few other checks run beside it; in a whole run at four jobs it shares them with the timing audits, gatesim and the mutants, so it ends last.
+
