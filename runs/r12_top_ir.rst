@@ -70,7 +70,7 @@ The sign-off's ``ir`` check on this database (``--only ir``, with the built layo
 Sign-off of r14
 ---------------
 
-The whole sign-off of r14 (``signoff run signoff/mvp_top.toml --record -j 4``) started at this record's commit. Of its checks, lock, design, structure, placement, grid, crossings, lvs, bench, equiv, rtl, electrical, parasitics, slack, corners, coverage, power, macros, ir and routing had passed when this section was written, and size was open as listed in ``signoff/pending``::
+The whole sign-off of r14 (``signoff run signoff/mvp_top.toml --record -j 4``) ran on the r14 database (flow at commit ``7887f30``). Of its checks, lock, design, structure, placement, grid, crossings, lvs, bench, equiv, rtl, electrical, parasitics, slack, corners, coverage, power, macros, ir and routing had passed when this section was written, and size was open as listed in ``signoff/pending``::
 
   PASS  ir           2 of 2 items passed, 5386 s
         note: static, with ideal supplies: VDD over its 43 pin shapes on M9; VSS over its 44 pin shapes on M9
