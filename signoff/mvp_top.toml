@@ -1,5 +1,8 @@
 include = "signoff/mvp_top.limits.toml"
 design = "designs/mvp_top.json"
+# The timing audits at SS take 40 minutes on a quiet machine and ran past the tripled time-out
+# when other work shared it (run r14)
+patience = 6
 
 # -D pnr=FOLDER judges a layout built with make's PNR_DIR=FOLDER
 [vars]
