@@ -70,10 +70,14 @@ The sign-off's ``ir`` check on this database (``--only ir``, with the built layo
 Sign-off of r14
 ---------------
 
-The whole sign-off of r14 (``signoff run signoff/mvp_top.toml --record -j 4``) ran on the r14 database (flow at commit ``7887f30``). Of its checks, lock, design, structure, placement, grid, crossings, lvs, bench, equiv, rtl, electrical, parasitics, slack, corners, coverage, power, macros, ir and routing had passed when this section was written, and size was open as listed in ``signoff/pending``::
+The whole sign-off of r14 (``signoff run signoff/mvp_top.toml --record -j 4``) ran on the r14 database (flow at commit ``7887f30``). It ran for 2 h 47 min and ended in SIGNOFF FAIL (``r14/signoff_mvp_top.txt``): 23 checks passed, size was open as listed, and::
 
-  PASS  ir           2 of 2 items passed, 5386 s
-        note: static, with ideal supplies: VDD over its 43 pin shapes on M9; VSS over its 44 pin shapes on M9
+  FAIL  drc          3 of 4 items passed, 10010 s
+        fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (280.99, 80.59) in mvp_top, (389.42, 131.09) in mvp_top, (253.67, 98.95) in mvp_top; stock blocks have none
+        note: 206540 markers lie in 17 rules that stock blocks break too, and are not judged
+  ERROR sdc          0 of 1 items passed, 7514 s
+        error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+and the same time-out for exceptions, constrained and clocks, which share that audit. The audit at SS took 40 minutes on r12 and passed there; on r14 it ran while the flat timing and a CI run shared the machine. The top's sign-off now has six times the tools' time-outs (``patience = 6``), and the four audits were run again with ``--only``. The three DRC markers lie among the window unit's cells and fill; they are listed in ``signoff/pending`` and not yet traced. The run's figures (setup +30.6 ps, hold +11.9 ps, 333.9 mW) are in ``runs/signoff.csv``.
 
 DRC cuts 202 windows of 10 um (a fifth of the die) and runs the deck on each on one core, about 100 s a window when few other checks run beside it; in a whole run at four jobs it shares them with the timing audits, gatesim and the mutants, so it ends last.
-
