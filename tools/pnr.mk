@@ -17,14 +17,14 @@ PNR_COMMON     := flow/common/settings.tcl flow/common/kit.tcl
 PNR_FLOORPLAN  := $(PNR_COMMON) flow/common/sizes.tcl flow/common/macros.tcl flow/common/pins.tcl \
                   flow/common/scan_swap.tcl
 PNR_PLACE      := $(PNR_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl
-PNR_STAGE      := $(PNR_COMMON) flow/common/load.tcl flow/common/report.tcl
+PNR_STAGE      := $(PNR_COMMON) flow/common/load.tcl flow/common/report.tcl tools/layout_steps.tcl
 
 # $(call pnr_run,level folder,script,log name,extra environment)
 # A stage fails on a constraint that matches nothing. STA-1122 is left out: it tells of a fast-corner
 # Liberty arc that the slow corner's cell lacks, in sessions that load both.
 define pnr_run
 	@mkdir -p $(1)
-	KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) $(4) $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(1)/$(3).log 2>&1 \
+	KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) LAYOUT_STEPS=tools/layout_steps.tcl $(4) $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(1)/$(3).log 2>&1 \
 	  || { tail -20 $(1)/$(3).log; exit 1; }
 	! grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches no|no such|does nothing)' $(1)/$(3).log \
 	  | grep -v 'STA-1122'
