@@ -12,7 +12,7 @@ detailed_placement
 # The SRAM clock pins stay on the net, since the builder balances them with the registers. Taken
 # off and hung on the nearest leaf after the build, six of them landed on one small buffer and saw
 # a clock slew of 1.4 ns.
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew
 
 # PORT BUDGETS
 # With the tree built, the SDC's port delays count from the registers' mean clock arrival.

@@ -21,7 +21,7 @@ set antennas [check_antennas -report_file $results/reports/6_final_antenna.rpt]
 if {$antennas} {
   lappend problems "$antennas antenna violations"
 }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
   lappend problems "$faults wiring faults"
 }

@@ -73,15 +73,6 @@ proc clock_figures {} {
   return $found
 }
 
-# Markers that the router's checker finds on the routed design, written to a file.
-proc router_violations {file} {
-  file delete $file
-  detailed_route -check_only -output_drc $file
-  if {![file exists $file]} {
-    return 0
-  }
-  set stream [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $count
-}
+# Steps that use the router's own commands (router_violations, mend_route, wiring_faults,
+# repair_on_routes, build_clock_tree).
+source $::env(LAYOUT_STEPS)

@@ -18,7 +18,7 @@ detailed_route -output_drc $results/reports/5_route_drc.rpt -bottom_routing_laye
 # A route that stalls on a few crowded spots ends at the time limit, and the markers it leaves are
 # mended on the routed wires.
 if {[router_violations $results/reports/5_route_drc.rpt] > 0} {
-  finish_route -verbose
+  mend_route
 }
 
 # REPAIR ON EXTRACTED WIRES
@@ -26,18 +26,17 @@ if {[router_violations $results/reports/5_route_drc.rpt] > 0} {
 extract_parasitics -ext_model_file $rules -for_timing
 report_stage 5_route_routed
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $rules]
+repair_on_routes $route_setup_margin $route_hold_margin $rules
 set_case_analysis 0 [get_ports scan_en]
 
 # CHECKS
 # The repair's reroutes can leave a marker or a ring of wire, which the mending pass removes.
 set violations [router_violations $results/reports/5_route_drc.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$violations > 0 || $faults > 0} {
-  finish_route -verbose
+  mend_route
   set violations [router_violations $results/reports/5_route_drc.rpt]
-  set faults [check_wiring]
+  set faults [wiring_faults]
 }
 set antennas [check_antennas -report_file $results/reports/5_route_antenna.rpt]
 check_placement -verbose
