@@ -99,8 +99,12 @@ $(TOP_DIR)/5_1_global.odb: flow/common/global_route.tcl tools/setup_pass.tcl $(T
 $(TOP_DIR)/5_route.odb: flow/common/route.tcl $(TOP_DEPS) $(TOP_DIR)/5_1_global.odb
 	$(call pnr_run,$(TOP_DIR),flow/common/route.tcl,5_route,$(call TOP_STAGE,5_1_global))
 
-$(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb
-	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_route))
+# The routed top's nets whose M1 patches sit beside a cell's V0 are routed again (see the script).
+$(TOP_DIR)/5_2_eco.odb: flow/common/eco_route.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/eco_route.tcl,5_2_eco,$(call TOP_STAGE,5_route))
+
+$(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_2_eco.odb
+	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_2_eco))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
