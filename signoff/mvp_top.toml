@@ -27,9 +27,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "mvp_table"
-lef = "build/pnr/mvp_table/abstract/mvp_table.lef"
-gds = "build/pnr/mvp_table/6_final.gds"
-lib = { slow = "build/pnr/mvp_table/abstract/mvp_table_SS.lib", typical = "build/pnr/mvp_table/abstract/mvp_table_TT.lib", fast = "build/pnr/mvp_table/abstract/mvp_table_FF.lib" }
+lef = "$pnr/mvp_table/abstract/mvp_table.lef"
+gds = "$pnr/mvp_table/6_final.gds"
+lib = { slow = "$pnr/mvp_table/abstract/mvp_table_SS.lib", typical = "$pnr/mvp_table/abstract/mvp_table_TT.lib", fast = "$pnr/mvp_table/abstract/mvp_table_FF.lib" }
 
 [[allow]]
 what = "unread_input"
