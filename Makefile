@@ -7,6 +7,23 @@ KIT := build/kit
 SYNTH_DIR := build/synth
 EQUIV_DIR := build/equiv
 
+# CONTENT STAMPS
+# A result depends on the stamps of its inputs, not on the inputs themselves. A stamp holds its
+# file's SHA-256 and is rewritten only when that changes, so a checkout, a touch or a stage that
+# writes the same bytes again redoes nothing after it. A stamp made for the first time takes its
+# file's date, so results built before the stamp existed stay as they are.
+STAMP_DIR := build/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@ && touch -r $< $@; \
+	 elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
@@ -23,7 +40,7 @@ all: bench check-macros pnr-top check-placed pictures
 kit:
 	$(PYTHON) scripts/kit_setup.py --out $(KIT)
 
-$(KIT)/manifest.json: scripts/kit_setup.py
+$(KIT)/manifest.json: $(call content,scripts/kit_setup.py)
 	$(PYTHON) scripts/kit_setup.py --out $(KIT)
 
 # SYNTHESIS
@@ -34,19 +51,21 @@ SYNTH_INPUTS := $(KIT)/manifest.json tools/synth.tcl scripts/design_files.py
 synth-table: $(TABLE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(TABLE_NETLIST): $(SYNTH_INPUTS) $(wildcard designs/mvp_table.json) $(shell $(PYTHON) scripts/design_files.py mvp_table) \
-                  constraints/mvp_table.func.sdc constraints/mvp_table.common.sdc
+$(TABLE_NETLIST): $(call content,$(SYNTH_INPUTS) $(wildcard designs/mvp_table.json) \
+                  $(shell $(PYTHON) scripts/design_files.py mvp_table) \
+                  constraints/mvp_table.func.sdc constraints/mvp_table.common.sdc)
 	$(call synthesize,mvp_table,constraints/mvp_table.func.sdc)
 
 # The top sees each partition through a slow-corner view of the synthesized partition, unless a
 # layout view is named.
 TABLE_VIEW ?= $(SYNTH_DIR)/mvp_table/mvp_table_synth.lib
 
-$(SYNTH_DIR)/mvp_table/mvp_table_synth.lib: $(TABLE_NETLIST) tools/timing_view.tcl
+$(SYNTH_DIR)/mvp_table/mvp_table_synth.lib: $(call content,$(TABLE_NETLIST) tools/timing_view.tcl)
 	$(call timing_view,mvp_table,constraints/mvp_table.func.sdc,$@)
 
-$(TOP_NETLIST): $(SYNTH_INPUTS) $(wildcard designs/mvp_top.json) $(shell $(PYTHON) scripts/design_files.py mvp_top) \
-                constraints/mvp_top.func.sdc constraints/mvp_top.common.sdc $(TABLE_VIEW)
+$(TOP_NETLIST): $(call content,$(SYNTH_INPUTS) $(wildcard designs/mvp_top.json) \
+                $(shell $(PYTHON) scripts/design_files.py mvp_top) \
+                constraints/mvp_top.func.sdc constraints/mvp_top.common.sdc $(TABLE_VIEW))
 	$(call synthesize,mvp_top,constraints/mvp_top.func.sdc,blackbox=mvp_table view=$(TABLE_VIEW))
 
 # MACRO CHECK
@@ -119,7 +138,7 @@ include tools/pnr.mk
 
 pins: flow/pins/mvp_top.pins
 
-flow/pins/mvp_top.pins: flow/pins/make_pins.py rtl/mvp_top.sv
+flow/pins/mvp_top.pins: $(call content,flow/pins/make_pins.py rtl/mvp_top.sv)
 	$(PYTHON) flow/pins/make_pins.py -o $@
 
 CHECK_PLACED := $(PYTHON) scripts/check_placed.py --kit $(KIT)
@@ -190,14 +209,14 @@ define gds_merge
 	tail -1 $(1)/6_final_gds.log
 endef
 
-$(TABLE_DIR)/6_final.gds: flow/common/gds.py $(TABLE_DIR)/6_final.odb
+$(TABLE_DIR)/6_final.gds: $(call content,flow/common/gds.py $(TABLE_DIR)/6_final.odb)
 	$(call gds_merge,$(TABLE_DIR),mvp_table,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeram7_256x32.lef)
 
 # ROUTED TOP
 route-top: pnr-top-route
 gds-top: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(TABLE_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(call content,flow/common/gds.py $(TOP_DIR)/6_final.odb $(TABLE_DIR)/6_final.gds)
 	$(call gds_merge,$(TOP_DIR),mvp_top,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeregfile_64x64.lef \
 	  $(VIEWS_DIR)/mvp_table.lef,$(TABLE_DIR)/6_final.gds)
 
