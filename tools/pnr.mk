@@ -38,77 +38,77 @@ pnr-top: $(TOP_DIR)/3_place.odb
 pnr-top-route: $(TOP_DIR)/6_final.odb
 
 # PARTITION
-$(TABLE_DIR)/1_floorplan.odb: flow/mvp_table/floorplan.tcl flow/mvp_table/settings.tcl $(PNR_FLOORPLAN) \
-    $(TABLE_NETLIST) $(TOP_NETLIST)
+$(TABLE_DIR)/1_floorplan.odb: $(call content,flow/mvp_table/floorplan.tcl flow/mvp_table/settings.tcl $(PNR_FLOORPLAN) \
+    $(TABLE_NETLIST) $(TOP_NETLIST))
 	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/floorplan.tcl,1_floorplan,NETLIST=$(TABLE_NETLIST) TOP_NETLIST=$(TOP_NETLIST))
 
-$(TABLE_DIR)/2_pdn.odb: flow/common/pdn_table.tcl flow/mvp_table/settings.tcl $(PNR_COMMON) $(TABLE_DIR)/1_floorplan.odb
+$(TABLE_DIR)/2_pdn.odb: $(call content,flow/common/pdn_table.tcl flow/mvp_table/settings.tcl $(PNR_COMMON) $(TABLE_DIR)/1_floorplan.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/common/pdn_table.tcl,2_pdn)
 
-$(TABLE_DIR)/3_place.odb: flow/mvp_table/place.tcl flow/mvp_table/settings.tcl $(PNR_PLACE) $(TABLE_SDCS) \
-    $(TABLE_DIR)/2_pdn.odb
+$(TABLE_DIR)/3_place.odb: $(call content,flow/mvp_table/place.tcl flow/mvp_table/settings.tcl $(PNR_PLACE) $(TABLE_SDCS) \
+    $(TABLE_DIR)/2_pdn.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/place.tcl,3_place,SDC=$(TABLE_SDC))
 
 TABLE_STAGE    = LEVEL=mvp_table SDC=$(TABLE_SDC) INPUT=$(1)
 TABLE_DEPS     := flow/mvp_table/settings.tcl $(PNR_STAGE) $(TABLE_SDCS)
 
-$(TABLE_DIR)/4_cts.odb: flow/common/cts.tcl $(TABLE_DEPS) $(TABLE_DIR)/3_place.odb
+$(TABLE_DIR)/4_cts.odb: $(call content,flow/common/cts.tcl $(TABLE_DEPS) $(TABLE_DIR)/3_place.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/common/cts.tcl,4_cts,$(call TABLE_STAGE,3_place))
 
-$(TABLE_DIR)/5_1_global.odb: flow/common/global_route.tcl $(TABLE_DEPS) $(TABLE_DIR)/4_cts.odb
+$(TABLE_DIR)/5_1_global.odb: $(call content,flow/common/global_route.tcl $(TABLE_DEPS) $(TABLE_DIR)/4_cts.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/common/global_route.tcl,5_1_global,$(call TABLE_STAGE,4_cts))
 
-$(TABLE_DIR)/5_route.odb: flow/common/route.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_1_global.odb
+$(TABLE_DIR)/5_route.odb: $(call content,flow/common/route.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_1_global.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/common/route.tcl,5_route,$(call TABLE_STAGE,5_1_global))
 
-$(TABLE_DIR)/6_final.odb: flow/common/finish.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_route.odb
+$(TABLE_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_route.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/common/finish.tcl,6_final,$(call TABLE_STAGE,5_route))
 
 $(TABLE_DIR)/6_final.def $(TABLE_DIR)/6_final.spef $(TABLE_DIR)/6_final.v: $(TABLE_DIR)/6_final.odb
 
 # One session a corner, since a model written with several corners loaded takes the slow
 # corner's clock-to-output into every one. The views come from the routed partition.
-$(VIEWS_DIR)/mvp_table_%.lib: flow/mvp_table/abstract.tcl $(PNR_COMMON) $(TABLE_SDCS) $(TABLE_DIR)/6_final.odb
+$(VIEWS_DIR)/mvp_table_%.lib: $(call content,flow/mvp_table/abstract.tcl $(PNR_COMMON) $(TABLE_SDCS) $(TABLE_DIR)/6_final.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/abstract.tcl,7_abstract_$*,SDC=$(TABLE_SDC) CORNER=$* INPUT=6_final)
 
 $(VIEWS_DIR)/mvp_table.lef: $(VIEWS_DIR)/mvp_table_SS.lib
 
 # TOP
-$(TOP_DIR)/1_floorplan.odb: flow/mvp_top/floorplan.tcl flow/mvp_top/settings.tcl $(PNR_FLOORPLAN) \
-    flow/pins/mvp_top.pins $(TOP_NETLIST) $(VIEWS_DIR)/mvp_table.lef
+$(TOP_DIR)/1_floorplan.odb: $(call content,flow/mvp_top/floorplan.tcl flow/mvp_top/settings.tcl $(PNR_FLOORPLAN) \
+    flow/pins/mvp_top.pins $(TOP_NETLIST) $(VIEWS_DIR)/mvp_table.lef)
 	$(call pnr_run,$(TOP_DIR),flow/mvp_top/floorplan.tcl,1_floorplan,NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(VIEWS_DIR))
 
-$(TOP_DIR)/2_pdn.odb: flow/common/pdn_top.tcl flow/mvp_top/settings.tcl $(PNR_COMMON) $(TOP_DIR)/1_floorplan.odb
+$(TOP_DIR)/2_pdn.odb: $(call content,flow/common/pdn_top.tcl flow/mvp_top/settings.tcl $(PNR_COMMON) $(TOP_DIR)/1_floorplan.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/pdn_top.tcl,2_pdn)
 
-$(TOP_DIR)/3_place.odb: flow/mvp_top/place.tcl flow/mvp_top/settings.tcl $(PNR_PLACE) $(TOP_SDCS) \
-    $(TOP_DIR)/2_pdn.odb $(VIEWS_DIR)/mvp_table_SS.lib
+$(TOP_DIR)/3_place.odb: $(call content,flow/mvp_top/place.tcl flow/mvp_top/settings.tcl $(PNR_PLACE) $(TOP_SDCS) \
+    $(TOP_DIR)/2_pdn.odb $(VIEWS_DIR)/mvp_table_SS.lib)
 	$(call pnr_run,$(TOP_DIR),flow/mvp_top/place.tcl,3_place,SDC=$(TOP_SDC) PARTITION_VIEWS=$(VIEWS_DIR))
 
 TOP_STAGE      = LEVEL=mvp_top SDC=$(TOP_SDC) PARTITION_VIEWS=$(VIEWS_DIR) INPUT=$(1)
 TOP_DEPS       := flow/mvp_top/settings.tcl $(PNR_STAGE) $(TOP_SDCS) $(VIEWS_DIR)/mvp_table_SS.lib \
                   $(VIEWS_DIR)/mvp_table_FF.lib
 
-$(TOP_DIR)/4_cts.odb: flow/common/cts.tcl tools/noise_cures.tcl $(TOP_DEPS) $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/4_cts.odb: $(call content,flow/common/cts.tcl tools/noise_cures.tcl $(TOP_DEPS) $(TOP_DIR)/3_place.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/cts.tcl,4_cts,$(call TOP_STAGE,3_place))
 	$(call pnr_run,$(TOP_DIR),tools/noise_cures.tcl,4_cts_noise,INPUT=4_cts)
 
-$(TOP_DIR)/5_1_global.odb: flow/common/global_route.tcl tools/setup_pass.tcl $(TOP_DEPS) $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/5_1_global.odb: $(call content,flow/common/global_route.tcl tools/setup_pass.tcl $(TOP_DEPS) $(TOP_DIR)/4_cts.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/global_route.tcl,5_1_global,$(call TOP_STAGE,4_cts) SETUP_PASS_HOOK=tools/setup_pass.tcl)
 
-$(TOP_DIR)/5_route.odb: flow/common/route.tcl $(TOP_DEPS) $(TOP_DIR)/5_1_global.odb
+$(TOP_DIR)/5_route.odb: $(call content,flow/common/route.tcl $(TOP_DEPS) $(TOP_DIR)/5_1_global.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/route.tcl,5_route,$(call TOP_STAGE,5_1_global))
 
 # The routed top's nets whose M1 patches sit beside a cell's V0 are routed again (see the script).
-$(TOP_DIR)/5_2_eco.odb: flow/common/eco_route.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/5_2_eco.odb: $(call content,flow/common/eco_route.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/eco_route.tcl,5_2_eco,$(call TOP_STAGE,5_route))
 
-$(TOP_DIR)/6_final.odb: flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_2_eco.odb
+$(TOP_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_2_eco.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_2_eco))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
 # CONGESTION MAP
-$(TOP_DIR)/reports/5_1_global_crowded.rpt: tools/routability.tcl $(TOP_DIR)/5_1_global.odb
+$(TOP_DIR)/reports/5_1_global_crowded.rpt: $(call content,tools/routability.tcl $(TOP_DIR)/5_1_global.odb)
 	$(call pnr_run,$(TOP_DIR),tools/routability.tcl,5_1_crowded,$(call TOP_STAGE,5_1_global))
 
