@@ -245,7 +245,8 @@ flat-timing: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TABLE_DIR)/6_final.v
 	  --sdc $(TOP_SDC) --out build/flat_timing/final
 
 # The check must pass the small case, and fail it with the partition's SPEF cut before its last net,
-# with the top's SPEF naming a partition that is not there, and with the top's SPEF missing.
+# with the top's SPEF naming a partition that is not there, with the top's SPEF missing, and with
+# the output delays taken out of the SDC (an unconstrained endpoint).
 flat-timing-selftest: $(KIT)/manifest.json
 	rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
 	$(FLAT_TIMING) $(FLAT_CASE_INPUTS) --top-spef $(FLAT_CASE)/top.spef --partition-spef $(FLAT_CASE)/part.spef \
@@ -263,6 +264,11 @@ flat-timing-selftest: $(KIT)/manifest.json
 	! $(FLAT_TIMING) $(FLAT_CASE_INPUTS) --top-spef $(FLAT_SELFTEST)/none.spef --partition-spef $(FLAT_CASE)/part.spef \
 	  --out $(FLAT_SELFTEST)/none > $(FLAT_SELFTEST)/none.txt
 	grep '^flat_timing: FAIL missing input' $(FLAT_SELFTEST)/none.txt
+	grep -v set_output_delay $(FLAT_CASE)/top.sdc > $(FLAT_SELFTEST)/open.sdc
+	! $(FLAT_TIMING) $(FLAT_CASE_INPUTS) --sdc $(FLAT_SELFTEST)/open.sdc --top-spef $(FLAT_CASE)/top.spef \
+	  --partition-spef $(FLAT_CASE)/part.spef --out $(FLAT_SELFTEST)/open > $(FLAT_SELFTEST)/open.txt
+	grep '^FAIL SS: .*unconstrained endpoints' $(FLAT_SELFTEST)/open.txt
+	grep '^FAIL FF: .*unconstrained endpoints' $(FLAT_SELFTEST)/open.txt
 
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
