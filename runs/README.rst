@@ -22,6 +22,7 @@ r12 detailed route (extracted)   ``mvp_top``   +20.6       0        +13.4 FF 0 e
 r13 global route (stopped)       ``mvp_top``   -68.0       -89.5    +12.6 FF 0 edges     n/a    111,763 cells     e626ce5
 r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3 FF 0 edges     n/a    117,554 cells     7887f30
 r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5 FF 0 edges     0      117,554 cells     7887f30
+r15 ECO on the routed top        ``mvp_top``   +22.6       0        +11.5 FF 0 edges     0      117,554 cells     3f120cd
 === ============================ ============= =========== ======== ======== =========== ====== ================= =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -40,3 +41,4 @@ Records
 * ``r10_top_routed.rst``: the base table moved west of the port groups, scan chains by clock gate, and the top routed with no marker.
 * ``r11_top_size.rst``: three attempts at the top's cell count.
 * ``r12_top_ir.rst``: the top's IR drop: the partition's supply pins in pieces, denser M8 and M9, the register files' grid (r12 to r14), and the top's whole sign-off.
+* ``r15_top_eco.rst``: the top's three DRC markers traced to patched VIA12 pairs, the ECO stage that routes those nets again, the rebuild, and the top's whole sign-off on r15 with its timing audits that cannot finish.

@@ -78,6 +78,6 @@ The whole sign-off of r14 (``signoff run signoff/mvp_top.toml --record -j 4``) r
   ERROR sdc          0 of 1 items passed, 7514 s
         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
-and the same time-out for exceptions, constrained and clocks, which share that audit. The audit at SS took 40 minutes on r12 and passed there; on r14 it ran while the flat timing and a CI run shared the machine. The top's sign-off now has six times the tools' time-outs (``patience = 6``), and the four audits were started again with ``--only``; they had not ended when this was written. The three DRC markers are 18 nm V0 cuts inside cells. At each, a signal net's short M1 jog between two V1 vias (``_059648_`` at the first, ``_012951_`` at the second) carries the router's M1 patches of 7 nm beside it (``RECT ( -16 26 -9 47 )`` in the DEF), so the cell's M1 over its V0 is no longer the V0's width. The routed top has 1,106 such M1 patches and the partition, whose DRC passes, 100. They are listed in ``signoff/pending``; the fix is not yet made. The run's figures (setup +30.6 ps, hold +11.9 ps, 333.9 mW) are in ``runs/signoff.csv``.
+and the same time-out for exceptions, constrained and clocks, which share that audit. This sentence first said that the audit had taken 40 minutes on r12 and passed there; that was wrong. The r12 whole run's log shows the same four checks as ERROR, stopped by the same time-out, and no run of the routed top has completed the audit (run r15 shows why, ``r15_top_eco.rst``). The top's sign-off now has six times the tools' time-outs (``patience = 6``), and the four audits were started again with ``--only``; they had not ended when this was written. The three DRC markers are 18 nm V0 cuts inside cells. At each, a signal net's short M1 jog between two V1 vias (``_059648_`` at the first, ``_012951_`` at the second) carries the router's M1 patches of 7 nm beside it (``RECT ( -16 26 -9 47 )`` in the DEF), so the cell's M1 over its V0 is no longer the V0's width. The routed top has 1,106 such M1 patches and the partition, whose DRC passes, 100. They are listed in ``signoff/pending``; the fix is not yet made. The run's figures (setup +30.6 ps, hold +11.9 ps, 333.9 mW) are in ``runs/signoff.csv``.
 
 DRC cuts 202 windows of 10 um (a fifth of the die) and runs the deck on each on one core, about 100 s a window when few other checks run beside it; in a whole run at four jobs it shares them with the timing audits, gatesim and the mutants, so it ends last.

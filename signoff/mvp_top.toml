@@ -1,7 +1,8 @@
 include = "signoff/mvp_top.limits.toml"
 design = "designs/mvp_top.json"
-# The timing audits at SS take 40 minutes on a quiet machine and ran past the tripled time-out
-# when other work shared it (run r14)
+# Six times every tool's time-out. The timing audits at SS search paths from each port in turn and
+# did not end within the 60-minute time-out on r12 and r14; on r15 they would need 9 to 10 hours,
+# past six hours too, and they are listed in signoff/pending (runs/r15_top_eco.rst)
 patience = 6
 
 # -D pnr=FOLDER judges a layout built with make's PNR_DIR=FOLDER
