@@ -470,7 +470,7 @@ The four window memories stand at the east end, with no macro between the middle
 
 The north edge carries 1,240 pins on M7, on every fifth free track (0.32 um). A track is free outside the corner keep-outs, the windows of the M7 straps and 1 um on either side of both inner edges of the partitions, where the gcells that take a pin's wire down straddle the partition and have no horizontal room. The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
-The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Detailed routing ends with no marker in four iterations.
+The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Detailed routing ends with no marker in four iterations. An ECO stage on the routed top then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``).
 
 Clocks, scan and power
 ----------------------

@@ -38,4 +38,4 @@ The whole sign-off of the top (``signoff run signoff/mvp_top.toml --record -j 4`
 * ``levels``: ``mvp_table: no run of its own has judged this GDS``. The rebuilt partition's GDS holds the same layout as before but new dates in its records, so its hash changed. That also took the partition's own power (57.05 mW) out of the top's power and IR figures, which fell to 105.7 mW in this run. The partition's whole sign-off was run again on the rebuilt partition and gives SIGNOFF PASS, 28 checks, the record check included (``r15/signoff_mvp_table.txt``); levels, power and IR of the top were then run again with ``--only`` (below).
 * ``sdc``, ``exceptions``, ``constrained`` and ``clocks``: ERROR. The four share one audit a mode at SS, a single-threaded openroad session that records facts about the timed design. It passed the early sign-off on the netlist in about 4 minutes, where the sign-off groups the bits of each bus. On the routed top, with the SPEF and no grouping, it searches paths from each of the 1,267 ports in turn, in two passes. In this run it reached the ports about 62 minutes in and had covered 385 of them (``before-hold`` rows of ``timing/func/SS/audit.tsv``) 92 minutes later, so its two passes over the ports need about 9 to 10 hours, past its 6-hour time-out and a working session. Both audits were stopped after 2 h 34 min so that the run could end and write its report. The runs of r12 and r14 had stopped at the 60-minute time-out before reaching the ports. The four checks stand in ``signoff/pending`` as a limit of the sign-off command ('tool:'). In their place: the early sign-off's pass of the same constraint files, the flat timing's count of unconstrained endpoints (0 at SS and FF; its self-test now fails on an SDC without output delays), the flow's own check of unconstrained endpoints in its finish stage, and the sign-off's slack and corners checks, which time the built tree.
 
-The top's record row in ``signoff.csv`` is this run's, with the power figure of the ``--only`` run below.
+After the partition's run, levels, power and IR of the top were run alone (``--only levels,power,ir --record``, ``r15/signoff_mvp_top_levels_power_ir.txt``): all three pass, the power is 333.9 mW with each partition at the 57.05 mW of its own run, and the static drop is 1.351% on VDD and 1.217% on VSS against 1.5%, with the partition's 0.325% and 0.313% together 1.675% and 1.529% against 2.5% (``scripts/ir_budget.py``), as on r14. The top's rows in ``signoff.csv`` are the whole run's, with the power figure of this run. The flat timing of r15 (``make flat-timing``) gives +30.8 ps of setup at SS and +11.5 ps of hold at FF, 0 unconstrained endpoints and every net annotated, in 24.4 and 12.3 minutes; the SLVT share of the routed top is 9.6%.

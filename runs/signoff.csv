@@ -25,4 +25,4 @@ mvp_top,period_ns,1.25
 mvp_top,power_mw,333.884
 mvp_top,setup_slack_ns,0.030551
 mvp_top,synth_cells,73859
-mvp_top,wire_length_um,1.46429e+06
+mvp_top,wire_length_um,1.46428e+06
