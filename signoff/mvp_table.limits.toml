@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 48000                  # ceiling, twice the partition estimate of 24,000
+cells = 11000                  # planned size at RTL freeze, from synthesis (10,501); first estimated
+                               # at 24,000
 
 [limits]
 ir_drop_pct = 1.0              # partition share of the 2.5% per rail
@@ -23,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+[[goal]]                       # outline at 54% utilization, 229.320 x 59.670 um, frozen with the RTL
+figure = "die_area_um2"
+max = 13684

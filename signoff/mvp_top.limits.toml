@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 38000                  # ceiling, twice the top estimate of 19,000
+cells = 74000                  # planned size at RTL freeze, from synthesis (73,859); the first estimate,
+                               # 19,000, left out the window's eight validation lanes and the
+                               # high-half buffer's four searches
 
 [limits]
 ir_drop_pct = 1.5              # top share of the 2.5% per rail
@@ -74,3 +76,7 @@ min = 100
 [[goal]]                       # longest lookup-to-prediction latency
 figure = "bench_latency_cycles"
 max = 9
+
+[[goal]]                       # outline at 54% utilization, 471.798 x 205.200 um (2.3 to 1), frozen with the RTL
+figure = "die_area_um2"
+max = 96813

@@ -1,9 +1,9 @@
 include = "signoff/mvp_top.limits.toml"
 design = "designs/mvp_top.json"
-# Six times every tool's time-out. The timing audits at SS search paths from each port in turn and
-# did not end within the 60-minute time-out on r12 and r14; on r15 they would need 9 to 10 hours,
-# past six hours too, and they are listed in signoff/pending (runs/r15_top_eco.rst)
-patience = 6
+# Twice every tool's time-out, which the top's slowest other tools need (the SS timing and the power
+# activity, about 40 minutes each at four jobs). The timing audits at SS search paths from each port in
+# turn, need 9 to 10 hours on the routed top, end at this time-out and are listed in signoff/pending.
+patience = 2
 
 # -D pnr=FOLDER judges a layout built with make's PNR_DIR=FOLDER
 [vars]
