@@ -133,7 +133,10 @@ def main():
         return 1
 
     empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty())
-    result.write(args.out)
+    # No dates in the library and cell headers, so that the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"gds: wrote {args.out} with {result.cells()} cells; without layout: {', '.join(empty) or 'none'}")
     return 0
 
