@@ -1,29 +1,29 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. The partition's r06 figures are the sign-off command's.
+One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. Cells and cell area are the level's own instances (taps, buffers and the tree included, fill left out), without the partitions' content at the top; n/a marks a figure that the run's record does not give. The partition's r06 figures are the sign-off command's.
 
-=== ============================ ============= =========== ======== ======== =========== ====== ================= =======
-run stage                        level         WNS (ps)    TNS (ps) hold     overflow    DRC    area (um2)        commit
-=== ============================ ============= =========== ======== ======== =========== ====== ================= =======
-r01 first synthesis (64 entries) ``mvp_table`` +6 (est.)   n/a      not run  not run     n/a    1,719 cells       07d6607
-r01 first synthesis (64 entries) ``mvp_top``   -127 (est.) n/a      not run  not run     n/a    11,204 cells      07d6607
-r02 synthesis (32 entries)       ``mvp_top``   0 (est.)    n/a      not run  not run     n/a    10,701 cells      e4756fe
-r03 global placement             ``mvp_table`` +95.6       0        not run  not run     n/a    13,037 core       e4756fe
-r03 global placement             ``mvp_top``   +22.5       0        not run  trial       n/a    95,268 core       e4756fe
-r06 final (routed, extracted)    ``mvp_table`` +68.2       0        +14.3 FF 0 edges     0      2,357 cells       ed7d03e
-r07 global route                 ``mvp_top``   -438.4      -693,833 -25.5 FF 2,882       n/a    18,873 cells      ed7d03e
-r08 global route                 ``mvp_top``   -100.5      -690     +13.1 FF 0 edges     n/a    16,424 cells      497a296
-r09 global route                 ``mvp_top``   -8.9        -8.9     -10.8 FF 0 edges     n/a    17,058 cells      eef4e2d
-r10 global route                 ``mvp_top``   -16.1       -21.4    +12.0 FF 0 edges     n/a    15,084 cells      e42740d
-r10 detailed route (extracted)   ``mvp_top``   +17.7       0        +13.5 FF 0 edges     0      15,084 cells      e42740d
-r11 synthesis, three attempts    ``mvp_top``   n/a         n/a      not run  not run     n/a    n/a               61e22da
-r12 detailed route (extracted)   ``mvp_top``   +20.6       0        +13.4 FF 0 edges     0      115,532 cells     e626ce5
-r13 global route (stopped)       ``mvp_top``   -68.0       -89.5    +12.6 FF 0 edges     n/a    111,763 cells     e626ce5
-r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3 FF 0 edges     n/a    117,554 cells     7887f30
-r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5 FF 0 edges     0      117,554 cells     7887f30
-r15 ECO on the routed top        ``mvp_top``   +22.6       0        +11.5 FF 0 edges     0      117,554 cells     3f120cd
-=== ============================ ============= =========== ======== ======== =========== ====== ================= =======
+=== ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
+run stage                        level         WNS (ps)    TNS (ps) hold FF (ps) overflow (edges) DRC (markers) cells       cell area (um2) commit
+=== ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
+r01 first synthesis (64 entries) ``mvp_table`` +6 (est.)   n/a      not run      not run          n/a           10,501      1,719           07d6607
+r01 first synthesis (64 entries) ``mvp_top``   -127 (est.) n/a      not run      not run          n/a           77,997      11,204          07d6607
+r02 synthesis (32 entries)       ``mvp_top``   0 (est.)    n/a      not run      not run          n/a           73,859      10,701          e4756fe
+r03 global placement             ``mvp_table`` +95.6       0        not run      not run          n/a           n/a         n/a             e4756fe
+r03 global placement             ``mvp_top``   +22.5       0        not run      trial            n/a           n/a         n/a             e4756fe
+r06 final (routed, extracted)    ``mvp_table`` +68.2       0        +14.3        0                0             17,858      2,442           ed7d03e
+r07 global route                 ``mvp_top``   -438.4      -693,833 -25.5        2,882            n/a           155,139     18,873          ed7d03e
+r08 global route                 ``mvp_top``   -100.5      -690     +13.1        0                n/a           128,448     16,424          497a296
+r09 global route                 ``mvp_top``   -8.9        -8.9     -10.8        0                n/a           128,805     17,058          eef4e2d
+r10 global route                 ``mvp_top``   -16.1       -21.4    +12.0        0                n/a           114,226     14,906          e42740d
+r10 detailed route (extracted)   ``mvp_top``   +17.7       0        +13.5        0                0             114,237     14,907          e42740d
+r11 synthesis, three attempts    ``mvp_top``   n/a         n/a      not run      not run          n/a           64,556 best n/a             61e22da
+r12 detailed route (extracted)   ``mvp_top``   +20.6       0        +13.4        0                0             115,532     n/a             e626ce5
+r13 global route (stopped)       ``mvp_top``   -68.0       -89.5    +12.6        0                n/a           111,763     n/a             e626ce5
+r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3        0                n/a           117,554     15,120          7887f30
+r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          7887f30
+r15 ECO on the routed top        ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          3f120cd
+=== ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
 
