@@ -51,3 +51,11 @@ endef
 define reset_four_state
 	$(POPPY) sim -f $(1) --top mvp_reset_tb --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS)
 endef
+
+# TOOLS THE PROJECT NEEDS
+TOOLS_NEEDED := signoff verilator openroad sta yosys gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; done; exit $$missing
