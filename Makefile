@@ -29,7 +29,7 @@ include tools/tools.mk
 
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
-        check-placed check-placed-selftest check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
+        check-placed check-placed-selftest check-placed-final pin-listing check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
         pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
         route-top gds-top pictures-routed ir-budget ir-budget-selftest congestion-map-top \
         flat-timing flat-timing-selftest
@@ -152,10 +152,24 @@ check-placed: $(TABLE_DIR)/3_place.odb
 # The check must pass the good case and fail the bad one on exactly the listed checks.
 check-placed-selftest: $(KIT)/manifest.json
 	$(CHECK_PLACED) --level mvp_table --def tests/cases/check_placed/good.def --lef tests/cases/check_placed/cells.lef
+	$(CHECK_PLACED) --level mvp_top --pins-only --def tests/cases/check_placed/top_good.def --pins tests/cases/check_placed/top.pins
 	! $(CHECK_PLACED) --level mvp_table --def tests/cases/check_placed/bad.def --lef tests/cases/check_placed/cells.lef \
 	  > build/check_placed_bad.txt
+	! $(CHECK_PLACED) --level mvp_top --pins-only --def tests/cases/check_placed/top_bad.def --pins tests/cases/check_placed/top.pins \
+	  >> build/check_placed_bad.txt
 	grep '^FAIL [a-z]' build/check_placed_bad.txt | awk '{print $$2}' | tr -d ':' | sort \
 	  | diff - <(sort tests/cases/check_placed/bad.expect)
+
+# The routed top's pins against the pin file, read where the flow left them and never rebuilt here
+check-placed-final:
+	$(CHECK_PLACED) --level mvp_top --pins-only --def $(TOP_DIR)/6_final.def --pins flow/pins/mvp_top.pins
+
+# PIN LISTING of the routed top beside doc/interface.rst, for the run that made the DEF
+PIN_LISTING_RUN ?= r15
+
+pin-listing:
+	$(PYTHON) scripts/pin_listing.py --pins flow/pins/mvp_top.pins --def $(TOP_DIR)/6_final.def \
+	  --run $(PIN_LISTING_RUN) -o doc/pins.rst
 
 # SLVT SHARE of every layout that exists, and the check's own bad case
 check-slvt: $(TABLE_DIR)/3_place.odb

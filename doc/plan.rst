@@ -324,7 +324,117 @@ base table                4 x 256x128           each bank two 256x64 side by sid
 window memory             4 x 64x64 1R1W        unchanged                             4
 ========================= ===================== ===================================== ======
 
-Memory map of the rebank: in a partition bank, ``u_value_lo`` holds bits 63:0 of the 128-bit value word (slots 0 and 1) and ``u_value_hi`` bits 127:64 (slots 2 and 3), at the same row address, with the same enable and write enable. In base bank k, ``u_bank<k>_lo`` holds slots 0 and 1 and ``u_bank<k>_hi`` slots 2 and 3. The halves are read and written in the same cycle, so the prediction stream equals that of the original banking.
+Memory map of the rebank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The original banking kept the partition values and the base table in banks of 256x128, which the release no longer offers. Each such bank is now two 256x64 macros side by side: a low half with bits 63:0 of the 128-bit word (slots 0 and 1) and a high half with bits 127:64 (slots 2 and 3). Both halves take the same clock, row address, chip enable and write enable, so they are read and written in the same cycle as the original bank. The tag-and-map arrays, the strides and the window memories keep their shapes. Every macro is the ``u_macro`` of its wrapper, and each level's netlist names it by its whole RTL path within the level, such as ``u_bank0.u_value_lo.u_macro`` in ``mvp_table``. We checked every name below against the routed netlists of both levels (run r15).
+
+A table index picks the bank and the row as follows. The row is the macro address of every macro in the bank.
+
+=================== ======= ========================================= ================== ============
+array               entries bank                                      row                macros a bank
+=================== ======= ========================================= ================== ============
+tagged table        512     index bit 0 (``u_bank0``, ``u_bank1``)    index bits 8:1     4
+base table          1,024   base index bits 1:0 (``u_bank0_*`` to     base index bits    2
+                            ``u_bank3_*``)                            9:2
+window memory       4 x 64  slot s (``u_slot_mem<s>``)                window ID          1
+=================== ======= ========================================= ================== ============
+
+The tagged index is the lookup's 9-bit index for a lookup, the record's index for a training read and the buffered row's index for a write-back. During the initialization sweep every bank of both tables writes zero at the sweep's row.
+
+Each partition (``u_table0`` to ``u_table3`` at the top) holds one tagged table, with b = 0 or 1:
+
+================================ ===================== =============== ==============================================
+macro                            master                original array  bits held
+================================ ===================== =============== ==============================================
+``u_bank<b>.u_tag.u_macro``      ``fakeram7_256x32``   tag and map     the whole word: tag at 11:0, slot s valid at
+                                                                       12+4s, offset at 15+4s:13+4s, mode at 28+s
+``u_bank<b>.u_value_lo.u_macro`` ``fakeram_256x64``    values          word bits 63:0: last value of slot 0 at 31:0,
+                                                                       slot 1 at 63:32
+``u_bank<b>.u_value_hi.u_macro`` ``fakeram_256x64``    values          word bits 127:64 at macro bits 63:0: slot 2 at
+                                                                       31:0, slot 3 at 63:32
+``u_bank<b>.u_stride.u_macro``   ``fakeram_256x64``    strides         the whole word: slot s at 16s+15:16s, with
+                                                                       pointer 15:11, stride 10:3, confidence 2:0
+================================ ===================== =============== ==============================================
+
+The top holds the base table and the window memories, with k = 0 to 3 and s = 0 to 3:
+
+============================================= ======================= ============== ===================================
+macro                                         master                  original array bits held
+============================================= ======================= ============== ===================================
+``u_base_table.u_bank<k>_lo.u_macro``         ``fakeram_256x64``      base bank k    entry bits 63:0: slot 0 at 31:0,
+                                                                                     slot 1 at 63:32
+``u_base_table.u_bank<k>_hi.u_macro``         ``fakeram_256x64``      base bank k    entry bits 127:64 at macro bits
+                                                                                     63:0: slot 2 at 31:0, slot 3 at
+                                                                                     63:32
+``u_window.u_validate.u_slot_mem<s>.u_macro`` ``fakeregfile_64x64``   window slot s  the 64-bit result of slot s
+============================================= ======================= ============== ===================================
+
+A base slot holds the offset at 31:29, the confidence at 28:26 and the value at 25:0.
+
+Read cycles
+^^^^^^^^^^^
+
+Stages count from a lookup sampled at E\ :sub:`0`, as in the lookup pipeline, and the trainer's stages from its selection in T0.
+
+===================== ================================================ ==============================================
+read                  address and enable                               data
+===================== ================================================ ==============================================
+tagged lookup         S3, from the partition's input flops at E2; the  S4: write-buffer search and tag compare, flops
+                      four macros of the bank sample at E3             at E4
+tagged training read  R0, on a bank that neither the S3 lookup nor     R1: merged into the write buffer
+                      the sweep uses
+base lookup           S3, from the base table's flops at E2; both      S4: bank select, flops at E4, held to E5 for
+                      halves of the bank sample at E3                  the select in S6
+window read           T0, at the training pointer P                    T1: the trainer's results
+===================== ================================================ ==============================================
+
+Writes never take a bank from a lookup. A tagged write-back writes a whole entry into the four macros of its bank in a cycle when the bank has no sweep, S3 lookup or training read. The base write register writes both halves of its bank in a cycle when the S3 lookup does not read that bank. The head of validation buffer s writes window memory s at its window ID.
+
+Macro count
+^^^^^^^^^^^
+
+================== ========= =============================================== ========
+level              instances macros in each                                  macros
+================== ========= =============================================== ========
+``mvp_table``      4         2 ``fakeram7_256x32``, 6 ``fakeram_256x64``     32
+``mvp_top`` itself 1         8 ``fakeram_256x64``, 4 ``fakeregfile_64x64``   12
+both levels                                                                  44 of 48
+================== ========= =============================================== ========
+
+The routed netlists of run r15 hold these instances, and no netlist of either level names the withdrawn 256x128 macro:
+
+.. code-block:: text
+
+   $ grep -oE '^ *(fakeram\w*|fakeregfile\w*|mvp_table) ' build/pnr/mvp_table/6_final.v | sort | uniq -c
+         2  fakeram7_256x32
+         6  fakeram_256x64
+   $ grep -oE '^ *(fakeram\w*|fakeregfile\w*|mvp_table) ' build/pnr/mvp_top/6_final.v | sort | uniq -c
+         8  fakeram_256x64
+         4  fakeregfile_64x64
+         4  mvp_table
+   $ grep -c 256x128 build/synth/mvp_table/mvp_table.v build/synth/mvp_top/mvp_top.v \
+       build/pnr/mvp_table/6_final.v build/pnr/mvp_top/6_final.v
+   build/synth/mvp_table/mvp_table.v:0
+   build/synth/mvp_top/mvp_top.v:0
+   build/pnr/mvp_table/6_final.v:0
+   build/pnr/mvp_top/6_final.v:0
+
+The kit folder that ``make kit`` builds has no view of the 256x128 macro, and ``make check-macros`` holds the synthesized netlists to the counts above.
+
+Same entries in the same read cycles
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The test is the testbench's twelve runs (``make bench``, ``tb/README.rst``). Each compares ``pred_valid``, ``pred_confident`` and ``pred_value`` after every edge with the stream of the reference model, line by line. The model (``model/mvp_model.py``) keeps the original banking. Each partition has two banks of a 256x32 tag-and-map word, a 256x128 value word and a 256x64 stride word, chosen by index bit 0 and addressed by bits 8:1, and the base table has four 256x128 banks, chosen by bits 1:0 and addressed by bits 9:2. The model reads a whole entry from its bank in S3 of a lookup and writes whole entries. The twelve runs pass on the RTL (run r04, and again on the frozen RTL for this map), and the sign-off's gate-level check passed them on each level's synthesized and routed netlist, from three random start states and from all ones (24 of 24 items at each level, run r15).
+
+The comparison shows that every lookup of the twelve runs gives the same values and flags on the same output line as the original banking. Both halves of a bank therefore deliver the row that the lookup addressed in its own S4, and every training reaches the tables in the cycle in which the model writes it, as far as the later predictions show.
+
+It does not show:
+
+* which half holds which slots, because the model has no halves and two halves swapped throughout would give the same stream. The map above comes from the RTL, and the sign-off's rtl check proves every macro input of the routed netlists equal to the RTL's (536 of 536 in the partition and 2,112 of 2,112 at the top, run r15).
+* fields and rows that no prediction of the runs depends on. We have not measured which rows and bits the runs reach.
+* the read cycle itself, only its effect at the ports nine cycles after the lookup. Run r04 compared the RTL's internal events (lookups, trainings, each partition's R0 and R1 decisions, write-backs) with the model's trace once, and no target repeats that.
+* the macros' timing. The simulations use the project's models without delay, and static timing covers the macros' clock-to-output.
 
 The project's own simulation models replace the kit's. They overwrite on a write, return X on a read with the enable low, and return X after a write.
 

@@ -391,14 +391,26 @@ def check_pins(report, level, settings, placed, pins, partition):
                      + (f"; {wrong[0]}" if wrong else ""))
         return
 
-    listed = [port for edge, layer, port in pins]
-    missing = sorted(set(signal) - set(listed))
-    unknown = sorted(set(listed) - set(signal))
-    report.check("pins/listed", not missing and not unknown,
-                 f"{len(listed)} ports in the pin file" + (f"; not listed: {missing[0]}" if missing else "") + (f"; not in the design: {unknown[0]}" if unknown else ""))
+    check_pin_order(report, design, pins)
     corners = partition_corners(placed, partition)
     boxes = {corner: box for corner, box in corners.values()}
     spine = (max(boxes["SW"][3], boxes["SE"][3]), min(boxes["NW"][1], boxes["NE"][1])) if len(boxes) == 4 else (0, 0)
+    west = [port for edge, layer, port in pins if edge == "west" and port in signal]
+    outside = [port for port in west if not spine[0] <= pin_center(signal[port])[2] <= spine[1]]
+    report.check("pins/spine", bool(west) and not outside,
+                 f"{len(west) - len(outside)} of {len(west)} west pins within the spine, y {spine[0]:.2f} to {spine[1]:.2f} um"
+                 + (f"; not {outside[0]}" if outside else ""))
+
+
+def check_pin_order(report, design, pins):
+    """Top ports on the pin file's edge and layer, in its order: west to east, south to north."""
+    signal = {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    listed = [port for edge, layer, port in pins]
+    missing = sorted(set(signal) - set(listed))
+    unknown = sorted(set(listed) - set(signal))
+    report.check("pins/listed", bool(listed) and not missing and not unknown,
+                 f"{len(listed)} ports in the pin file, {len(signal)} in the design" + (f"; not listed: {missing[0]}" if missing else "")
+                 + (f"; not in the design: {unknown[0]}" if unknown else ""))
     wrong = []
     previous = {}
     for edge, layer, port in pins:
@@ -407,13 +419,12 @@ def check_pins(report, level, settings, placed, pins, partition):
         pin_layer, x, y = pin_center(signal[port])
         along = x if edge in ("north", "south") else y
         if pin_layer != layer or not on_edge(design, x, y, edge):
-            wrong.append(f"{port} on {pin_layer} at ({x:.2f}, {y:.2f}), listed {edge} {layer}")
-        elif edge in previous and along <= previous[edge]:
-            wrong.append(f"{port} out of order on the {edge} edge")
-        elif edge == "west" and not spine[0] <= y <= spine[1]:
-            wrong.append(f"{port} at y {y:.2f}, outside the spine")
-        previous[edge] = along
-    report.check("pins/order", not wrong, f"{len(listed) - len(wrong)} of {len(listed)} pins on their edge, layer and place in order"
+            wrong.append(f"{port} on {pin_layer} at ({x:.3f}, {y:.3f}), listed {edge} {layer}")
+        elif edge in previous and along <= previous[edge][1]:
+            wrong.append(f"{port} at {along:.3f} um, not past {previous[edge][0]} at {previous[edge][1]:.3f} um on the {edge} edge")
+        previous[edge] = (port, along)
+    report.check("pins/order", bool(listed) and not wrong,
+                 f"{len(listed) - len(wrong)} of {len(listed)} pins on their edge and layer, in the file's order"
                  + (f"; {wrong[0]}" if wrong else ""))
 
 
@@ -546,6 +557,13 @@ def read_pins(path):
     return pins
 
 
+def finish(report):
+    if report.failures:
+        print(f"check_placed: FAIL, {len(report.failures)} checks: {', '.join(report.failures)}")
+        sys.exit(1)
+    print("check_placed: PASS")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("mvp_table", "mvp_top"), required=True)
@@ -554,7 +572,20 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF file (repeat)")
     parser.add_argument("--flow", default="flow", help="folder of the flow's settings")
     parser.add_argument("--pins", default="flow/pins/mvp_top.pins", help="pin file of the top")
+    parser.add_argument("--pins-only", action="store_true", help="hold only the top's pins to the pin file")
     args = parser.parse_args()
+
+    # The routed top's pins need neither LEF nor settings.
+    if args.pins_only:
+        if args.level != "mvp_top":
+            sys.exit("check_placed: --pins-only checks the top")
+        design = layout.read_def(args.def_file)
+        if design.name != args.level:
+            sys.exit(f"check_placed: {args.def_file} holds {design.name}, not {args.level}")
+        report = Report()
+        check_pin_order(report, design, read_pins(args.pins))
+        finish(report)
+        return
 
     lefs = list(args.lef)
     if args.kit:
@@ -583,10 +614,7 @@ def main():
     check_scan(report, args.level, settings, placed, partition)
     check_clock_gates(report, settings, placed)
 
-    if report.failures:
-        print(f"check_placed: FAIL, {len(report.failures)} checks: {', '.join(report.failures)}")
-        sys.exit(1)
-    print("check_placed: PASS")
+    finish(report)
 
 
 if __name__ == "__main__":
