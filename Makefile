@@ -30,7 +30,7 @@ include tools/tools.mk
 .PHONY: all kit synth-table synth-top check-macros check-macros-selftest equiv-table \
         cases check-cases check-model bench bench-4state reset-4state reset-4state-selftest pins \
         check-placed check-placed-selftest check-placed-final pin-listing check-slvt check-slvt-selftest scan-shift-table scan-shift-top scan-shift-selftest \
-        pictures signoff-function signoff-early signoff ci ci-steps route-table views-table gds-table \
+        pictures signoff-function signoff-early signoff-early-routed signoff ci ci-steps route-table views-table gds-table \
         route-top gds-top pictures-routed ir-budget ir-budget-selftest congestion-map-top \
         flat-timing flat-timing-selftest
 
@@ -285,6 +285,37 @@ flat-timing-selftest: $(KIT)/manifest.json
 	grep '^FAIL SS: .*unconstrained endpoints' $(FLAT_SELFTEST)/open.txt
 	grep '^FAIL FF: .*unconstrained endpoints' $(FLAT_SELFTEST)/open.txt
 
+# CLOCK ARRIVALS AT THE PORT REGISTERS
+# The top's port registers against their clock's mean arrival at SS, TT and FF, and the clock pin
+# slew at TT, one sta session a corner. The partition is timed from its timing views.
+.PHONY: clock-arrivals clock-arrivals-selftest
+CLOCK_ARRIVALS := $(PYTHON) scripts/clock_arrivals.py --kit $(KIT)
+ARRIVAL_CASE := tests/cases/clock_arrivals
+ARRIVAL_SELFTEST := build/clock_arrivals/selftest
+ARRIVAL_CASE_INPUTS := --top arrival_top --clocks clk --top-netlist $(ARRIVAL_CASE)/top.v --sdc $(ARRIVAL_CASE)/top.sdc
+
+clock-arrivals: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TABLE_DIR)/6_final.v $(TABLE_DIR)/6_final.spef \
+                $(KIT)/manifest.json
+	$(CLOCK_ARRIVALS) --top-netlist $(TOP_DIR)/6_final.v --top-spef $(TOP_DIR)/6_final.spef \
+	  --partition-lib '$(VIEWS_DIR)/mvp_table_{corner}.lib' --sdc $(TOP_SDC) --out build/clock_arrivals/final
+
+# The check must pass the small case, and fail it with a long clock wire to the output register
+# (2 kohm and 40 fF) and with the SPEF missing.
+clock-arrivals-selftest: $(KIT)/manifest.json
+	rm -rf $(ARRIVAL_SELFTEST) && mkdir -p $(ARRIVAL_SELFTEST)
+	$(CLOCK_ARRIVALS) $(ARRIVAL_CASE_INPUTS) --top-spef $(ARRIVAL_CASE)/top.spef --out $(ARRIVAL_SELFTEST)/good
+	sed -e 's/^6 u_out:CLK 0.1$$/6 u_out:CLK 40/' -e 's/^5 clk_root:1 u_out:CLK 20$$/5 clk_root:1 u_out:CLK 2000/' \
+	  $(ARRIVAL_CASE)/top.spef > $(ARRIVAL_SELFTEST)/long.spef
+	! $(CLOCK_ARRIVALS) $(ARRIVAL_CASE_INPUTS) --top-spef $(ARRIVAL_SELFTEST)/long.spef \
+	  --out $(ARRIVAL_SELFTEST)/long > $(ARRIVAL_SELFTEST)/long.txt
+	grep '^FAIL SS clk: worst gap +[0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
+	grep '^FAIL TT clk: worst gap +[0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
+	grep '^FAIL FF clk: worst gap +[0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
+	grep '^FAIL TT clk clock pin slew: [0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
+	! $(CLOCK_ARRIVALS) $(ARRIVAL_CASE_INPUTS) --top-spef $(ARRIVAL_SELFTEST)/none.spef \
+	  --out $(ARRIVAL_SELFTEST)/none > $(ARRIVAL_SELFTEST)/none.txt
+	grep '^clock_arrivals: FAIL missing input' $(ARRIVAL_SELFTEST)/none.txt
+
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 4      # the top's whole run peaks near 40 GB at four
@@ -297,12 +328,19 @@ signoff-early: $(TABLE_DIR)/3_place.def $(TOP_NETLIST)
 	signoff run signoff/mvp_table.toml --early $(TABLE_DIR)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early_table
 	signoff run signoff/mvp_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_THREADS) --out build/signoff/early_top
 
+# The routed top's constraints audited by the early run, which groups bus bits, where the whole
+# run's audit cannot finish (signoff/pending)
+signoff-early-routed: $(TOP_DIR)/6_final.def
+	signoff run signoff/mvp_top.toml --early $(TOP_DIR)/6_final.def -j $(SIGNOFF_THREADS) --out build/signoff/early_top_routed
+
 # WHOLE SIGN-OFF, one level at a time, partition first
+SIGNOFF_RECORD ?= --record
+
 signoff: gds-table views-table scan-shift-table reset-4state check-placed check-macros
-	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvp_table
+	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_table
 	$(MAKE) gds-top scan-shift-top check-slvt
-	signoff run signoff/mvp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/mvp_top
-	$(MAKE) ir-budget flat-timing
+	signoff run signoff/mvp_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_top
+	$(MAKE) -j 4 ir-budget flat-timing clock-arrivals signoff-early-routed check-placed-final
 
 # The levels' static drops add, so each rail's two drops together must stay within the total.
 ir-budget:
@@ -315,7 +353,7 @@ ir-budget-selftest:
 CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest reset-4state \
             reset-4state-selftest signoff-function pnr-table check-macros equiv-table signoff-early \
             check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest ir-budget-selftest \
-            flat-timing-selftest
+            flat-timing-selftest clock-arrivals-selftest
 
 ci: $(CI_STEPS)
 
