@@ -112,3 +112,33 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/
 $(TOP_DIR)/reports/5_1_global_crowded.rpt: $(call content,tools/routability.tcl $(TOP_DIR)/5_1_global.odb)
 	$(call pnr_run,$(TOP_DIR),tools/routability.tcl,5_1_crowded,$(call TOP_STAGE,5_1_global))
 
+
+# HAND-OFF VIEWS
+# The top's abstract and its timing model at each corner, each in a session of its own, from the
+# final layout and the partition's own views. Both are named by absolute path, so that make takes
+# them as they stand and never rebuilds the layout for the views.
+HANDOFF_DIR    := build/handoff
+FINAL_TOP      := $(CURDIR)/$(TOP_DIR)
+FINAL_TABLE    := $(CURDIR)/$(TABLE_DIR)
+FINAL_VIEWS    := $(CURDIR)/$(VIEWS_DIR)
+HANDOFF_DEPS   := flow/handoff/timing_model.tcl flow/mvp_top/settings.tcl $(PNR_COMMON) $(TOP_SDCS) \
+                  $(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.spef
+
+# $(call handoff_model,folder,corner,keep driving cells)
+handoff_model = $(call pnr_run,$(1),flow/handoff/timing_model.tcl,timing_model_$(2),LAYOUT=$(FINAL_TOP) \
+  PARTITION_VIEWS=$(FINAL_VIEWS) SDC=$(TOP_SDC) CORNER=$(2) MODEL=$(1)/mvp_top_$(2).lib \
+  ARRIVALS=$(1)/mvp_top_$(2).arrivals KEEP_DRIVING_CELLS=$(3))
+
+$(HANDOFF_DIR)/mvp_top_%.lib: $(HANDOFF_DEPS) $(FINAL_VIEWS)/mvp_table_%.lib
+	$(call handoff_model,$(HANDOFF_DIR),$*,0)
+
+$(HANDOFF_DIR)/mvp_top.lef: flow/handoff/abstract.tcl flow/mvp_top/settings.tcl $(PNR_COMMON) $(FINAL_TOP)/6_final.odb
+	$(call pnr_run,$(HANDOFF_DIR),flow/handoff/abstract.tcl,abstract,LAYOUT=$(FINAL_TOP) LEF=$@)
+
+# A bad model for the consumer check's self-test, written with the ports' driving cells left in
+$(HANDOFF_DIR)/selftest/mvp_top_%.lib: $(HANDOFF_DEPS) $(FINAL_VIEWS)/mvp_table_%.lib
+	$(call handoff_model,$(HANDOFF_DIR)/selftest,$*,1)
+
+$(foreach corner,SS TT FF,$(HANDOFF_DIR)/mvp_top_$(corner).arrivals $(HANDOFF_DIR)/selftest/mvp_top_$(corner).arrivals): \
+  %.arrivals: %.lib
+	test -s $@
