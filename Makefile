@@ -316,6 +316,74 @@ clock-arrivals-selftest: $(KIT)/manifest.json
 	  --out $(ARRIVAL_SELFTEST)/none > $(ARRIVAL_SELFTEST)/none.txt
 	grep '^clock_arrivals: FAIL missing input' $(ARRIVAL_SELFTEST)/none.txt
 
+# HAND-OFF VIEWS
+# What the core's integration receives, taken from the final layout of both levels and never
+# rebuilt here. The kit has one set of extraction rules, so one SPEF a level serves every corner.
+.PHONY: handoff handoff-check handoff-check-selftest
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_DIR)/mvp_top.,gds v spef)
+HANDOFF_TABLE_COPIES := $(addprefix $(HANDOFF_DIR)/mvp_table/mvp_table.,gds v spef)
+HANDOFF_TABLE_VIEWS := $(addprefix $(HANDOFF_DIR)/mvp_table/,mvp_table.lef mvp_table_SS.lib mvp_table_TT.lib mvp_table_FF.lib)
+HANDOFF_SDCS := $(patsubst constraints/%,$(HANDOFF_DIR)/sdc/%,$(wildcard constraints/*.sdc))
+HANDOFF_FILES := $(HANDOFF_DIR)/mvp_top.lef $(foreach corner,SS TT FF,$(HANDOFF_DIR)/mvp_top_$(corner).lib) \
+                 $(HANDOFF_TOP_COPIES) $(HANDOFF_TABLE_COPIES) $(HANDOFF_TABLE_VIEWS) $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
+	ls -l $(HANDOFF_FILES)
+
+$(HANDOFF_TOP_COPIES): $(HANDOFF_DIR)/mvp_top.%: $(FINAL_TOP)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TABLE_COPIES): $(HANDOFF_DIR)/mvp_table/mvp_table.%: $(FINAL_TABLE)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TABLE_VIEWS): $(HANDOFF_DIR)/mvp_table/%: $(FINAL_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# CONSUMER CHECK OF THE VIEWS
+# The model in a wrapper of its own, with the top's functional budgets and no driving cells, against
+# flat timing of the same layout with the same constraints, port group by port group. The tolerance
+# (ps at SS and FF) is derived in doc/plan.rst.
+HANDOFF_TOLERANCE ?= 12 6
+HANDOFF_CHECK_SDC := $(HANDOFF_CHECK)/sdc/mvp_top.func.sdc
+HANDOFF_CHECKER = $(PYTHON) scripts/handoff_check.py --kit $(KIT) --lef $(HANDOFF_DIR)/mvp_top.lef \
+  --netlist $(HANDOFF_DIR)/mvp_top.v --sdc $(HANDOFF_CHECK_SDC) --tolerance $(HANDOFF_TOLERANCE) \
+  --flat $(HANDOFF_CHECK)/flat_SS.txt $(HANDOFF_CHECK)/flat_FF.txt
+HANDOFF_CHECK_INPUTS := $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v $(HANDOFF_CHECK)/flat_SS.txt \
+                        $(HANDOFF_CHECK)/flat_FF.txt scripts/handoff_check.py
+
+$(HANDOFF_CHECK)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_CHECK)/flat_%.txt: scripts/port_slack.tcl $(HANDOFF_CHECK_SDC) $(HANDOFF_CHECK)/sdc/mvp_top.common.sdc \
+    $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef $(FINAL_TABLE)/6_final.v $(FINAL_TABLE)/6_final.spef
+	CORNER=$* KIT_DIR=$(KIT) SDC=$(HANDOFF_CHECK_SDC) REPORT=$@ TOP_DESIGN=mvp_top \
+	  TOP_NETLIST=$(FINAL_TOP)/6_final.v TOP_SPEF=$(FINAL_TOP)/6_final.spef \
+	  PARTITION_NETLIST=$(FINAL_TABLE)/6_final.v PARTITION_SPEF=$(FINAL_TABLE)/6_final.spef \
+	  sta -no_init -no_splash -threads 2 -exit scripts/port_slack.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
+
+handoff-check: $(HANDOFF_CHECK_INPUTS) $(foreach corner,SS FF,$(HANDOFF_DIR)/mvp_top_$(corner).lib)
+	$(HANDOFF_CHECKER) --model $(HANDOFF_DIR)/mvp_top_SS.lib $(HANDOFF_DIR)/mvp_top_FF.lib \
+	  --arrivals $(HANDOFF_DIR)/mvp_top_SS.arrivals $(HANDOFF_DIR)/mvp_top_FF.arrivals --out $(HANDOFF_CHECK)
+
+# The check must fail on models written with the ports' driving cells left in.
+handoff-check-selftest: $(HANDOFF_CHECK_INPUTS) $(foreach corner,SS FF,$(HANDOFF_DIR)/selftest/mvp_top_$(corner).lib)
+	! $(HANDOFF_CHECKER) --model $(HANDOFF_DIR)/selftest/mvp_top_SS.lib $(HANDOFF_DIR)/selftest/mvp_top_FF.lib \
+	  --arrivals $(HANDOFF_DIR)/selftest/mvp_top_SS.arrivals $(HANDOFF_DIR)/selftest/mvp_top_FF.arrivals \
+	  --out $(HANDOFF_DIR)/selftest/check > $(HANDOFF_DIR)/selftest/check.txt
+	grep -E '^FAIL (SS|FF) [a-z_]+ (setup|hold): model' $(HANDOFF_DIR)/selftest/check.txt
+	! grep -E '^FAIL (pins|(SS|FF): )' $(HANDOFF_DIR)/selftest/check.txt
+
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 4      # the top's whole run peaks near 40 GB at four
