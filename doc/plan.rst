@@ -600,3 +600,24 @@ Limitations
 * A request that finds neither its row nor a free bank is dropped, and its block then predicts one stride short until its row trains again.
 * A flush back past blocks that have already trained leaves their training in the tables.
 * The window's 64 entries bound the blocks in flight, and a result more than 46 lines after its lookup is lost.
+
+Hand-off views and their tolerance
+----------------------------------
+
+``make handoff`` writes the top's abstract and one timing model a corner, each in its own session
+and from constraints without driving cells, so that no corner's delays leak into another and no
+port counts its driver twice. ``make handoff-check`` times every port group through the model in a
+wrapper and compares the worst setup and hold slack with flat timing of the same layout.
+
+The two sessions differ in one known way. The constraints count each budget from the register
+nearest the clock's mean arrival, and the flat session sees the partitions' registers while the
+model session sees only the top's. The chosen registers therefore differ, and so do their
+arrivals. On the r16 layout that difference is 8.1 ps at SS (549.6 against 541.5 ps) and 0.4 ps
+at FF. Every port group then moves by about that amount, in the direction that the budget takes.
+We allow 12 ps at SS and 6 ps at FF: the measured shift, plus about 4 ps for the model's table
+interpolation and the 5% derate on the remaining clock latency (about 4 ps at SS and 2 ps at FF
+on a 75 ps difference in insertion delay). The resets are not judged, since their bound ignores
+clock latency and the model's setup arc cannot.
+
+Measured on r16 (build/handoff/check/handoff_check.txt): every group within 8.1 ps at SS and 2.6 ps
+at FF. With driving cells left in the model, the self-test fails at SS by up to 35.7 ps.
