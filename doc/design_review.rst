@@ -54,12 +54,12 @@ First round
      - Storing four tables' rows and tags per window ID at the top cost about 6,000 flops and widened the channel.
      - high
      - Each partition records its own row and tag per window ID, and requests carry the window ID.
-     - first synthesis cell counts: each partition, with its own record, synthesizes to 10,501 cells, and the top holds no copy of the rows and tags (``runs/r01_synthesis.rst``)
+     - First synthesis cell counts. Each partition, with its own record, synthesizes to 10,501 cells, and the top holds no copy of the rows and tags (``runs/r01_synthesis.rst``)
    * - DR9
      - A macro between the middle of the spine and the trainer leaves only M6 for about 625 east-west signals.
      - medium
      - Base table at the west end, window memories and trainer east of the middle, no macro between.
-     - the top's global route: with the window memories just east of the trainer it overflowed at their pins (``runs/r07_top_route.rst``); with them at the east end it has no overflowing edge (``runs/r08_top_window.rst``), and the routed top's congestion map has no crowded area between the middle and the trainer (``runs/r10_top_routed.rst``)
+     - The top's global route. With the window memories just east of the trainer it overflowed at their pins (``runs/r07_top_route.rst``). With them at the east end it has no overflowing edge (``runs/r08_top_window.rst``), and the routed top's congestion map has no crowded area between the middle and the trainer (``runs/r10_top_routed.rst``)
    * - DR10
      - A dependent ALU op validated one cycle after its load is classed as a load and gets the load's odds.
      - medium, open
@@ -106,7 +106,7 @@ Second round
    * - R2-6
      - A block with a free slot trained as soon as its mapped slots validated, so a late load never claimed a slot.
      - high
-     - A block trains early only when all four slots are mapped and have results; otherwise it waits for the 48-cycle time-out.
+     - A block trains early only when all four slots are mapped and have results. Otherwise it waits for the 48-cycle time-out.
      - ``slots``
 
 Not a fault

@@ -1,7 +1,7 @@
 Mariposite-VP interface
 =======================
 
-The predictor sits between fetch, rename and execute of one core and runs on the core clock. Its behaviour is in ``plan.rst``; this note gives what is seen at the ports and registers.
+The predictor sits between fetch, rename and execute of one core and runs on the core clock. Its behaviour is specified in ``plan.rst``.
 
 Top ports
 ---------
@@ -174,7 +174,7 @@ a result and a flush that discards its block          the result is ignored
 a flush of lookups in S1 to S8                        they deliver zeros and write nothing into the window
 a flush of results waiting in the validation buffer   they are discarded without a write
 a flush of a block under training                     every block is discarded (its request may still arrive)
-two lanes on one slot memory                          lane order; the later one waits in the buffer
+two lanes on one slot memory                          lane order, and the later one waits in the buffer
 two lanes with the same ID and position               the lower lane is taken, the other ignored
 lanes that claim free slots of one entry              in lane order, lowest free slot first
 a full validation buffer                              the newest result is dropped and its slot marked untrained
@@ -182,12 +182,12 @@ a result for a block the trainer selects that cycle   ignored
 a result before the block's prediction has left       ignored
 a block whose slots never validate                    trained 48 cycles after its lookup with what it has
 a lookup and a buffered row                           the lookup takes the buffered row
-a lookup and a training read on one bank              the lookup keeps the bank; the request uses the other bank
+a lookup and a training read on one bank              the lookup keeps the bank, and the request uses the other bank
                                                       or the lookup's own read, or is dropped
 a full write buffer                                   the request that needs a new row is dropped
 two requests for one row in consecutive cycles        the second merges into the row the first is writing
 a request and a row being written back                the row stays in the buffer with the merged data
-a base write and the base lookup on one bank          the lookup keeps the bank; a newer base write replaces a
+a base write and the base lookup on one bank          the lookup keeps the bank, and a newer base write replaces a
                                                       waiting one
 a ring update while a copy is pending                 ignored
 a ring update while the ring is in reset              ignored

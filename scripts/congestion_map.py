@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the crowded areas of a routability report over a level's die, blocks and macros."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Adds the static IR drop of the top and of a partition, rail by rail, against the total allowed."""
-
 import argparse
 import json
 import re

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: tb/run.sh build | TEST [PLUSARGS] | all
 set -eu
 cd "$(dirname "$0")/.."
 
