@@ -37,8 +37,12 @@ Stand-ins, run by the same make signoff
 - Flat timing: PASS, worst setup +30.8 ps at SS and worst hold +11.5 ps at FF.
 - check-placed-final and ir-budget: PASS.
 
-Not done in this run
+Nothing in the run was skipped.
+
+Rebuilds that repeat
 --------------------
 
-The hash comparison of two builds was made on the r15 layout in the session before (all 24
-hashed files equal). It was not repeated on r16.
+A second build of the same layout files (``make gds-table views-table gds-top`` in another
+checkout, PNR_THREADS=8) gave the same bytes as r16 for all 27 files compared. That covers every
+stage database of both levels, the final DEF, GDS, SPEF and netlist, and the partition's Liberty
+views and LEF. The hashes are in runs/r16/layout_hashes.txt.
