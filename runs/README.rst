@@ -23,6 +23,7 @@ r13 global route (stopped)       ``mvp_top``   -68.0       -89.5    +12.6       
 r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3        0                n/a           117,554     15,120          7887f30
 r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          7887f30
 r15 ECO on the routed top        ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          3f120cd
+r16 clean make signoff          ``mvp_top``   +30.6       n/a      +11.9        0                0             n/a         14,947          a14c2af
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -42,3 +43,4 @@ Records
 * ``r11_top_size.rst``: three attempts at the top's cell count.
 * ``r12_top_ir.rst``: the top's IR drop: the partition's supply pins in pieces, denser M8 and M9, the register files' grid (r12 to r14), and the top's whole sign-off.
 * ``r15_top_eco.rst``: the top's three DRC markers traced to patched VIA12 pairs, the ECO stage that routes those nets again, the rebuild, and the top's whole sign-off on r15 with its timing audits that cannot finish.
+* ``r16_clean.rst``: one make signoff from a clean checkout. The partition passes and the top is open only on its four timing audits. The r16 row gives the sign-off's own setup and hold slack and cell area, which carries no TNS or cell count. The record also lists the stand-ins and the equal hashes of two builds.

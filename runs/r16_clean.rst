@@ -37,7 +37,7 @@ Stand-ins, run by the same make signoff
 - Flat timing: PASS, worst setup +30.8 ps at SS and worst hold +11.5 ps at FF.
 - check-placed-final and ir-budget: PASS.
 
-Nothing in the run was skipped.
+Apart from the four audits, which ended at their time-out, no check in the run was skipped.
 
 Rebuilds that repeat
 --------------------
