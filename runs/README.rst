@@ -23,7 +23,7 @@ r13 global route (stopped)       ``mvp_top``   -68.0       -89.5    +12.6       
 r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3        0                n/a           117,554     15,120          7887f30
 r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          7887f30
 r15 ECO on the routed top        ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          3f120cd
-r16 clean make signoff          ``mvp_top``   +30.6       n/a      +11.9        0                0             n/a         14,947          a14c2af
+r16 clean make signoff           ``mvp_top``   +30.6       n/a      +11.9        0                0             n/a         14,947          a14c2af
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
