@@ -34,6 +34,7 @@ base table                  1,024 four banks of 256 rows
 slots per entry             4
 high-half buffer            32    entries of 32 bits
 write-buffer rows           4     per tagged table
+request queue               8     training requests waiting in each tagged table
 validation buffer depth     4     results per slot memory
 training time-out           48    cycles from a lookup to its forced training
 initialization sweep        256   cycles, and 260 lines of lookups without prediction
@@ -138,7 +139,7 @@ In-flight count
 
 In S1 the lookup's signature is compared with the signature of every window entry that is waiting or training at the start of the cycle, and the count is one plus the number of matches (1 to 65). An entry allocated by the previous cycle's lookup is waiting by then, so a lookup of the same block in the previous cycle is counted.
 
-An entry is training for exactly one cycle, the cycle after the trainer selects it. Its request reaches the table two cycles after that and is merged into the write buffer by the end of the following cycle. So an instance that the lookup does not count is exactly an instance whose training the lookup's S4 write-buffer search already sees. No instance is counted twice and none is missed, except a request that the table drops or discards (see the write buffer).
+An entry is training for exactly one cycle, the cycle after the trainer selects it. Its request reaches the table two cycles after that and is merged into the write buffer by the end of the following cycle. So an instance that the lookup does not count is exactly an instance whose training the lookup's S4 write-buffer search already sees, or whose request still waits in the partition and is counted there. No instance is counted twice and none is missed, except a request that the table drops or discards (see the request queue and the write buffer).
 
 Allocation
 ~~~~~~~~~~
@@ -150,7 +151,7 @@ The stamp is a 6-bit count of cycles since reset, which wraps.
 Partition lookup
 ~~~~~~~~~~~~~~~~
 
-At E2 the partition writes the row (the 9-bit index) and tag of the lookup into its record for the lookup's window ID, for every valid lookup. In S3 the row's bank reads the row, unless the partition is sweeping. In S4 the lookup searches the write buffer for a row with the same 9-bit index. A match takes the whole entry from the buffer, and otherwise the entry comes from the bank. The lookup hits when it is valid, the table is enabled, the partition is not sweeping and the entry's tag equals the lookup's tag. In S5 each slot computes last + count x stride, and the output flops take the hit, the slot map, offsets, values, modes, pointers and confidences. With no hit every output is zero.
+At E2 the partition writes the row (the 9-bit index) and tag of the lookup into its record for the lookup's window ID, for every valid lookup. In S3 the row's bank reads the row, unless the partition is sweeping. In S4 the lookup searches the write buffer for a row with the same 9-bit index. A match takes the whole entry from the buffer, and otherwise the entry comes from the bank. The lookup hits when it is valid, the table is enabled, the partition is not sweeping and the entry's tag equals the lookup's tag. Also in S4, the lookup counts the requests of its row that wait in the partition (see the request queue) and adds them to its count. In S5 each slot computes last + count x stride, and the output flops take the hit, the slot map, offsets, values, modes, pointers and confidences. With no hit every output is zero.
 
 Select, expansion and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,16 +269,16 @@ With threshold t, a correct slot that may increment goes to min(7, c + 1) and on
 Partition training
 ------------------
 
-Requests arrive at the partition input flops, and each is handled in two steps, R0 (the cycle after it is captured) and R1.
+Requests arrive at the partition input flops. Each is handled in R0 (the cycle after it is captured) and R1, and a request that finds no source in R0 waits in the request queue until it finds one.
 
-In R0 the partition reads its record for the window ID, which gives the row and tag that the block's lookup used, and finds a source for the row, in this order:
+In R0 the partition reads its record for the window ID of the arriving request, which gives the row and tag that the block's lookup used. The arriving request and the requests in the queue are the candidates of the cycle. A candidate finds a source for its row in this order:
 
 #. the write buffer already holds the row, or the request in R1 this cycle is entering it: the source is the buffer;
 #. for an update, the lookup in S3 reads the same row this cycle: the source is that read;
 #. for an update, the row's bank is not used by S3 or the sweep this cycle: the partition reads it (a training read);
-#. otherwise the request is dropped.
+#. an allocation needs no read.
 
-An allocation needs no read. A request that takes a new buffer row is dropped when no row is free after the request in R1 has taken its own. A request dropped because no buffer row is free makes no training read, so its bank can write back a buffered row in the same cycle.
+A candidate that needs a new buffer row (the last three cases) has a source only when a row is free after the request in R1 has taken its own. The oldest candidate with a source goes to R1, and the arriving request is the youngest. A candidate never passes an older candidate of the same row (the same 9-bit index), so the requests of one row merge in the order in which they arrived. Only the candidate that goes to R1 makes a training read, and a candidate without a row makes none, so its bank can write back a buffered row in the same cycle.
 
 In R1 the update merges the request into the row and the result enters the write buffer at the end of the cycle, so lookups see it from the following cycle. An update whose row has a different tag from the record is discarded, because the row now holds another block. For each slot of an update:
 
@@ -287,12 +288,21 @@ In R1 the update merges the request into the row and the result enters the write
 
 An allocation writes the record's tag and starts every mapped slot in the same way. The new row enters the lowest free buffer row.
 
+Request queue
+~~~~~~~~~~~~~
+
+The queue holds up to eight requests, each with the row and tag read from the record in its first R0 cycle. An arriving request that does not go to R1 enters the queue at the end of the cycle. It is dropped instead when the queue is full after the candidate that goes to R1 has left it. That is the only case in which a request is dropped. A dropped request's instance has already left the in-flight count, so its block predicts one stride short on that row until the row trains again, and the next training of the row sees a difference of two strides and lowers its confidence.
+
+A request that waits is still in flight. The S4 search counts the requests in the queue with the lookup's 9-bit index and tag from their second cycle in the queue on, and the request in R1 when it came from the queue, and adds them to the lookup's count. With the trainer's fixed timing, a request that the trainer selects in cycle c is captured at the end of cycle c + 2 and is counted by the window for lookups in S1 up to cycle c + 1, whose S4 cycles end at c + 4. A request that went to R1 in cycle c + 3 is in the write buffer from c + 5. One that waits enters the queue at the end of c + 3, is counted by the S4 search from c + 5 as long as it waits and while it is in R1, and is in the write buffer from the cycle after its R1. So no instance is counted twice and none is missed, and a block whose request waits does not predict short. With 65 instances at most in the window and nine in the queue and R1, the count stays below 128.
+
+The queue is not affected by a flush, since a request in T2 is never killed. A core reset empties the queue, R0, R1 and the write buffer, and the sweep that follows clears every row. A partition ignores requests while it sweeps.
+
+Release 1.0, the frozen RTL, has no queue and drops a request that finds no source or no free row at once. It drops 706 of 1,612 tagged requests in the sustained workload (model run of the ``workload`` case with ``--request-queue 0``). With the queue, the workload drops 31 of 1,646 (model run with ``--request-queue 8``). Every one of those drops is in table 3, whose rows lie mostly in bank 0, the bank that its own lookups read in three cycles of five. The stride loops in ``loops`` reach correct, confident predictions in both releases, because their rows are read by their own lookups.
+
 Write buffer and banks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank serves one access a cycle, in this order: the sweep, the lookup in S3, a training read, and the write-back of the lowest-numbered buffer row of that bank that the R0 request does not use. A written-back row becomes free at the end of the cycle unless R1 writes it in the same cycle. Lookups therefore always keep their bank. Rows written back are never lost, and a row that lookups keep busy stays in the buffer, where lookups see it.
-
-A dropped request's instance has already left the in-flight count, so the block predicts one stride short until its row trains again, and the next training lowers its confidence. With a lookup every cycle, a request whose row lies in the bank that the lookup in S3 reads finds no free bank unless that lookup reads the same row, so about half of the requests to rows that lookups do not keep busy are dropped. The sustained workload drops 706 of 1,612 tagged requests in its measured window (model run of the ``workload`` case). The stride loops in ``loops`` reach correct, confident predictions all the same, because their rows are read by their own lookups.
+Each bank serves one access a cycle, in this order: the sweep, the lookup in S3, a training read, and the write-back of the lowest-numbered buffer row of that bank that the candidate going to R1 does not use. A written-back row becomes free at the end of the cycle unless R1 writes it in the same cycle. Lookups therefore always keep their bank, and training never stalls a lookup. Rows written back are never lost, and a row that lookups keep busy stays in the buffer, where lookups see it.
 
 Initialization
 --------------

@@ -254,7 +254,7 @@ class TableRequest:
 
 
 class Merge:
-    __slots__ = ('request', 'index', 'tag', 'row', 'data')
+    __slots__ = ('request', 'index', 'tag', 'row', 'data', 'waited')
 
     def __init__(self, request, index, tag, row, data):
         self.request = request
@@ -262,11 +262,26 @@ class Merge:
         self.tag = tag
         self.row = row        # buffer row to merge into, or None for a new row
         self.data = data      # entry read from the bank, for a new row
+        self.waited = False   # came from the request queue
+
+
+class Waiting:
+    __slots__ = ('request', 'index', 'tag', 'counted')
+
+    def __init__(self, request, index, tag):
+        self.request = request
+        self.index = index
+        self.tag = tag
+        self.counted = False  # lookups count it from its second cycle in the queue
 
 
 class Partition:
-    def __init__(self, number):
+    def __init__(self, number, queue_entries=0):
         self.number = number
+        self.queue_entries = queue_entries
+        self.queue = []
+        self.drops_queue = 0
+        self.request_lines = []
         self.tag_map = [[0] * ROWS for _ in range(TABLE_BANKS)]
         self.values = [[0] * ROWS for _ in range(TABLE_BANKS)]
         self.strides = [[0] * ROWS for _ in range(TABLE_BANKS)]
@@ -289,6 +304,10 @@ class Partition:
         self.buffer = [None] * BUFFER_ROWS
         self.request = None
         self.merge = None
+        self.queue = []
+
+    def drops(self):
+        return self.drops_bank + self.drops_full + self.drops_queue
 
     def read_row(self, index):
         bank = index & 1
@@ -323,10 +342,33 @@ class Partition:
         # R0 SOURCE
         used_row = None
         next_merge = None
+        arriving = None
+        selected = None
         if self.request is not None and not sweeping:
-            next_merge = self.find_source(self.request, lookup3, busy, entering)
-            if next_merge is not None and next_merge.row is not None:
-                used_row = next_merge.row
+            index, tag = self.record[self.request.wid]
+            arriving = Waiting(self.request, index, tag)
+        if self.queue_entries == 0:
+            if arriving is not None:
+                next_merge, reason = self.find_source(arriving, lookup3, busy, entering)
+                if reason == 'bank':
+                    self.drops_bank += 1
+                    self.drop_lines.append(self.line)
+                elif reason == 'full':
+                    self.drops_full += 1
+                    self.drop_lines.append(self.line)
+        else:
+            # The oldest request with a source goes on, and none passes an older one of its row.
+            candidates = self.queue + ([arriving] if arriving is not None else [])
+            for position, item in enumerate(candidates):
+                if any(older.index == item.index for older in candidates[:position]):
+                    continue
+                next_merge, _reason = self.find_source(item, lookup3, busy, entering)
+                if next_merge is not None:
+                    next_merge.waited = item is not arriving
+                    selected = item
+                    break
+        if next_merge is not None and next_merge.row is not None:
+            used_row = next_merge.row
 
         # WRITE-BACK
         freed = []
@@ -351,19 +393,31 @@ class Partition:
         if entering is not None:
             self.buffer[entering[0]] = (entering[1], entering[2])
         self.merge = next_merge
+        if self.queue_entries:
+            if selected is not None and selected is not arriving:
+                self.queue.remove(selected)
+            for item in self.queue:
+                item.counted = True
+            if arriving is not None and selected is not arriving:
+                if len(self.queue) < self.queue_entries:
+                    self.queue.append(arriving)
+                else:
+                    self.drops_queue += 1
+                    self.drop_lines.append(self.line)
         if lookup2 is not None:
             self.record[lookup2.wid] = (lookup2.index[number], lookup2.tag[number])
         self.request = incoming
         if incoming is not None:
             self.requests += 1
+            self.request_lines.append(self.line)
 
-    def find_source(self, request, lookup3, busy, entering):
-        index, tag = self.record[request.wid]
+    def find_source(self, item, lookup3, busy, entering):
+        request, index, tag = item.request, item.index, item.tag
         held = self.buffered_row(index)
         if held is not None:
-            return Merge(request, index, tag, held, None)
+            return Merge(request, index, tag, held, None), None
         if entering is not None and entering[3] and entering[1] == index:
-            return Merge(request, index, tag, entering[0], None)
+            return Merge(request, index, tag, entering[0], None), None
 
         data = None
         reads = False
@@ -373,22 +427,18 @@ class Partition:
             elif not busy[index & 1]:
                 reads = True
             else:
-                self.drops_bank += 1
-                self.drop_lines.append(self.line)
-                return None
+                return None, 'bank'
 
-        # A request dropped for want of a row makes no training read, so its bank can write back.
+        # A request without a row makes no training read, so its bank can write back.
         free = self.buffer.count(None)
         if entering is not None and entering[3]:
             free -= 1
         if free <= 0:
-            self.drops_full += 1
-            self.drop_lines.append(self.line)
-            return None
+            return None, 'full'
         if reads:
             busy[index & 1] = True
             data = self.read_row(index)
-        return Merge(request, index, tag, None, data)
+        return Merge(request, index, tag, None, data), None
 
     def finish_merge(self, threshold):
         merge = self.merge
@@ -426,6 +476,13 @@ class Partition:
                 entry.slots[number] = start_slot(request, number)
         return (row, merge.index, entry, new)
 
+    def waiting_instances(self, index, tag):
+        count = sum(1 for item in self.queue if item.counted and item.index == index and item.tag == tag)
+        merge = self.merge
+        if merge is not None and merge.waited and merge.index == index and merge.tag == tag:
+            count += 1
+        return count
+
     def compare(self, lookup, enable, sweeping):
         number = self.number
         index = lookup.index[number]
@@ -435,9 +492,11 @@ class Partition:
         if not hit:
             lookup.table_out[number] = None
             return
+        # requests of the row that wait in the partition are still in flight
+        count = lookup.count + self.waiting_instances(index, lookup.tag[number])
         slots = []
         for slot in entry.slots:
-            value = (slot.last + lookup.count * slot.effective_stride()) & MASK32
+            value = (slot.last + count * slot.effective_stride()) & MASK32
             slots.append((slot.valid, slot.offset, value, slot.mode, slot.pointer, slot.confidence))
         lookup.table_out[number] = slots
 
@@ -646,7 +705,7 @@ class Lookup:
 
 
 class Predictor:
-    def __init__(self, failure_entries=FAILURE_ENTRIES, trace=None):
+    def __init__(self, failure_entries=FAILURE_ENTRIES, trace=None, queue_entries=0):
         if not 32 <= failure_entries <= 96:
             raise ValueError('FAILURE_ENTRIES must be 32 to 96')
         self.failure_entries = failure_entries
@@ -666,7 +725,7 @@ class Predictor:
         self.vbuf_drop_lines = []
         self.classes_validated = [0] * 4
         self.increments_granted = [0] * 4
-        self.partitions = [Partition(t) for t in range(TABLES)]
+        self.partitions = [Partition(t, queue_entries) for t in range(TABLES)]
         self.base = BaseTable()
         self.reset_core()
 
@@ -1159,11 +1218,13 @@ class Predictor:
         figures['lookups_answered'] = len(self.answers)
         figures['base_writes_lost'] = self.base.writes_lost
         for partition in self.partitions:
-            figures['wbuf_drops_table%d' % partition.number] = partition.drops_bank + partition.drops_full
+            figures['wbuf_drops_table%d' % partition.number] = partition.drops()
             figures['wbuf_drops_bank_table%d' % partition.number] = partition.drops_bank
             figures['wbuf_drops_full_table%d' % partition.number] = partition.drops_full
             figures['wbuf_discards_table%d' % partition.number] = partition.discards
-        figures['wbuf_drops'] = sum(p.drops_bank + p.drops_full for p in self.partitions)
+            if partition.queue_entries:
+                figures['wbuf_drops_queue_table%d' % partition.number] = partition.drops_queue
+        figures['wbuf_drops'] = sum(p.drops() for p in self.partitions)
         return figures
 
 
@@ -1217,8 +1278,8 @@ def read_stimulus(path):
     return lines
 
 
-def run(lines, failure_entries=FAILURE_ENTRIES, trace=None):
-    predictor = Predictor(failure_entries, trace)
+def run(lines, failure_entries=FAILURE_ENTRIES, trace=None, queue_entries=0):
+    predictor = Predictor(failure_entries, trace, queue_entries)
     outputs = [predictor.step(line) for line in lines]
     return predictor, outputs
 
@@ -1228,10 +1289,12 @@ def main():
     parser.add_argument('stimulus')
     parser.add_argument('--failure-entries', type=int, default=FAILURE_ENTRIES)
     parser.add_argument('--trace', action='store_true', help='write internal events to stderr')
+    parser.add_argument('--request-queue', type=int, default=0,
+                        help='request queue entries of each partition (0 drops as release 1.0 does)')
     arguments = parser.parse_args()
     lines = read_stimulus(arguments.stimulus)
     predictor, outputs = run(lines, arguments.failure_entries,
-                             sys.stderr if arguments.trace else None)
+                             sys.stderr if arguments.trace else None, arguments.request_queue)
     figures = predictor.summary()
     for name in sorted(figures):
         print('# figure %s %d' % (name, figures[name]))
