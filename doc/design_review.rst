@@ -90,9 +90,9 @@ Second round
      - ``flush``
    * - R2-3
      - Full-rate training of one table needs a lookup, a read and a write each cycle against two single-port banks.
-     - high, partly open
-     - Lookups always keep their bank. A request with no buffered row, no matching lookup read and no free bank is dropped. The dropped instance still leaves the count, so its block predicts one stride short until its row trains again, which stays open.
-     - ``loops`` (32-block loop in one table, full write buffer)
+     - high
+     - Lookups always keep their bank. In release 1.0 a request with no buffered row, no matching lookup read and no free bank is dropped, and its block predicts one stride short until its row trains again. Release 1.1 holds such a request in an eight-entry queue until one of the three sources appears, and lookups of its row count it meanwhile. Only a request that finds the queue full is dropped (31 of 1,646 in the workload).
+     - ``loops`` (32-block loop in one table, full write buffer), ``workload`` (``bench_train_drops``)
    * - R2-4
      - A window ID reused before its old block trains makes the partition train the new block's row with the old values.
      - high
@@ -108,6 +108,41 @@ Second round
      - high
      - A block trains early only when all four slots are mapped and have results. Otherwise it waits for the 48-cycle time-out.
      - ``slots``
+
+Release 1.1
+-----------
+
+The request queue (R2-3) was reviewed in the same way, from the requirements, the specification and the change alone, by working the sustained workload's request mix, a row in a bank that lookups hold, a full queue, a flush and a core reset with requests waiting, and the in-flight count with training in transit through it. The count came out exact in every case worked, over about 100,000 hitting lookups of the model at queue depths 0 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Eight entries of 204 bits and the nine-way selection add about 4,000 cells to a partition planned at 11,000, and the outline is frozen. With 32 new rows in one bank the queue still drops 43% of the requests.
+     - high
+     - None to the size: the partition synthesizes to 14,855 cells, within the size check's 1.5 times the planned count, and is placed and routed in its frozen outline. The depth comes from a model sweep of 1 to 16 entries. The bank limit is stated in the specification, since the queue adds no bank cycles.
+     - run ``r17`` (size, utilization, sign-off), ``runs/r17_queue_model.rst`` (sweep)
+   * - E2
+     - ``interface.rst`` still said that a request without a free bank or buffer row is dropped, and listed no outcome for a full queue, two requests of one row or a flush or reset with requests waiting.
+     - medium
+     - The table of requests that meet gives the release 1.1 outcomes, and the plan's limitations say which requests are dropped.
+     - ``loops``, ``flush``, ``reset_core``, ``reset_ring`` on release 1.1
+   * - E3
+     - The specification said that the training after a drop lowers the slot's confidence. It was predicted with the dropped instance still counted, so it is correct and doubles the stride, and the lookups up to the following training mispredict.
+     - low
+     - Reworded.
+     - ``loops`` (full queue) on release 1.1
+   * - E4
+     - The model's default queue depth is 0, release 1.0's, while the specification describes release 1.1.
+     - low
+     - The specification names the option for each release, and ``make cases`` writes both sets of streams.
+     - ``make check-cases``
 
 Not a fault
 -----------

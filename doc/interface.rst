@@ -166,6 +166,8 @@ event                     outcome
 Requests that meet
 ------------------
 
+The outcomes are those of release 1.1. Release 1.0 drops a training request where release 1.1 lets it wait in the request queue.
+
 ===================================================== ============================================================
 case                                                  outcome
 ===================================================== ============================================================
@@ -183,8 +185,16 @@ a result before the block's prediction has left       ignored
 a block whose slots never validate                    trained 48 cycles after its lookup with what it has
 a lookup and a buffered row                           the lookup takes the buffered row
 a lookup and a training read on one bank              the lookup keeps the bank, and the request uses the other bank
-                                                      or the lookup's own read, or is dropped
-a full write buffer                                   the request that needs a new row is dropped
+                                                      or the lookup's own read, or waits in the request queue
+a full write buffer                                   the request that needs a new row waits in the queue
+requests with a source in one cycle                   the oldest goes on, and the others wait
+two requests for one row                              they merge in arrival order, and a younger one never passes an
+                                                      older one of its row
+a request and a full request queue                    the arriving request is dropped
+a lookup and requests of its row in the queue         the requests waiting from their second queue cycle, and one
+                                                      in R1 that came from the queue, add to the lookup's count
+a flush or a ring reset with requests waiting         the requests stay and train
+a core reset with requests waiting                    the queue and the write buffer are emptied
 two requests for one row in consecutive cycles        the second merges into the row the first is writing
 a request and a row being written back                the row stays in the buffer with the merged data
 a base write and the base lookup on one bank          the lookup keeps the bank, and a newer base write replaces a

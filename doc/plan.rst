@@ -291,13 +291,15 @@ An allocation writes the record's tag and starts every mapped slot in the same w
 Request queue
 ~~~~~~~~~~~~~
 
-The queue holds up to eight requests, each with the row and tag read from the record in its first R0 cycle. An arriving request that does not go to R1 enters the queue at the end of the cycle. It is dropped instead when the queue is full after the candidate that goes to R1 has left it. That is the only case in which a request is dropped. A dropped request's instance has already left the in-flight count, so its block predicts one stride short on that row until the row trains again, and the next training of the row sees a difference of two strides and lowers its confidence.
+The queue holds up to eight requests, each with the row and tag read from the record in its first R0 cycle. An arriving request that does not go to R1 enters the queue at the end of the cycle. It is dropped instead when the queue is full after the candidate that goes to R1 has left it. That is the only case in which a request is dropped. A dropped request's instance has already left the in-flight count, so its block predicts one stride short on that row until the row trains again. That next training was predicted while the dropped instance was still counted, so it is correct, but it sets the stride to twice its value, and the lookups up to the following training mispredict and lower the slot's confidence.
+
+The queue absorbs bursts and rows that the lookups keep busy for a while. It adds no bank cycles, so a steady stream of new rows in one bank drops requests once that bank's free cycles run out. A new row needs a free cycle of its bank for the training read (unless a lookup reads the same row) and another for its write-back, so with lookups in the same bank in three cycles of five, one new row in five cycles is the limit there.
 
 A request that waits is still in flight. The S4 search counts the requests in the queue with the lookup's 9-bit index and tag from their second cycle in the queue on, and the request in R1 when it came from the queue, and adds them to the lookup's count. With the trainer's fixed timing, a request that the trainer selects in cycle c is captured at the end of cycle c + 2 and is counted by the window for lookups in S1 up to cycle c + 1, whose S4 cycles end at c + 4. A request that went to R1 in cycle c + 3 is in the write buffer from c + 5. One that waits enters the queue at the end of c + 3, is counted by the S4 search from c + 5 as long as it waits and while it is in R1, and is in the write buffer from the cycle after its R1. So no instance is counted twice and none is missed, and a block whose request waits does not predict short. With 65 instances at most in the window and nine in the queue and R1, the count stays below 128.
 
 The queue is not affected by a flush, since a request in T2 is never killed. A core reset empties the queue, R0, R1 and the write buffer, and the sweep that follows clears every row. A partition ignores requests while it sweeps.
 
-Release 1.0, the frozen RTL, has no queue and drops a request that finds no source or no free row at once. It drops 706 of 1,612 tagged requests in the sustained workload (model run of the ``workload`` case with ``--request-queue 0``). With the queue, the workload drops 31 of 1,646 (model run with ``--request-queue 8``). Every one of those drops is in table 3, whose rows lie mostly in bank 0, the bank that its own lookups read in three cycles of five. The stride loops in ``loops`` reach correct, confident predictions in both releases, because their rows are read by their own lookups.
+Release 1.0, the frozen RTL, has no queue and drops a request that finds no source or no free row at once. The reference model gives release 1.1's streams with ``--request-queue 8`` and release 1.0's with 0, its default. It drops 706 of 1,612 tagged requests in the sustained workload (model run of the ``workload`` case with ``--request-queue 0``). With the queue, the workload drops 31 of 1,646 (model run with ``--request-queue 8``). Every one of those drops is in table 3, whose rows lie mostly in bank 0, the bank that its own lookups read in three cycles of five. The stride loops in ``loops`` reach correct, confident predictions in both releases, because their rows are read by their own lookups.
 
 Write buffer and banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -543,12 +545,15 @@ We counted the cells of each level at its first synthesis (slow corner, register
 level               cells             flops             first estimate       limit at RTL freeze
 =================== ================= ================= ==================== ====================
 ``mvp_table``       10,501            3,154             about 24,000         11,000
+``mvp_table`` (1.1) 14,855            4,843             n/a                  11,000
 ``mvp_top`` (64)    77,997            14,135            about 19,000         n/a
 ``mvp_top`` (32)    73,859            13,526            about 19,000         74,000
 four tables and top 115,863 (at 32)                     about 115,000        about 115,000
 =================== ================= ================= ==================== ====================
 
 Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The first estimates left out the cost of the window's eight validation lanes and of the high-half buffer's searches. The limits therefore take the planned size at RTL freeze from synthesis, 11,000 cells for the partition and 74,000 for the top, and the frozen outlines join them as goals on the die area (at most 13,684 um2 and 96,813 um2). The function is neither added to nor cut. Before the correction the top's count stood above its ``cells`` ceiling of 38,000, and three attempts on the window unit (trainer-only fields in two more register files, and finer clock gates on the entries) reached 64,556 cells at best and were not adopted (run ``r11``).
+
+Release 1.1 adds the request queue to the partition: eight entries of 204 bits, the selection of one of nine candidates into R1 and the S4 count. It synthesizes to 14,855 cells with 4,843 flops, 1.35 times the planned 11,000 and within the size check's 1.5 times, and its layout keeps the frozen outline (run ``r17``).
 
 RTL freeze
 ----------
@@ -607,7 +612,7 @@ Limitations
 -----------
 
 * The latency class stands in for the op kind, because the lanes carry no op type. A dependent ALU op validated just after its load is classed with loads and gets the load's odds. The integration notes ask for a class field on each lane.
-* A request that finds neither its row nor a free bank is dropped, and its block then predicts one stride short until its row trains again.
+* A request that finds the request queue full is dropped, and its block then predicts one stride short until its row trains again (in release 1.0 every request that finds neither its row nor a free bank is dropped).
 * A flush back past blocks that have already trained leaves their training in the tables.
 * The window's 64 entries bound the blocks in flight, and a result more than 46 lines after its lookup is lost.
 
