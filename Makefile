@@ -88,15 +88,23 @@ equiv-table: $(TABLE_NETLIST)
 
 
 # REFERENCE MODEL AND CASES
+# Release 1.1 takes the same stimulus with the partitions' request queue.
+ECO_QUEUE_ENTRIES := 8
+
 cases:
 	$(PYTHON) model/gen_cases.py
+	mkdir -p tests/cases/eco
+	$(PYTHON) model/gen_cases.py --request-queue $(ECO_QUEUE_ENTRIES) --out tests/cases/eco
 
 # The committed cases must equal what the generator writes now.
 check-cases:
-	rm -rf build/cases && mkdir -p build/cases
+	rm -rf build/cases && mkdir -p build/cases/eco
 	$(PYTHON) model/gen_cases.py --out build/cases
-	for file in tests/cases/*.stim tests/cases/*.exp build/cases/*.stim build/cases/*.exp; do \
-	  cmp -s tests/cases/$$(basename $$file) build/cases/$$(basename $$file) || { echo "differs: $$file"; exit 1; }; \
+	$(PYTHON) model/gen_cases.py --request-queue $(ECO_QUEUE_ENTRIES) --out build/cases/eco
+	for file in tests/cases/*.stim tests/cases/*.exp build/cases/*.stim build/cases/*.exp \
+	    tests/cases/eco/*.stim tests/cases/eco/*.exp build/cases/eco/*.stim build/cases/eco/*.exp; do \
+	  name=$${file#*/cases/}; \
+	  cmp -s tests/cases/$$name build/cases/$$name || { echo "differs: $$name"; exit 1; }; \
 	done
 
 check-model:

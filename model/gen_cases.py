@@ -19,6 +19,7 @@ RESET_LINES = 4
 FIRST_ACCEPTED = RESET_LINES + 1 + model.ACCEPT_DELAY
 FIRST_PREDICTED = FIRST_ACCEPTED + model.INIT_LINES
 PIPELINE = 8
+REQUEST_QUEUE = 0
 MASK64 = model.MASK64
 DEFAULT_LENGTHS = model.Config().hist_length
 
@@ -334,7 +335,13 @@ class Case:
         self.core = core
         self.comment = comment
         self.trace = io.StringIO()
-        self.predictor, self.outputs = model.run(core.lines, trace=self.trace)
+        self.predictor = model.Predictor(trace=self.trace, queue_entries=REQUEST_QUEUE)
+        self.outputs = []
+        self.queues = []    # (window ID, row, tag, counted) of each waiting request, per table, after each line
+        for line in core.lines:
+            self.outputs.append(self.predictor.step(line))
+            self.queues.append([[(item.request.wid, item.index, item.tag, item.counted) for item in partition.queue]
+                                for partition in self.predictor.partitions])
         self.figures = {}
         self.window = None
 
@@ -392,6 +399,31 @@ class Case:
         figures['base_writes_lost'] = summary['base_writes_lost']
         return figures
 
+    def queued(self, table, first, last):
+        # most requests waiting in the table's queue after any line from first to last
+        return max(len(self.queues[line - 1][table]) for line in range(first, last + 1))
+
+    def waits(self, table, first, last):
+        # lines that each request which entered the queue from first to last spent in it
+        entered = {}
+        lengths = []
+        for line in range(first, len(self.queues) + 1):
+            present = set((wid, row) for wid, row, _tag, _counted in self.queues[line - 1][table])
+            for item in present:
+                if item not in entered and line <= last:
+                    entered[item] = line
+            for item in list(entered):
+                if item not in present:
+                    lengths.append(line - entered.pop(item))
+        return lengths
+
+    def counted(self, instance, table):
+        # requests of the lookup's row that wait in the table's queue and that its S4 search counts
+        history = self.core.lines[instance.line - 1].fetch_hist
+        index, tag = model.table_index_and_tag(instance.block.address, history, DEFAULT_LENGTHS[table])
+        return sum(1 for _wid, row, row_tag, counted in self.queues[instance.line + 1][table]
+                   if counted and (row, row_tag) == (index, tag))
+
     def write(self, directory):
         stim = os.path.join(directory, self.name + '.stim')
         exp = os.path.join(directory, self.name + '.exp')
@@ -424,6 +456,49 @@ def check_steady(case, label, instances, need_confident=True):
                 require(valid and confident and predicted == value,
                         '%s not correct and confident (valid %d, confident %d, %x for %x)'
                         % (where, valid, confident, predicted, value))
+
+
+# REQUESTS THAT WAIT IN A PARTITION
+# A stride block and three blocks of constants have their rows in bank 0 of every table. While the
+# constants are looked up every line, S3 holds bank 0, so the stride block's updates find no source
+# and wait in the queue until its own lookups come round again.
+def bank0_sharers(core, start):
+    on_bank0 = lambda block, rows, chosen: all(row & 1 == 0 for row in rows)
+    addresses = choose_loop(start, [0] * 4, on_bank0)
+    stride = Block(addresses[0], [(3, Stride(0x2_0000, 24), 35)], 0, 'waits')
+    busy = [Block(address, [(k + 4, Constant(0x900 + k), 3)], 0, 'busy-%d' % k)
+            for k, address in enumerate(addresses[1:])]
+    run_blocks(core, busy, 120)
+    core.drain()
+    for _ in range(120):
+        core.step(stride)
+        core.idle(1)
+    core.drain()
+    return stride, busy
+
+
+def waiting_round(core, stride, busy, burst=4, busy_lines=50):
+    # The pause lets bank 0 write the stride block's row back, so that its next updates wait.
+    issued = [core.step(stride) for _ in range(burst)]
+    core.idle(4)
+    run_blocks(core, busy, busy_lines)
+    return issued
+
+
+def counted_lookups(case, instances):
+    # lookups that predict correctly only because their provider counts requests still waiting
+    found = []
+    providers = {line: provider for line, _blocked, provider in case.trace_lookups(instances[0].block.address)}
+    for instance in instances:
+        provider = providers.get(instance.line)
+        if provider is None or provider >= model.TABLES:
+            continue
+        waiting = case.counted(instance, provider)
+        position, _source, _latency = instance.block.outputs[0]
+        valid, _confident, predicted = case.prediction(instance, position)
+        if waiting and valid and predicted == instance.values[position]:
+            found.append((instance, provider, waiting))
+    return found
 
 
 # LOOPS
@@ -519,12 +594,43 @@ def case_loops():
     steady.append(('table 2 at half rate', half_rate))
     core.drain()
 
+    # REQUESTS THAT WAIT, THEN A FULL QUEUE
+    # Four updates of one row wait about ten lines in each round. A burst of nine then fills the queue.
+    stride, busy = bank0_sharers(core, 0x0000_4700_0000)
+    waited = []
+    for _ in range(6):
+        waited += waiting_round(core, stride, busy)
+    waited_lines = (waited[0].line, core.now - 1)
+    overflow = waiting_round(core, stride, busy, burst=9)
+    overflow_lines = (overflow[0].line, core.now - 1)
+    after = waiting_round(core, stride, busy)
+    for _ in range(2):
+        waiting_round(core, stride, busy)
+    core.drain()
+
     case = Case('loops', core, 'Stride loops of one, two, three and 32 blocks, a full write buffer, and '
-                'blocks that only tables 2 and 3 tell apart, at half rate.')
+                'blocks that only tables 2 and 3 tell apart, at half rate, then updates that wait in a '
+                'request queue and a burst that fills it.')
     for label, instances in steady:
         check_steady(case, label, instances)
     for label, instances in weak:
         check_steady(case, label, instances, need_confident=False)
+    if REQUEST_QUEUE:
+        counted = counted_lookups(case, waited)
+        require(len(counted) >= 10 and max(waiting for _i, _p, waiting in counted) >= 3,
+                'loops: too few lookups count waiting requests (%d)' % len(counted))
+        provider = counted[0][1]
+        waits = case.waits(provider, *waited_lines)
+        require(sum(1 for lines in waits if lines >= 8) >= 16, 'loops: requests do not wait (%s)' % waits)
+        require(case.table_drops(*waited_lines) == 0, 'loops: a waiting request was dropped')
+        for instance in waited:
+            valid, _confident, predicted = case.prediction(instance, 3)
+            require(valid and predicted == instance.values[3], 'loops: lookup of line %d mispredicts after '
+                    'its requests waited' % instance.line)
+        require(case.queued(provider, *overflow_lines) == REQUEST_QUEUE and case.table_drops(*overflow_lines) > 0,
+                'loops: the burst of nine does not overflow the queue')
+        require(case.prediction(after[0], 3)[2] != after[0].values[3],
+                'loops: the dropped request does not show')
     case.figures = case.standard_figures()
     case.figures['wbuf_drops_wide_loop'] = case.table_drops(wide_lines[0], wide_lines[1] + 60)
     case.figures['wbuf_drops_full_buffer'] = case.table_drops(full_lines[0], full_lines[1] + 60)
@@ -615,6 +721,9 @@ def case_workload():
     case.figures['latency_cycles'] = latency
     case.figures['vbuf_drops'] = sum(1 for n in case.predictor.vbuf_drop_lines if first <= n)
     case.figures['wbuf_drops'] = case.table_drops(first, len(core.lines))
+    case.figures['train_requests'] = sum(1 for partition in case.predictor.partitions
+                                         for line in partition.request_lines if first <= line)
+    case.figures['train_drops'] = case.figures['wbuf_drops']
     case.window = (first + PIPELINE, last + PIPELINE)
     case.figures.update(case.accuracy_figures(window))
     case.figures.update(case.standard_figures())
@@ -654,14 +763,45 @@ def case_reset_core():
     trained = run_blocks(core, blocks, model.INIT_LINES + 520, 1)
     core.drain()
 
+    # RESET WHILE REQUESTS WAIT
+    # The reset comes while four updates of one row wait, and the stride block is looked up in the first
+    # accepted line. After the initialization the same blocks train again from empty tables.
+    stride, busy = bank0_sharers(core, 0x0000_2350_0000)
+    for _ in range(3):
+        waiting_round(core, stride, busy)
+    waiting_round(core, stride, busy, busy_lines=48)
+    queue_reset = core.now
+    queue_accepted = core.core_reset(3)
+    run_blocks(core, busy, queue_accepted - core.now)
+    restarted = [core.step(stride)] + run_blocks(core, busy, 5)
+    require(core.next_id not in range(len(restarted) + 1), 'reset_core: first flush inside the predictor range')
+    core.flush(core.next_id)
+    run_blocks(core, busy, model.INIT_LINES)
+    stride, busy = bank0_sharers(core, 0x0000_2350_0000)
+    retrained = []
+    for _ in range(4):
+        retrained += waiting_round(core, stride, busy)
+    core.drain()
+
     case = Case('reset_core', core, 'Core reset alone in mid-traffic, a lookup in the first accepted line, '
-                'then the first flush and traffic that trains.')
+                'then the first flush and traffic that trains, then a second reset while updates wait in a '
+                'request queue.')
     silent = range(during[0].line, accepted + model.INIT_LINES + PIPELINE)
     require(all(case.outputs[n - 1] == (0, 0, 0) for n in silent),
             'reset_core: a prediction during the reset or the initialization')
     require(any(case.output(i)[0] for i in before), 'reset_core: no prediction before the reset')
     require(any(case.output(i)[2] and case.output(i)[0] for i in trained[-100:]),
             'reset_core: no prediction after the reset')
+    require(restarted[0].line == queue_accepted, 'reset_core: no lookup in the first accepted line after the '
+            'second reset')
+    silent = range(queue_reset, queue_accepted + model.INIT_LINES + PIPELINE)
+    require(all(case.outputs[n - 1] == (0, 0, 0) for n in silent),
+            'reset_core: a prediction during the second reset or its initialization')
+    if REQUEST_QUEUE:
+        counted = counted_lookups(case, retrained)
+        require(counted, 'reset_core: no lookup counts waiting requests after the second reset')
+        require(case.queued(counted[0][1], queue_reset - 1, queue_reset - 1) >= 3,
+                'reset_core: too few requests wait when the reset comes')
     case.figures = case.standard_figures()
     case.figures['first_accepted_line'] = accepted
     return case
@@ -671,6 +811,22 @@ def case_reset_ring():
     core = Core(seed=4)
     core.start()
     core.until(FIRST_PREDICTED)
+
+    # RING RESET WHILE REQUESTS WAIT
+    # Updates of the stride block's row wait through the whole ring reset, and the line after it has a
+    # lookup and an update of a busy block at table 0.
+    stride, busy = bank0_sharers(core, 0x0000_3460_0000)
+    for _ in range(3):
+        waiting_round(core, stride, busy)
+    waiting_round(core, stride, busy, busy_lines=47)
+    ring_low = core.now
+    ring_high = ring_low + 8
+    core.ring_reset(ring_high - ring_low)
+    run_blocks(core, busy, 12)
+    resumed = waiting_round(core, stride, busy)
+    waiting_round(core, stride, busy)
+    core.drain()
+
     blocks = small_loop(0x0000_3450_0000, latency=(8, 20))
     run_blocks(core, blocks, 400)
     core.ring_reset(8)
@@ -683,8 +839,16 @@ def case_reset_ring():
     core.idle(QUIET_AFTER_RING)
     run_blocks(core, blocks, 420)
     core.drain()
-    case = Case('reset_ring', core, 'Ring reset in mid-traffic, then a ring update as soon as the ring '
-                'accepts it.')
+    case = Case('reset_ring', core, 'Ring reset while updates wait in a request queue, then a ring reset '
+                'in mid-traffic and a ring update as soon as the ring accepts it.')
+    require(core.lines[ring_high - 1].fetch_valid and core.lines[ring_high - 2].ring_rst_n == 0
+            and any(ring_high in partition.request_lines for partition in case.predictor.partitions),
+            'reset_ring: no lookup and request in the line after the ring reset')
+    if REQUEST_QUEUE:
+        counted = counted_lookups(case, resumed)
+        require(counted and all(len(case.queues[line - 1][counted[0][1]]) >= 3
+                                for line in range(ring_low - 1, ring_high + 1)),
+                'reset_ring: requests do not wait through the ring reset')
     case.figures = case.standard_figures()
     return case
 
@@ -815,9 +979,27 @@ def case_flush():
         run(40)
     core.drain()
 
+    # FLUSHES WHILE REQUESTS WAIT
+    # The first flush discards younger lookups of the busy blocks, the second goes back to a burst that
+    # has already trained. Both leave the queued requests to train and to be counted. After the second a
+    # busy block takes the first ID, so that it writes its own row into the record of the oldest request
+    # while the request waits.
+    stride, busy = bank0_sharers(core, 0x0000_12C0_0000)
+    burst = waiting_round(core, stride, busy, busy_lines=48)
+    waiting_flushes = []
+    for target in ('busy', 'burst'):
+        core.flush(core.instances[-8] if target == 'busy' else burst[0])
+        line = core.now - 1
+        if target == 'burst':
+            core.step(busy[0])
+        burst = waiting_round(core, stride, busy, busy_lines=48)
+        waiting_flushes.append((line, burst))
+    waiting_round(core, stride, busy)
+    core.drain()
+
     case = Case('flush', core, 'Flushes of lookups in S1 to S8, of waiting results, also behind the head of '
                 'slot memory 2, to the next ID, past a block selected for training, and the first flush '
-                'after reset.')
+                'after reset, then flushes while updates wait in a request queue.')
     for instance in zeros:
         require(case.output(instance) == (0, 0, 0), 'flush: killed lookup of line %d predicts' % instance.line)
     for instance in shown:
@@ -837,6 +1019,20 @@ def case_flush():
             require(trained and trained[0] > arrival,
                     'flush: block of line %d trained before its slot 2 result' % instance.line)
     require(dead_ids == set(range(model.WINDOW_ENTRIES)), 'flush: the dead IDs missed some window entries')
+    if REQUEST_QUEUE:
+        kinds = {int(words[0]): words[2] for words in map(str.split, case.trace.getvalue().splitlines())
+                 if words[1] == 'flush'}
+        for (line, after), (kind, least) in zip(waiting_flushes, (('partial', 2), ('all', 1))):
+            counted = counted_lookups(case, after)
+            require(kinds.get(line) == kind, 'flush: the flush of line %d is not %s' % (line, kind))
+            require(counted and case.queued(counted[0][1], line - 1, line - 1) >= 3
+                    and case.queued(counted[0][1], line, line) >= 3,
+                    'flush: too few requests wait across the flush of line %d' % line)
+            require(max(waiting for _i, _p, waiting in counted) >= least,
+                    'flush: the lookups after line %d count too few waiting requests' % line)
+        reused = core.lookups[waiting_flushes[-1][0] + 1]
+        require(reused.wid in [item[0] for item in case.queues[reused.line - 1][counted[0][1]]],
+                'flush: the ID of a waiting request is not taken again while it waits')
     case.figures = case.standard_figures()
     return case
 
@@ -864,10 +1060,52 @@ def case_ring():
         core.ring_update(word)
         phases.append(run_blocks(core, blocks, 350 if word != updates[-1] else 150))
     core.drain()
+
+    # TABLE 0 ALONE, THEN DISABLED
+    # With no table enabled, a block that stops writing position 1 leaves a base entry whose slot 0
+    # is invalid. Table 0 alone then allocates the row from that entry, and a lookup every line keeps
+    # the row's bank busy, so the row stays in the write buffer and every lookup takes it from there.
+    # Slot 2 counts down in mode 1, which sets every bit of its pointer field. Table 0 is disabled
+    # last, while it still holds the row.
+    single = Block(0x0000_4560_2000, [(1, Constant(0x4242), 3), (4, Stride(0x2000, 12), 4),
+                                      (6, Stride(0x7000_0000, -1), 5)], None, 'single')
+    core.ring_update(model.ring_word(table_enable=0))
+    for outputs in (single.outputs, single.outputs[1:]):
+        single.outputs = outputs
+        for _ in range(40):
+            core.step(single)
+            core.idle(1)
+
+    core.ring_update(model.ring_word(table_enable=0b0001))
+    alone = run_blocks(core, [single], 200)
+
+    core.ring_update(model.ring_word(table_enable=0))
+    disabled = run_blocks(core, [single], 100)
+    core.drain()
+
     case = Case('ring', core, 'Three ring updates that change lengths, enables, thresholds and odds, '
-                'then clear predict_enable.')
+                'then clear predict_enable, then table 0 alone and table 0 disabled with a row in use.')
     require(all(case.output(i) == (0, 0, 0) for i in phases[-1]), 'ring: predictions with predict_enable 0')
     require(any(case.output(i)[1] for i in phases[1]), 'ring: nothing confident after the first update')
+    providers = {line: provider for line, _blocked, provider in case.trace_lookups(single.address)
+                 if provider is not None}
+    require({providers[i.line] for i in alone[100:] if i.line in providers} == {0},
+            'ring: table 0 alone does not provide')
+    require({providers[i.line] for i in disabled if i.line in providers} == {model.PROVIDER_BASE},
+            'ring: a disabled table 0 provides')
+    for instance in alone[100:]:
+        require(case.output(instance)[0] == (1 << 4) | (1 << 6),
+                'ring: lookup of line %d does not predict positions 4 and 6 alone' % instance.line)
+        for position in (4, 6):
+            require(case.prediction(instance, position)[2] == instance.values[position],
+                    'ring: lookup of line %d mispredicts position %d' % (instance.line, position))
+    history = core.lines[disabled[-1].line - 1].fetch_hist
+    index, tag = model.table_index_and_tag(single.address, history, DEFAULT_LENGTHS[0])
+    table0 = case.predictor.partitions[0]
+    held = table0.buffered_row(index)
+    entry = table0.buffer[held][1] if held is not None else table0.read_row(index)
+    require(entry.tag == tag and not entry.slots[0].valid and entry.slots[2].pointer == 0x1F,
+            'ring: table 0 lost the row of the single block')
     case.figures = case.standard_figures()
     for number, phase in enumerate(phases):
         case.figures['confident_positions_phase%d' % number] = sum(
@@ -1251,8 +1489,12 @@ def main():
     parser = argparse.ArgumentParser(description='Generate the test stimulus and expected streams.')
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       '..', 'tests', 'cases'))
+    parser.add_argument('--request-queue', type=int, default=0,
+                        help='request queue entries of each partition (0 drops as release 1.0 does)')
     parser.add_argument('names', nargs='*', help='cases to generate (default: all)')
     arguments = parser.parse_args()
+    global REQUEST_QUEUE
+    REQUEST_QUEUE = arguments.request_queue
     names = arguments.names or list(CASES)
     for name in names:
         started = time.time()

@@ -117,6 +117,8 @@ module mvp_tb;
   int          window_start = 0;
   int          window_end = -1;
   int          model_vbuf_drops = -1;
+  int          model_train_drops = -1;
+  int          model_train_requests = -1;
 
   // RESULTS
   int          setup_errors = 0;
@@ -165,6 +167,12 @@ module mvp_tb;
     else if ($sscanf(text, " # figure %s %d", name, first) == 2) begin
       if (name == "vbuf_drops") begin
         model_vbuf_drops = first;
+      end
+      else if (name == "train_drops") begin
+        model_train_drops = first;
+      end
+      else if (name == "train_requests") begin
+        model_train_requests = first;
       end
     end
   endfunction
@@ -517,6 +525,20 @@ module mvp_tb;
     else begin
       $display("validation buffer drops, counted by the reference model: %0d", model_vbuf_drops);
       $display("FIGURE vbuf_drops %0d", model_vbuf_drops);
+    end
+    if (model_train_drops < 0) begin
+      setup_error("the expected outputs carry no train_drops figure");
+    end
+    else begin
+      $display("training requests dropped by the tables, counted by the reference model: %0d", model_train_drops);
+      $display("FIGURE train_drops %0d", model_train_drops);
+    end
+    if (model_train_requests < 0) begin
+      setup_error("the expected outputs carry no train_requests figure");
+    end
+    else begin
+      $display("training requests to the tables, counted by the reference model: %0d", model_train_requests);
+      $display("FIGURE train_requests %0d", model_train_requests);
     end
   endtask
 
