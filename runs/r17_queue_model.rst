@@ -1,7 +1,7 @@
 r17: depth of the request queue, chosen on the model
 =====================================================
 
-Release 1.0 drops 706 of the 1,612 tagged requests of the sustained workload, almost all of them in the cycle where they find the row's bank taken by a lookup. Release 1.1 lets such a request wait in a queue in the partition (``doc/plan.rst``, "Request queue"). Before the RTL we ran the workload case of the reference model at each depth, from commit ``27260bb`` with:
+Release 1.0 drops 706 of the 1,612 tagged requests of the sustained workload, almost all of them in the cycle where they find the row's bank taken by a lookup. Release 1.1 lets such a request wait in a queue in the partition (``doc/plan.rst``, "Request queue"). Before the RTL we ran the workload case of the reference model at each depth, from commit ``6dffe2d`` with:
 
 .. code-block:: text
 
