@@ -4,10 +4,11 @@ SYNTH_THREADS ?= 8
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_SLVT_MAX_PCT ?= 25
 
-# $(call synthesize,LEVEL,SDC,EXTRA WORDS)
+# $(call synthesize,LEVEL,SDC,EXTRA WORDS,DESIGN FILE)
+# The design file defaults to designs/LEVEL.json, and the results go to SYNTH_DIR/LEVEL.
 define synthesize
 	mkdir -p $(SYNTH_DIR)/$(1)
-	$(PYTHON) scripts/design_files.py $(1) > $(SYNTH_DIR)/$(1)/files.f
+	$(PYTHON) scripts/design_files.py $(1) $(4) > $(SYNTH_DIR)/$(1)/files.f
 	$(GATESYN) tools/synth.tcl top=$(1) out=$(SYNTH_DIR)/$(1) files=$(SYNTH_DIR)/$(1)/files.f \
 	  sdc=$(2) kit=$(KIT) threads=$(SYNTH_THREADS) leak_price=$(SYNTH_LEAK_PRICE) \
 	  slvt_max_pct=$(SYNTH_SLVT_MAX_PCT) $(3) 2>&1 | tee $(SYNTH_DIR)/$(1)/synth.log
