@@ -5,11 +5,14 @@ from pathlib import Path
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: design_files.py LEVEL")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: design_files.py LEVEL [DESIGN FILE]")
     level = sys.argv[1]
     # Until the design file exists, every RTL file goes in and synthesis keeps what the top needs.
-    design = Path("designs") / f"{level}.json"
+    # A design file that is named must exist.
+    design = Path(sys.argv[2]) if len(sys.argv) == 3 else Path("designs") / f"{level}.json"
+    if len(sys.argv) == 3 and not design.is_file():
+        sys.exit(f"design_files: no design file {design}")
     if design.exists():
         files = json.loads(design.read_text())["files"]
     else:
