@@ -10,7 +10,7 @@ gds = "build/eco/pnr/mvp_table/6_final.gds"
 # The queue adds about a third to the cells, so the partition is placed and routed again inside its
 # frozen floorplan and grid rather than patched cell by cell (runs/r17_eco.rst).
 [frozen]
-start = "build/pnr/mvp_table/6_final.odb"
+start = "build/pnr/mvp_table/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 1.1 keeps the partition's pins, pin order and outline, so the top and its pins stay as frozen"
 

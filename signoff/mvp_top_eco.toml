@@ -18,7 +18,7 @@ def = "$pnr/mvp_top/6_final.def"
 gds = "$eco/mvp_top/6_final.gds"
 
 [frozen]
-start = "$pnr/mvp_top/6_final.odb"
+start = "$pnr/mvp_top/6_final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.1 changes only the partitions' contents; the top's netlist, placement, pins, pin order, outline and clock tree stay as in release 1.0"
 
