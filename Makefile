@@ -460,7 +460,7 @@ include tools/eco.mk
 .PHONY: eco eco-rtl synth-table-eco check-eco-floorplan check-eco-floorplan-selftest gds-table-eco gds-top-eco \
         signoff-top-1.0 signoff-eco check-placed-eco check-slvt-eco check-macros-eco equiv-table-eco \
         scan-shift-table-eco scan-shift-top-eco reset-4state-eco flat-timing-eco clock-arrivals-eco \
-        ir-budget-eco signoff-early-routed-eco handoff-eco signoff-function-eco
+        ir-budget-eco signoff-early-routed-eco handoff-eco signoff-function-eco pictures-eco
 
 eco: $(ECO_TABLE_DIR)/6_final.gds views-table-eco
 eco-rtl: $(ECO_RTL)
@@ -594,6 +594,9 @@ ECO_HANDOFF := HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_TOP=$(CURDIR)/$(ECO_TOP_DIR)
 handoff-eco: eco $(addprefix $(ECO_TOP_DIR)/6_final.,gds odb v spef)
 	$(MAKE) $(ECO_HANDOFF) handoff
 	$(MAKE) $(ECO_HANDOFF) handoff-check
+
+pictures-eco: $(ECO_TABLE_DIR)/6_final.odb
+	DEF=$(ECO_TABLE_DIR)/6_final.def IMAGE=$(ECO_TABLE_DIR)/6_final.png RESOLUTION=0.1 $(PICTURE)
 
 # WHOLE SIGN-OFF OF RELEASE 1.1
 signoff-eco: eco gds-top-eco check-eco-floorplan scan-shift-table-eco reset-4state-eco check-placed-eco \

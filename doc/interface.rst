@@ -83,7 +83,8 @@ Partition ports
 port               width dir    meaning
 ================== ===== ====== ===============================================================
 ``core_clk``       1     in     core clock
-``core_rst_n``     1     in     synchronous reset, active low, from a top flop
+``core_rst_n``     1     in     synchronous reset, active low, from a top flop, low for two cycles
+                                or more
 ``scan_en``        1     in     scan shift enable
 ``scan_in``        4     in     scan chain inputs
 ``scan_out``       4     out    scan chain outputs

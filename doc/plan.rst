@@ -319,7 +319,7 @@ The ring is a 56-bit shift register on ``ring_clk``. While ``ring_se`` is high e
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through two-flop synchronizers on their own clocks. The logic behind them uses synchronous resets. A line is accepted when its sampling edge is the third rising edge after ``core_rst_n`` rises, or later. The partitions receive the synchronized core reset through one more flop.
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through two-flop synchronizers on their own clocks. The logic behind them uses synchronous resets. A line is accepted when its sampling edge is the third rising edge after ``core_rst_n`` rises, or later. The partitions receive the synchronized core reset through one more flop, so a partition's reset lasts at least two cycles. A partition needs that: on the first reset edge its output flops clear the hit but take the other fields from S5, and only the second edge clears them.
 
 A core reset alone resets the window, the pipelines, the trainer, the tables' contents (by the sweep) and the configuration registers to their defaults. A ring update that is pending completes after the core reset ends. A ring reset alone resets the ring and its shadow to the defaults and leaves the core configuration unchanged, so the prediction stream does not change.
 

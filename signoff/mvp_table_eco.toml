@@ -42,6 +42,12 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# the partition alone, for its sweep and reset behaviour that the top's bench never shows
+[[extra_bench]]
+top = "mvp_table_tb"
+files = ["tb/mvp_table_tb.sv"]
+plusargs = ["+test=partition"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvp_table.func.sdc"]
