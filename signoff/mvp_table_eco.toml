@@ -8,7 +8,7 @@ def = "build/eco/pnr/mvp_table/6_final.def"
 gds = "build/eco/pnr/mvp_table/6_final.gds"
 
 # The queue adds about a third to the cells, so the partition is placed and routed again inside its
-# frozen floorplan and grid rather than patched cell by cell (runs/r17_eco.rst).
+# frozen floorplan and grid rather than patched cell by cell (runs/r17_request_queue.rst).
 [frozen]
 start = "build/pnr/mvp_table/6_final.def"
 keep = ["pins", "pin_order", "outline"]

@@ -1,5 +1,5 @@
-r17: depth of the request queue, chosen on the model
-=====================================================
+r17: the request queue, from the model to a first layout
+=========================================================
 
 Release 1.0 drops 706 of the 1,612 tagged requests of the sustained workload, almost all of them in the cycle where they find the row's bank taken by a lookup. Release 1.1 lets such a request wait in a queue in the partition (``doc/plan.rst``, "Request queue"). Before the RTL we ran the workload case of the reference model at each depth, from commit ``6dffe2d`` with:
 
@@ -39,3 +39,23 @@ What was not run
 ----------------
 
 The sweep ran on the workload case and, for the write-back variants, on all twelve cases. No other request mix was measured, and the review's synthetic case of 32 new rows in one bank drops 43% at depth 8, as the bank limit above predicts.
+
+First layout and a trial sign-off
+---------------------------------
+
+The ECO partition was then synthesized from the patched copy (``make synth-table-eco``, 14,847 cells after synthesis with 4,843 flops and 9.3% SLVT) and laid out by ``make eco`` inside release 1.0's floorplan and grid, both from commit ``9f15016``. The floorplan check found the outline, rows, tracks, pins, macros, taps and grid equal to release 1.0's at the grid, placement and final stages.
+
+===================================== ================= =================
+figure                                release 1.0 (r16) release 1.1 (r17)
+===================================== ================= =================
+cells at synthesis                    10,501            14,847
+cell area, final (um2)                2,356.6           3,543.1
+utilization with growth (floorplan)   54% planned       62.5%
+setup slack at SS, flow (ps)          +68.2             +27.4
+hold slack at FF, flow (ps)           +14.3             +15.0
+router markers                        0                 0
+===================================== ================= =================
+
+A trial of the partition's sign-off configuration (``signoff run signoff/mvp_table_eco.toml``, about 11 minutes at 8 jobs) passed 28 checks, with setup +51.0 ps and hold +14.2 ps, and failed two. ``frozen`` could not open its start, release 1.0's ``6_final.odb``, because the sign-off's OpenROAD reads an older database schema (0.129) than the layout tool writes (0.139); the configuration now starts from the DEF, and ``--only frozen`` then passed. ``record`` had no row yet for ``mvp_table-eco``. ``mutants`` passed with three survivors in the new draw, which got tests afterwards (``tb/README.rst``).
+
+Flat timing of release 1.0's routed top around the ECO partition (``make flat-timing-eco``) passed with +23.6 ps of setup at SS and +11.5 ps of hold at FF, against +30.8 and +11.5 ps around release 1.0's partition.
