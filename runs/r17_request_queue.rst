@@ -51,11 +51,13 @@ figure                                release 1.0 (r16) release 1.1 (r17)
 cells at synthesis                    10,501            14,847
 cell area, final (um2)                2,356.6           3,543.1
 utilization with growth (floorplan)   54% planned       62.5%
-setup slack at SS, flow (ps)          +68.2             +27.4
-hold slack at FF, flow (ps)           +14.3             +15.0
+setup slack, sign-off (ps)            +68.2             +51.0
+hold slack, sign-off (ps)             +14.3             +14.2
+setup slack at SS, flow (ps)          n/a               +27.4
+hold slack at FF, flow (ps)           n/a               +15.0
 router markers                        0                 0
 ===================================== ================= =================
 
-A trial of the partition's sign-off configuration (``signoff run signoff/mvp_table_eco.toml``, about 11 minutes at 8 jobs) passed 28 checks, with setup +51.0 ps and hold +14.2 ps, and failed two. ``frozen`` could not open its start, release 1.0's ``6_final.odb``, because the sign-off's OpenROAD reads an older database schema (0.129) than the layout tool writes (0.139); the configuration now starts from the DEF, and ``--only frozen`` then passed. ``record`` had no row yet for ``mvp_table-eco``. ``mutants`` passed with three survivors in the new draw, which got tests afterwards (``tb/README.rst``).
+A trial of the partition's sign-off configuration (``signoff run signoff/mvp_table_eco.toml``, about 11 minutes at 8 jobs) passed 28 checks and failed two. ``frozen`` could not open its start, release 1.0's ``6_final.odb``, because the sign-off's OpenROAD reads an older database schema (0.129) than the layout tool writes (0.139); the configuration now starts from the DEF, and ``--only frozen`` then passed. ``record`` had no row yet for ``mvp_table-eco``. ``mutants`` passed with three survivors in the new draw, which got tests afterwards (``tb/README.rst``).
 
 Flat timing of release 1.0's routed top around the ECO partition (``make flat-timing-eco``) passed with +23.6 ps of setup at SS and +11.5 ps of hold at FF, against +30.8 and +11.5 ps around release 1.0's partition.
