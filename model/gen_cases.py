@@ -338,10 +338,12 @@ class Case:
         self.predictor = model.Predictor(trace=self.trace, queue_entries=REQUEST_QUEUE)
         self.outputs = []
         self.queues = []    # (window ID, row, tag, counted) of each waiting request, per table, after each line
+        self.free_rows = []    # free write-buffer rows of each table after each line
         for line in core.lines:
             self.outputs.append(self.predictor.step(line))
             self.queues.append([[(item.request.wid, item.index, item.tag, item.counted) for item in partition.queue]
                                 for partition in self.predictor.partitions])
+            self.free_rows.append([partition.buffer.count(None) for partition in self.predictor.partitions])
         self.figures = {}
         self.window = None
 
@@ -608,6 +610,39 @@ def case_loops():
         waiting_round(core, stride, busy)
     core.drain()
 
+    # AN ALLOCATION BEHIND AN UPDATE OF ITS ROW
+    # The sharer has the stride block's row under another tag and values that never repeat, so each of
+    # its trainings allocates one table further. Its fourth allocates the row in table 3 while an update
+    # of the stride block waits there for bank 0, and it must wait behind that update. Six updates of a
+    # second stride block fill the empty queue first, so the update takes the seventh place, and they
+    # leave by a lookup of their own row before the allocation arrives and takes the first place. A
+    # lookup of the stride block then reads the row while the update still waits and must hit its own
+    # entry.
+    row = table_rows(stride.address, 0)[3]
+    taken = set(table_rows(block.address, 0)[3] for block in [stride] + busy)
+    avoid = [block.address for block in [stride] + busy]
+    free_even = lambda block, rows, chosen: all(r & 1 == 0 and r not in taken for r in rows)
+    ahead = Block(choose_loop(0x0000_4780_0000, [0], free_even, avoid)[0], [(1, Stride(0x3_0000, 40), late)], 0,
+                  'ahead')
+    same_row = lambda block, rows, chosen: rows == [row] * model.TABLES
+    sharer = Block(choose_loop(0x0000_4790_0000, [0], same_row, avoid + [ahead.address])[0],
+                   [(6, Noise(47), late)], 0, 'sharer')
+    for number in range(120):
+        core.step(ahead)
+        core.step(sharer if number in (0, 30, 60) else None)
+    core.drain()
+    core.idle(20)
+
+    # Requests reach table 3 51 lines after their lookups, and a lookup reads its row two lines after it.
+    # The busy blocks start 40 lines in, so that their results do not meet the burst's on slot memory 0.
+    planned = dict.fromkeys(range(6), ahead)
+    planned.update({6: stride, 14: sharer, 56: ahead, 66: stride})
+    sharing = {}
+    for offset in range(74):
+        sharing[offset] = core.step(planned.get(offset, busy[offset % len(busy)] if offset >= 40 else None))
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
     case = Case('loops', core, 'Stride loops of one, two, three and 32 blocks, a full write buffer, and '
                 'blocks that only tables 2 and 3 tell apart, at half rate, then updates that wait in a '
                 'request queue and a burst that fills it.')
@@ -631,6 +666,32 @@ def case_loops():
                 'loops: the burst of nine does not overflow the queue')
         require(case.prediction(after[0], 3)[2] != after[0].values[3],
                 'loops: the dropped request does not show')
+
+        # allocation behind the update of its row
+        early, decisive = [sharing[offset].wid for offset in range(6)], sharing[66]
+        update = sharing[6].wid
+        allocation = sharing[14].wid
+        waiting = lambda line: [wid for wid, _row, _tag, _counted in case.queues[line - 1][3]]
+        entered = {}
+        for line in range(sharing[0].line, decisive.line + 3):
+            for wid in waiting(line):
+                entered.setdefault(wid, line)
+        require(all(wid in entered for wid in early + [update, allocation]),
+                'loops: a request of the shared rows never waits in table 3')
+        arrival = entered[allocation]
+        require(not waiting(entered[early[0]] - 1) and waiting(entered[update]) == early + [update],
+                'loops: the stride update does not take the seventh place in an empty queue')
+        require(waiting(arrival - 1) == [update] and waiting(arrival) == [update, allocation],
+                'loops: the allocation does not arrive behind the waiting update of its row alone')
+        require(case.free_rows[arrival - 1][3] > 0, 'loops: no buffer row free when the allocation arrives')
+        require(waiting(decisive.line + 1) == [update, allocation],
+                'loops: the update does not wait until the lookup reads its row')
+        providers = {line: provider for line, _blocked, provider in case.trace_lookups(sharer.address)}
+        require(providers.get(sharing[14].line) == 2, 'loops: the sharer does not allocate in table 3')
+        providers = {line: provider for line, _blocked, provider in case.trace_lookups(stride.address)}
+        valid, _confident, predicted = case.prediction(decisive, 3)
+        require(providers.get(decisive.line) == 3 and valid and predicted == decisive.values[3],
+                'loops: the lookup of line %d does not hit its own entry in table 3' % decisive.line)
     case.figures = case.standard_figures()
     case.figures['wbuf_drops_wide_loop'] = case.table_drops(wide_lines[0], wide_lines[1] + 60)
     case.figures['wbuf_drops_full_buffer'] = case.table_drops(full_lines[0], full_lines[1] + 60)
