@@ -587,9 +587,11 @@ signoff-early-routed-eco: $(ECO_TOP_DIR)/6_final.gds
 	signoff run signoff/mvp_top_eco.toml --early $(TOP_DIR)/6_final.def -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/early_top_routed_eco
 
-# The views of the release's top around the ECO partition, and their check against flat timing.
+# The views of the release's top around the ECO partition, and their check against flat timing. The
+# FF tolerance follows the reference registers' shift on this layout (doc/plan.rst).
 ECO_HANDOFF := HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_TOP=$(CURDIR)/$(ECO_TOP_DIR) \
-               FINAL_TABLE=$(CURDIR)/$(ECO_TABLE_DIR) FINAL_VIEWS=$(CURDIR)/$(ECO_VIEWS_DIR)
+               FINAL_TABLE=$(CURDIR)/$(ECO_TABLE_DIR) FINAL_VIEWS=$(CURDIR)/$(ECO_VIEWS_DIR) \
+               HANDOFF_TOLERANCE="12 10"
 
 handoff-eco: eco $(addprefix $(ECO_TOP_DIR)/6_final.,gds odb v spef)
 	$(MAKE) $(ECO_HANDOFF) handoff

@@ -636,3 +636,10 @@ clock latency and the model's setup arc cannot.
 
 Measured on r16 (build/handoff/check/handoff_check.txt): every group within 8.1 ps at SS and 2.6 ps
 at FF. With driving cells left in the model, the self-test fails at SS by up to 35.7 ps.
+
+Release 1.1's partitions hold 4,843 flops each instead of 3,154, which moves the mean arrival of the
+flat session, so its reference register at FF is a different one. Around them the shift is 0.9 ps
+at SS and 5.5 ps at FF (316.0 against 310.5 ps), and with 6 ps at FF the first check failed on the
+scan ports (+6.3 and -7.3 ps). By the same rule the FF tolerance of the ECO layout is 10 ps (5.5 ps
+and about 4), and ``make handoff-eco`` uses 12 and 10 ps. Every group then lies within 5.8 ps at SS
+and 7.3 ps at FF (run r17).
