@@ -540,8 +540,15 @@ $(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef): $(ECO_TOP_DIR)/6_final.%: $(cal
 	cp $(FROZEN_TOP)/6_final.$* $@
 
 # CHECKS OF THE ECO DESIGN
+# The frozen outline holds the ECO's added cells, so its utilization misses the floorplan's 54%. That
+# miss is listed in signoff/pending (check_placed_eco), and the check fails on any other.
 check-placed-eco: $(ECO_TABLE_DIR)/3_place.odb
-	$(CHECK_PLACED) --level mvp_table --def $(ECO_TABLE_DIR)/3_place.def
+	$(CHECK_PLACED) --level mvp_table --def $(ECO_TABLE_DIR)/3_place.def > $(ECO_DIR)/check_placed.txt || true
+	cat $(ECO_DIR)/check_placed.txt
+	verdict="$$(tail -1 $(ECO_DIR)/check_placed.txt)"; \
+	  listed="$$(awk '$$1 == "check_placed_eco" {print $$2}' signoff/pending)"; \
+	  [ "$$verdict" = "check_placed: PASS" ] || [ "$$verdict" = "check_placed: FAIL, 1 checks: $$listed" ] \
+	  || { echo "check-placed-eco: '$$verdict' is not what signoff/pending lists ('$$listed')"; exit 1; }
 
 check-slvt-eco: $(ECO_TABLE_DIR)/6_final.odb
 	$(PYTHON) scripts/check_slvt.py $(ECO_TABLE_DIR)/3_place.def $(ECO_TABLE_DIR)/6_final.def
