@@ -460,7 +460,8 @@ include tools/eco.mk
 .PHONY: eco eco-rtl synth-table-eco check-eco-floorplan check-eco-floorplan-selftest gds-table-eco gds-top-eco \
         signoff-top-1.0 signoff-eco check-placed-eco check-slvt-eco check-macros-eco equiv-table-eco \
         scan-shift-table-eco scan-shift-top-eco reset-4state-eco flat-timing-eco clock-arrivals-eco \
-        ir-budget-eco signoff-early-routed-eco handoff-eco signoff-function-eco pictures-eco
+        ir-budget-eco signoff-early-routed-eco handoff-eco signoff-function-eco pictures-eco \
+        check-top-frozen-eco check-top-frozen-eco-selftest
 
 eco: $(ECO_TABLE_DIR)/6_final.gds views-table-eco
 eco-rtl: $(ECO_RTL)
@@ -539,6 +540,8 @@ $(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef): $(ECO_TOP_DIR)/6_final.%: $(cal
 	@mkdir -p $(@D)
 	cp $(FROZEN_TOP)/6_final.$* $@
 
+$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/6_final.gds
+
 # CHECKS OF THE ECO DESIGN
 # The frozen outline holds the ECO's added cells, so its utilization misses the floorplan's 54%. That
 # miss is listed in signoff/pending (check_placed_eco), and the check fails on any other.
@@ -607,10 +610,25 @@ handoff-eco: eco $(addprefix $(ECO_TOP_DIR)/6_final.,gds odb v spef)
 pictures-eco: $(ECO_TABLE_DIR)/6_final.odb
 	DEF=$(ECO_TABLE_DIR)/6_final.def IMAGE=$(ECO_TABLE_DIR)/6_final.png RESOLUTION=0.1 $(PICTURE)
 
+# The ECO leaves the top's routed layout as it was, which the sign-off's frozen check refuses to
+# compare (signoff/pending), so the top's DEF and netlist are compared byte for byte instead.
+check-top-frozen-eco: $(addprefix $(ECO_TOP_DIR)/6_final.,def v)
+	cmp $(FROZEN_TOP)/6_final.def $(ECO_TOP_DIR)/6_final.def
+	cmp $(FROZEN_TOP)/6_final.v $(ECO_TOP_DIR)/6_final.v
+	@echo "check-top-frozen-eco: PASS, the top's DEF and netlist equal release 1.0's"
+
+# The comparison must fail on a copy of the DEF with one cell moved by a site.
+check-top-frozen-eco-selftest: $(ECO_TOP_DIR)/6_final.def
+	mkdir -p $(ECO_DIR)/selftest
+	sed '0,/^\( *- \S* \S* + PLACED ( \)\([0-9]*\) /s//\1\2054 /' $(ECO_TOP_DIR)/6_final.def > $(ECO_DIR)/selftest/top_moved.def
+	! cmp -s $(FROZEN_TOP)/6_final.def $(ECO_DIR)/selftest/top_moved.def
+	[ "$$(diff $(FROZEN_TOP)/6_final.def $(ECO_DIR)/selftest/top_moved.def | grep -c '^>')" = 1 ]
+
 # WHOLE SIGN-OFF OF RELEASE 1.1
 signoff-eco: eco gds-top-eco check-eco-floorplan scan-shift-table-eco reset-4state-eco check-placed-eco \
              check-macros-eco check-slvt-eco $(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef)
 	signoff run signoff/mvp_table_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_table_eco
 	$(MAKE) scan-shift-top-eco
 	signoff run signoff/mvp_top_eco.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_top_eco
-	$(MAKE) -j 4 ir-budget-eco flat-timing-eco clock-arrivals-eco signoff-early-routed-eco check-placed-final
+	$(MAKE) -j 4 ir-budget-eco flat-timing-eco clock-arrivals-eco signoff-early-routed-eco check-placed-final \
+	  check-top-frozen-eco

@@ -1,7 +1,7 @@
 Release 1.0: last read against the style rules
 ==============================================
 
-Before tagging v1.0 we read 118 tracked files in full against the project's style and tool
+Before release 1.0 (commit 7b85b27) we read 118 tracked files in full against the project's style and tool
 rules. README.rst, doc/integration.rst, doc/plan.rst, runs/, signoff/pending, the Makefile and
 tools/ were edited during the read and were not part of it. We only glanced at 26 generated files
 (the stimulus and expectation cases, doc/pins.rst, flow/pins/mvp_top.pins). Each names its

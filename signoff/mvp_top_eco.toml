@@ -6,15 +6,15 @@ design = "designs/mvp_top_eco.json"
 # turn, need 9 to 10 hours on the routed top, end at this time-out and are listed in signoff/pending.
 patience = 2
 
-# The top's netlist and routed database are release 1.0's. Its GDS merges them with the release 1.1
-# partition, whose views replace 1.0's.
+# The top's netlist and routed database are release 1.0's, and its DEF a copy of the release's. Its
+# GDS merges them with the release 1.1 partition, whose views replace 1.0's.
 [vars]
 pnr = "build/pnr"
 eco = "build/eco/pnr"
 
 [files]
 synth = "build/synth/mvp_top/mvp_top.v"
-def = "$pnr/mvp_top/6_final.def"
+def = "$eco/mvp_top/6_final.def"
 gds = "$eco/mvp_top/6_final.gds"
 
 [frozen]
