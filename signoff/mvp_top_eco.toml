@@ -17,6 +17,12 @@ synth = "build/synth/mvp_top/mvp_top.v"
 def = "$eco/mvp_top/6_final.def"
 gds = "$eco/mvp_top/6_final.gds"
 
+# RELEASE 1.1 TARGET
+[[goal]]
+figure = "train_drop_ratio"
+value = "bench_train_drops / bench_train_requests"
+max = 0.05
+
 [frozen]
 start = "$pnr/mvp_top/6_final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
