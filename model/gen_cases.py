@@ -1451,6 +1451,59 @@ def case_memory():
         core.idle(1)
     core.drain()
 
+    # TABLE 1 ON TOP
+    # Tables 2 and 3 are disabled, so the stride block and the fill blocks stop climbing at table 1.
+    core.ring_update(model.ring_word(table_enable=0b0011))
+    stride, busy = bank0_sharers(core, 0x0000_9AE0_0000)
+    avoid = [block.address for block in [stride] + busy]
+    on_bank0 = lambda block, rows, chosen: all(row & 1 == 0 for row in rows)
+    fillers = [Block(address, [(k + 4, Stride(0x5_0000 * (k + 1), 8 + k), 35)], 0, 'fill-%d' % k)
+               for k, address in enumerate(choose_loop(0x0000_9AF0_0000, [0] * 4, on_bank0, avoid))]
+    avoid += [block.address for block in fillers]
+    for number in range(160):
+        core.step(fillers[number % 4])
+        core.idle(1)
+    core.drain()
+    core.idle(20)
+
+    # A LOOKUP IN THE FIRST QUEUE CYCLE OF ENTRY 2
+    # The four fill rows take every buffer row of table 1 and stay there while bank 0 is read every line,
+    # so three updates of the stride block find no room and take queue entries 0, 1 and 2. The last
+    # lookup reaches S4 in the first queue cycle of the third update, which it still counts in the window.
+    rotation = []
+    for k in range(4):
+        rotation += [fillers[k], busy[k % len(busy)]]
+    planned = {120: stride, 121: stride, 122: stride, 171: stride}
+    filled = {}
+    for offset in range(240):
+        filled[offset] = core.step(planned.get(offset, rotation[offset % len(rotation)]))
+    core.drain()
+    core.idle(20)
+
+    # AN ALLOCATION BEHIND AN UPDATE OF ITS ROW IN TABLE 1
+    # As in the loops case, but the sharer allocates in table 1 on its second training.
+    row = table_rows(stride.address, 0)[1]
+    taken = set(table_rows(block.address, 0)[1] for block in [stride] + busy + fillers)
+    free_even = lambda block, rows, chosen: all(r & 1 == 0 and r not in taken for r in rows)
+    ahead = Block(choose_loop(0x0000_9B00_0000, [0], free_even, avoid)[0], [(1, Stride(0x3_0000, 40), 35)], 0,
+                  'ahead')
+    same_row = lambda block, rows, chosen: rows == [row] * model.TABLES
+    sharer = Block(choose_loop(0x0000_9B10_0000, [0], same_row, avoid + [ahead.address])[0],
+                   [(6, Noise(53), 35)], 0, 'sharer')
+    for number in range(120):
+        core.step(ahead)
+        core.step(sharer if number == 0 else None)
+    core.drain()
+    core.idle(20)
+
+    planned = dict.fromkeys(range(6), ahead)
+    planned.update({6: stride, 14: sharer, 56: ahead, 66: stride})
+    sharing = {}
+    for offset in range(74):
+        sharing[offset] = core.step(planned.get(offset, busy[offset % len(busy)] if offset >= 40 else None))
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
     case = Case('memory', core, 'Strides of 3 then 4, alternating bit patterns, a moved offset and two '
                 'blocks on one base row, over reused rows and window IDs, then upper halves that wrap the '
                 'high-half buffer.')
@@ -1465,6 +1518,49 @@ def case_memory():
             for position, value in instance.values.items():
                 require(case.prediction(instance, position)[2] == value,
                         'memory: stride of 4 mispredicted at line %d' % instance.line)
+    if REQUEST_QUEUE:
+        waiting = lambda line: [wid for wid, _row, _tag, _counted in case.queues[line - 1][1]]
+        providers = {line: provider for line, _blocked, provider in case.trace_lookups(stride.address)}
+
+        # lookup in the first queue cycle of entry 2
+        burst = [filled[offset].wid for offset in (120, 121, 122)]
+        decisive = filled[171]
+        first = next(line for line in range(filled[120].line, decisive.line + 3) if waiting(line))
+        require(not waiting(first - 1) and waiting(first) == burst[:1] and waiting(first + 1) == burst[:2]
+                and waiting(first + 2) == burst, 'memory: the stride updates do not fill queue entries 0 to 2')
+        require(all(case.free_rows[line - 1][1] == 0 for line in range(first - 1, first + 3)),
+                'memory: a buffer row of table 1 is free while the stride updates arrive')
+        counted = [item[3] for item in case.queues[decisive.line + 1][1]]
+        require(first + 2 == decisive.line + 2 and counted == [True, True, False],
+                'memory: the lookup of line %d does not reach S4 in the first queue cycle of entry 2'
+                % decisive.line)
+        valid, _confident, predicted = case.prediction(decisive, 3)
+        require(providers.get(decisive.line) == 1 and valid and predicted == decisive.values[3],
+                'memory: the lookup of line %d does not hit its own entry in table 1' % decisive.line)
+
+        # allocation behind the update of its row
+        early, decisive = [sharing[offset].wid for offset in range(6)], sharing[66]
+        update = sharing[6].wid
+        allocation = sharing[14].wid
+        entered = {}
+        for line in range(sharing[0].line, decisive.line + 3):
+            for wid in waiting(line):
+                entered.setdefault(wid, line)
+        require(all(wid in entered for wid in early + [update, allocation]),
+                'memory: a request of the shared rows never waits in table 1')
+        arrival = entered[allocation]
+        require(not waiting(entered[early[0]] - 1) and waiting(entered[update]) == early + [update],
+                'memory: the stride update does not take the seventh place in an empty queue')
+        require(waiting(arrival - 1) == [update] and waiting(arrival) == [update, allocation],
+                'memory: the allocation does not arrive behind the waiting update of its row alone')
+        require(case.free_rows[arrival - 1][1] > 0, 'memory: no buffer row free when the allocation arrives')
+        require(waiting(decisive.line + 1) == [update, allocation],
+                'memory: the update does not wait until the lookup reads its row')
+        sharer_providers = {line: provider for line, _blocked, provider in case.trace_lookups(sharer.address)}
+        require(sharer_providers.get(sharing[14].line) == 0, 'memory: the sharer does not allocate in table 1')
+        valid, _confident, predicted = case.prediction(decisive, 3)
+        require(providers.get(decisive.line) == 1 and valid and predicted == decisive.values[3],
+                'memory: the lookup of line %d does not hit its own entry in table 1' % decisive.line)
     case.figures = case.standard_figures()
     case.figures['high_half_replaced'] = replaced
     return case
