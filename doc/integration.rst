@@ -3,6 +3,11 @@ Integration notes
 
 ``mvp_top`` is a hard block of 471.798 x 205.200 um that holds the four ``mvp_table`` partitions, the spine logic and 44 SRAM macros in all. Its signals use M1 to M7, and M8 and M9 carry only its supply. The final routed database is run r15 (flow commit ``3f120cd``), and every figure below names the run that produced it (``runs/README.rst``). What the block does at its ports, cycle by cycle, is in ``interface.rst``. These notes cover what the core needs around it.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only what each ``mvp_table`` partition holds: a request queue in its training path (``plan.rst``, "Request queue"). The top's pins, pin order, outline, netlist, placement, clock tree and routing are release 1.0's byte for byte, and each partition keeps its outline, pins, macros and power grid. The notes below hold for both releases unless they name one. Take release 1.1's views from ``make handoff-eco`` (build/eco/handoff), whose partition layout, abstract and Liberty come from build/eco/pnr/mvp_table. Its figures are from run r18 (``runs/r18_release_1.1.rst``).
+
 Pins
 ----
 
@@ -155,20 +160,21 @@ Scan
 
 Scan is full and has eight chains, on ``scan_in[7:0]`` and ``scan_out[7:0]`` with one ``scan_en``. Each chain stays within one clock, so there are no lockup latches. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. Clock gates take their test enable from ``scan_en``, so every gate is open in shift, and ``scan_en`` is buffered as a tree. In the top's chains each clock gate's flops stand together, because a shift path into a later-clocked gated branch needs a hold buffer.
 
-===== ========= ====== ======= ==================================================
-chain clock     flops  inverts contents
-===== ========= ====== ======= ==================================================
-0     core_clk  3,152  no      chain 0 of ``u_table0`` to ``u_table3``, 788 each
-1     core_clk  3,156  no      chain 1 of each partition, 789 each
-2     core_clk  3,152  no      chain 2 of each partition, 788 each
-3     core_clk  3,156  no      chain 3 of each partition, 789 each
-4     core_clk  4,511  yes     top flops
-5     core_clk  4,436  no      top flops
-6     core_clk  4,458  no      top flops
-7     ring_clk  113    yes     ring registers
-===== ========= ====== ======= ==================================================
+===== ========= ============ ============ ======= ===============================================
+chain clock     flops (1.0)  flops (1.1)  inverts contents
+===== ========= ============ ============ ======= ===============================================
+0     core_clk  3,152        4,840        no      chain 0 of ``u_table0`` to ``u_table3``, 788 each
+                                                  (1,210 in 1.1)
+1     core_clk  3,156        4,844        no      chain 1 of each partition, 789 each (1,211)
+2     core_clk  3,152        4,844        no      chain 2 of each partition, 788 each (1,211)
+3     core_clk  3,156        4,844        no      chain 3 of each partition, 789 each (1,211)
+4     core_clk  4,511        4,511        yes     top flops
+5     core_clk  4,436        4,436        no      top flops
+6     core_clk  4,458        4,458        no      top flops
+7     ring_clk  113          113          yes     ring registers
+===== ========= ============ ============ ======= ===============================================
 
-The chains are those of ``build/pnr/mvp_top/scan_chains.txt`` (r15). The lengths and inversions are from ``make scan-shift-top``, which shifted a pattern through every chain of the placed r14 top in a gate-level simulation. The r15 rebuild reproduced that placed netlist byte for byte (``runs/r15_top_eco.rst``), and the shift has not been run on a routed netlist. A pattern takes 4,511 shifts, about 45 us at 100 MHz. Shift runs with ``scan_en`` at 1 and both clocks at 10 ns in phase. Capture runs in the functional mode with ``scan_en`` at 0.
+The chains are those of ``build/pnr/mvp_top/scan_chains.txt`` (r15). The lengths and inversions are from ``make scan-shift-top``, which shifted a pattern through every chain of the placed r14 top in a gate-level simulation. The r15 rebuild reproduced that placed netlist byte for byte (``runs/r15_top_eco.rst``), and the shift has not been run on a routed netlist. A pattern takes 4,511 shifts, about 45 us at 100 MHz. In release 1.1 the partitions' chains are longer, which ``make scan-shift-top-eco`` shifted through the same placed top with release 1.1's placed partitions (run r18), and a pattern takes 4,844 shifts. Shift runs with ``scan_en`` at 1 and both clocks at 10 ns in phase. Capture runs in the functional mode with ``scan_en`` at 0.
 
 Hand-off views
 --------------
@@ -181,7 +187,8 @@ netlist and parasitics                      ``6_final.v``, ``6_final.spef``     
 constraints                                 ``constraints/mvp_top.{common,func,shift}.sdc``
 pin order                                   ``flow/pins/mvp_top.pins``
 partition abstract, Liberty at SS, TT, FF   ``build/pnr/mvp_table/abstract/``                     r15
-top abstract and timing model               built by ``make handoff``, checked by handoff-check   
+top abstract and timing model               built by ``make handoff``, checked by handoff-check
+release 1.1: every view above               built by ``make handoff-eco`` into build/eco/handoff  r18
 memory map of the rebank                    ``plan.rst``, Memories
 =========================================== ===================================================== ==============
 
@@ -190,7 +197,7 @@ The SRAM and register file cells in the GDS are empty, because the kit has no la
 Sign-off status
 ---------------
 
-The final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``).
+Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r18, a ``make signoff`` of commit b3c036a (``runs/r18_release_1.1.rst``): both partitions SIGNOFF PASS, and the top fails ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs (listed in ``signoff/pending``) and is otherwise open on 'tool:' rows only.
 
 ===================== =================================================================== ========================================
 level                 r15                                                                 r16
@@ -211,7 +218,7 @@ Beyond the sign-off, these stay open at r15:
 
 * Timing through the SRAMs and register files, the power and the IR drop rest on typical-only macro views and are estimates.
 * Crosstalk repair is off at the top, and no signal integrity analysis has run.
-* About half of the training requests to rows that lookups do not keep busy are dropped at a lookup every cycle, and a flush back past trained blocks leaves their training in the tables (R2-3 and R2-2 in ``design_review.rst``).
+* In release 1.0 about half of the training requests to rows that lookups do not keep busy are dropped at a lookup every cycle (R2-3); release 1.1 holds them in a queue and drops 31 of 1,646 in the workload. A flush back past trained blocks leaves their training in the tables (R2-2 in ``design_review.rst``).
 * The op kind is inferred from latency (DR10), which the first request below would remove.
 
 Requests to the top-level owner

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. Cells and cell area are the level's own instances (taps, buffers and the tree included, fill left out), without the partitions' content at the top; n/a marks a figure that the run's record does not give. The partition's r06 figures are the sign-off command's.
+One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. Cells and cell area are the level's own instances (taps, buffers and the tree included, fill left out), without the partitions' content at the top; n/a marks a figure that the run's record does not give. The partition's r06 figures, and the r16 to r18 rows, are the sign-off command's (cells there are its placed cells).
 
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 run stage                        level         WNS (ps)    TNS (ps) hold FF (ps) overflow (edges) DRC (markers) cells       cell area (um2) commit
@@ -24,6 +24,10 @@ r14 global route                 ``mvp_top``   -17.6       -17.6    +12.3       
 r14 detailed route (extracted)   ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          7887f30
 r15 ECO on the routed top        ``mvp_top``   +22.6       0        +11.5        0                0             117,554     15,120          3f120cd
 r16 clean make signoff           ``mvp_top``   +30.6       n/a      +11.9        0                0             n/a         14,947          a14c2af
+r17 ECO layout, trial sign-off   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,270      3,543           9f15016
+r18 make signoff (release 1.0)   ``mvp_table`` +68.2       n/a      +14.3        0                0             14,945      2,357           b3c036a
+r18 make signoff (release 1.1)   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,270      3,543           b3c036a
+r18 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9        0                0             111,628     14,947          b3c036a
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -44,3 +48,5 @@ Records
 * ``r12_top_ir.rst``: the top's IR drop: the partition's supply pins in pieces, denser M8 and M9, the register files' grid (r12 to r14), and the top's whole sign-off.
 * ``r15_top_eco.rst``: the top's three DRC markers traced to patched VIA12 pairs, the ECO stage that routes those nets again, the rebuild, and the top's whole sign-off on r15 with its timing audits that cannot finish.
 * ``r16_clean.rst``: one make signoff from a clean checkout. The partition passes and the top is open only on its four timing audits. The r16 row gives the sign-off's own setup and hold slack and cell area, which carries no TNS or cell count. The record also lists the stand-ins and the equal hashes of two builds.
+* ``r17_request_queue.rst``: release 1.1's request queue, its depth chosen on the model, the ECO partition's first layout in the frozen outline and a trial of its sign-off.
+* ``r18_release_1.1.rst``: one make signoff of release 1.0's partition and release 1.1's partition and top, and what stopped the two starts before it. ``r18/layout_hashes_1.0.txt`` holds the hashes of this session's release 1.0 build against r16's.
