@@ -38,8 +38,27 @@ $(ECO_TABLE_DIR)/5_1_global.odb: $(call content,flow/common/global_route.tcl $(T
 $(ECO_TABLE_DIR)/5_route.odb: $(call content,flow/common/route.tcl $(TABLE_DEPS) $(ECO_TABLE_DIR)/5_1_global.odb)
 	$(call pnr_run,$(ECO_TABLE_DIR),flow/common/route.tcl,5_route,$(call TABLE_STAGE,5_1_global))
 
-$(ECO_TABLE_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TABLE_DEPS) $(ECO_TABLE_DIR)/5_route.odb)
-	$(call pnr_run,$(ECO_TABLE_DIR),flow/common/finish.tcl,6_final,$(call TABLE_STAGE,5_route))
+# A scripted ECO stage on the routed partition puts back the input buffers that the tree stage's
+# repairs took away from some pins (flow/eco/mvp_table/port_buffers.tcl).
+$(ECO_TABLE_DIR)/5_2_ports.odb: $(call content,flow/eco/mvp_table/port_buffers.tcl $(TABLE_DEPS) $(ECO_TABLE_DIR)/5_route.odb)
+	$(call pnr_run,$(ECO_TABLE_DIR),flow/eco/mvp_table/port_buffers.tcl,5_2_ports,$(call TABLE_STAGE,5_route))
+
+# The stage's guard alone: it passes on the final partition and fails on the routed one before the
+# stage, whose cfg_threshold inputs have their loads 47 to 77 um from the pins.
+.PHONY: check-eco-ports check-eco-ports-selftest
+ECO_PORT_CHECK = KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_TABLE_DIR) \
+  LAYOUT_STEPS=tools/layout_steps.tcl CHECK_ONLY=1 $(call TABLE_STAGE,$(1)) \
+  $(PNR) -threads $(PNR_THREADS) -exit flow/eco/mvp_table/port_buffers.tcl > $(ECO_TABLE_DIR)/$(2).log 2>&1
+check-eco-ports: $(ECO_TABLE_DIR)/6_final.odb
+	$(call ECO_PORT_CHECK,6_final,check_ports) || { tail -3 $(ECO_TABLE_DIR)/check_ports.log; exit 1; }
+	grep '^port_buffers:' $(ECO_TABLE_DIR)/check_ports.log
+check-eco-ports-selftest: $(ECO_TABLE_DIR)/5_route.odb
+	! $(call ECO_PORT_CHECK,5_route,check_ports_selftest)
+	grep -q '^port_buffers: [1-9][0-9]* data inputs with a load more than' $(ECO_TABLE_DIR)/check_ports_selftest.log
+	grep '^Error: .*data inputs without a buffer near the pin' $(ECO_TABLE_DIR)/check_ports_selftest.log
+
+$(ECO_TABLE_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TABLE_DEPS) $(ECO_TABLE_DIR)/5_2_ports.odb)
+	$(call pnr_run,$(ECO_TABLE_DIR),flow/common/finish.tcl,6_final,$(call TABLE_STAGE,5_2_ports))
 
 $(ECO_TABLE_DIR)/6_final.def $(ECO_TABLE_DIR)/6_final.spef $(ECO_TABLE_DIR)/6_final.v: $(ECO_TABLE_DIR)/6_final.odb
 
