@@ -626,7 +626,8 @@ check-top-frozen-eco-selftest: $(ECO_TOP_DIR)/6_final.def
 
 # WHOLE SIGN-OFF OF RELEASE 1.1
 signoff-eco: eco gds-top-eco check-eco-floorplan scan-shift-table-eco reset-4state-eco check-placed-eco \
-             check-macros-eco check-slvt-eco $(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef)
+             check-macros-eco check-slvt-eco check-eco-ports check-eco-ports-selftest \
+             $(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef)
 	signoff run signoff/mvp_table_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_table_eco
 	$(MAKE) scan-shift-top-eco
 	signoff run signoff/mvp_top_eco.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_top_eco
