@@ -1481,7 +1481,9 @@ def case_memory():
     core.idle(20)
 
     # AN ALLOCATION BEHIND AN UPDATE OF ITS ROW IN TABLE 1
-    # As in the loops case, but the sharer allocates in table 1 on its second training.
+    # As in the loops case, but the sharer allocates in table 1 on its second training. The update
+    # waits alone, in queue entry 0, because each entry's term of the arrival's same-row block is
+    # ORed onto those of the entries below it, so entry 0's term reaches every partial OR.
     row = table_rows(stride.address, 0)[1]
     taken = set(table_rows(block.address, 0)[1] for block in [stride] + busy + fillers)
     free_even = lambda block, rows, chosen: all(r & 1 == 0 and r not in taken for r in rows)
@@ -1496,8 +1498,7 @@ def case_memory():
     core.drain()
     core.idle(20)
 
-    planned = dict.fromkeys(range(6), ahead)
-    planned.update({6: stride, 14: sharer, 56: ahead, 66: stride})
+    planned = {0: stride, 8: sharer, 56: ahead, 66: stride}
     sharing = {}
     for offset in range(74):
         sharing[offset] = core.step(planned.get(offset, busy[offset % len(busy)] if offset >= 40 else None))
@@ -1539,25 +1540,25 @@ def case_memory():
                 'memory: the lookup of line %d does not hit its own entry in table 1' % decisive.line)
 
         # allocation behind the update of its row
-        early, decisive = [sharing[offset].wid for offset in range(6)], sharing[66]
-        update = sharing[6].wid
-        allocation = sharing[14].wid
+        decisive = sharing[66]
+        update = sharing[0].wid
+        allocation = sharing[8].wid
         entered = {}
         for line in range(sharing[0].line, decisive.line + 3):
             for wid in waiting(line):
                 entered.setdefault(wid, line)
-        require(all(wid in entered for wid in early + [update, allocation]),
+        require(all(wid in entered for wid in [update, allocation]),
                 'memory: a request of the shared rows never waits in table 1')
         arrival = entered[allocation]
-        require(not waiting(entered[early[0]] - 1) and waiting(entered[update]) == early + [update],
-                'memory: the stride update does not take the seventh place in an empty queue')
+        require(not waiting(entered[update] - 1) and waiting(entered[update]) == [update],
+                'memory: the stride update does not take the first place in an empty queue')
         require(waiting(arrival - 1) == [update] and waiting(arrival) == [update, allocation],
                 'memory: the allocation does not arrive behind the waiting update of its row alone')
         require(case.free_rows[arrival - 1][1] > 0, 'memory: no buffer row free when the allocation arrives')
         require(waiting(decisive.line + 1) == [update, allocation],
                 'memory: the update does not wait until the lookup reads its row')
         sharer_providers = {line: provider for line, _blocked, provider in case.trace_lookups(sharer.address)}
-        require(sharer_providers.get(sharing[14].line) == 0, 'memory: the sharer does not allocate in table 1')
+        require(sharer_providers.get(sharing[8].line) == 0, 'memory: the sharer does not allocate in table 1')
         valid, _confident, predicted = case.prediction(decisive, 3)
         require(providers.get(decisive.line) == 1 and valid and predicted == decisive.values[3],
                 'memory: the lookup of line %d does not hit its own entry in table 1' % decisive.line)
