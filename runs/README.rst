@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. Cells and cell area are the level's own instances (taps, buffers and the tree included, fill left out), without the partitions' content at the top; n/a marks a figure that the run's record does not give. The partition's r06 figures, and the r16 to r18 rows, are the sign-off command's (cells there are its placed cells).
+One row per run that decided something. Slack is at the slow corner (SS) with the 5% derate and 38 ps of setup uncertainty, ideal clocks, and wires estimated from placement. Figures of the top rest on the partition's abstract and its SS timing view, so they are estimates. Hold, overflow and DRC are judged from the clock tree on. Cells and cell area are the level's own instances (taps, buffers and the tree included, fill left out), without the partitions' content at the top; n/a marks a figure that the run's record does not give. The partition's r06 figures, and the r16 to r19 rows, are the sign-off command's (cells there are its placed cells).
 
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 run stage                        level         WNS (ps)    TNS (ps) hold FF (ps) overflow (edges) DRC (markers) cells       cell area (um2) commit
@@ -28,6 +28,9 @@ r17 ECO layout, trial sign-off   ``mvp_table`` +51.0       n/a      +14.2       
 r18 make signoff (release 1.0)   ``mvp_table`` +68.2       n/a      +14.3        0                0             14,945      2,357           b3c036a
 r18 make signoff (release 1.1)   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,270      3,543           b3c036a
 r18 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9        0                0             111,628     14,947          b3c036a
+r19 make signoff (release 1.0)   ``mvp_table`` +68.2       n/a      +14.3        0                0             14,945      2,357           2af5d84
+r19 make signoff (release 1.1)   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,273      3,543           2af5d84
+r19 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9        0                0             111,628     14,947          2af5d84
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -50,3 +53,4 @@ Records
 * ``r16_clean.rst``: one make signoff from a clean checkout. The partition passes and the top is open only on its four timing audits. The r16 row gives the sign-off's own setup and hold slack and cell area, which carries no TNS or cell count. The record also lists the stand-ins and the equal hashes of two builds.
 * ``r17_request_queue.rst``: release 1.1's request queue, its depth chosen on the model, the ECO partition's first layout in the frozen outline and a trial of its sign-off.
 * ``r18_release_1.1.rst``: one make signoff of release 1.0's partition and release 1.1's partition and top, and what stopped the two starts before it. ``r18/layout_hashes_1.0.txt`` holds the hashes of this session's release 1.0 build against r16's.
+* ``r19_release_1.1.rst``: the ECO stage that buffers release 1.1's far partition inputs at their pins, and one make signoff of both releases' partitions and release 1.1's top, which is open only on 'tool:' rows. ``r19/signoff_excerpt.txt`` holds each check's line from the run's log.

@@ -21,19 +21,19 @@ mvp_table-eco,bench_lookup_rate_pct,100
 mvp_table-eco,bench_train_drops,31
 mvp_table-eco,bench_train_requests,1646
 mvp_table-eco,bench_vbuf_drops,126
-mvp_table-eco,cell_area_um2,3543.14
+mvp_table-eco,cell_area_um2,3543.41
 mvp_table-eco,core_area_um2,13037.1
 mvp_table-eco,die_area_um2,13683.5
 mvp_table-eco,excepted_endpoints,0
 mvp_table-eco,exceptions,2
 mvp_table-eco,hold_slack_ns,0.014187
 mvp_table-eco,period_ns,1.25
-mvp_table-eco,power_mw,57.3364
-mvp_table-eco,setup_slack_ns,0.051046
+mvp_table-eco,power_mw,57.3365
+mvp_table-eco,setup_slack_ns,0.051044
 mvp_table-eco,synth_cells,14847
 mvp_table-eco,timed_endpoints,20962
 mvp_table-eco,train_drop_ratio,0.0188335
-mvp_table-eco,wire_length_um,239887
+mvp_table-eco,wire_length_um,239905
 mvp_top,bench_latency_cycles,9
 mvp_top,bench_lookup_rate_pct,100
 mvp_top,bench_vbuf_drops,124
@@ -56,7 +56,7 @@ mvp_top-eco,core_area_um2,95267.6
 mvp_top-eco,die_area_um2,96812.9
 mvp_top-eco,hold_slack_ns,0.0119
 mvp_top-eco,period_ns,1.25
-mvp_top-eco,power_mw,334.981
+mvp_top-eco,power_mw,334.982
 mvp_top-eco,setup_slack_ns,0.030551
 mvp_top-eco,synth_cells,73859
 mvp_top-eco,train_drop_ratio,0.0188335
