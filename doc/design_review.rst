@@ -127,7 +127,7 @@ The request queue (R2-3) was reviewed in the same way, from the requirements, th
      - Eight entries of 204 bits and the nine-way selection add about 4,000 cells to a partition planned at 11,000, and the outline is frozen. With 32 new rows in one bank the queue still drops 43% of the requests.
      - high
      - None to the size: the partition synthesizes to 14,847 cells, within the size check's 1.5 times the planned count, and is placed and routed in its frozen outline. The depth comes from a model sweep of 1 to 16 entries. The bank limit is stated in the specification, since the queue adds no bank cycles.
-     - runs ``r17`` (sweep, first layout) and ``r18`` (sign-off), ``runs/r17_request_queue.rst``
+     - runs ``r17`` (sweep, first layout), ``r18`` and ``r19`` (sign-off), ``runs/r17_request_queue.rst``
    * - E2
      - ``interface.rst`` still said that a request without a free bank or buffer row is dropped, and listed no outcome for a full queue, two requests of one row or a flush or reset with requests waiting.
      - medium

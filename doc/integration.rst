@@ -6,7 +6,7 @@ Integration notes
 Release 1.1
 -----------
 
-Release 1.1 changes only what each ``mvp_table`` partition holds: a request queue in its training path (``plan.rst``, "Request queue"). The top's pins, pin order, outline, netlist, placement, clock tree and routing are release 1.0's byte for byte, and each partition keeps its outline, pins, macros and power grid. The notes below hold for both releases unless they name one. Take release 1.1's views from ``make handoff-eco`` (build/eco/handoff), whose partition layout, abstract and Liberty come from build/eco/pnr/mvp_table. Its figures are from run r18 (``runs/r18_release_1.1.rst``).
+Release 1.1 changes only what each ``mvp_table`` partition holds: a request queue in its training path (``plan.rst``, "Request queue"). The top's pins, pin order, outline, netlist, placement, clock tree and routing are release 1.0's byte for byte, and each partition keeps its outline, pins, macros and power grid. The notes below hold for both releases unless they name one. Take release 1.1's views from ``make handoff-eco`` (build/eco/handoff), whose partition layout, abstract and Liberty come from build/eco/pnr/mvp_table. Its figures are from run r19 (``runs/r19_release_1.1.rst``). Each data input of release 1.1's partition has a buffer within 20 um of its pin, as in release 1.0, and loads at most 3.6 fF in the slow view (1.38 fF on ``cfg_threshold[1]``).
 
 Pins
 ----
@@ -174,7 +174,7 @@ chain clock     flops (1.0)  flops (1.1)  inverts contents
 7     ring_clk  113          113          yes     ring registers
 ===== ========= ============ ============ ======= ===============================================
 
-The chains are those of ``build/pnr/mvp_top/scan_chains.txt`` (r15). The lengths and inversions are from ``make scan-shift-top``, which shifted a pattern through every chain of the placed r14 top in a gate-level simulation. The r15 rebuild reproduced that placed netlist byte for byte (``runs/r15_top_eco.rst``), and the shift has not been run on a routed netlist. A pattern takes 4,511 shifts, about 45 us at 100 MHz. In release 1.1 the partitions' chains are longer, which ``make scan-shift-top-eco`` shifted through the same placed top with release 1.1's placed partitions (run r18), and a pattern takes 4,844 shifts. Shift runs with ``scan_en`` at 1 and both clocks at 10 ns in phase. Capture runs in the functional mode with ``scan_en`` at 0.
+The chains are those of ``build/pnr/mvp_top/scan_chains.txt`` (r15). The lengths and inversions are from ``make scan-shift-top``, which shifted a pattern through every chain of the placed r14 top in a gate-level simulation. The r15 rebuild reproduced that placed netlist byte for byte (``runs/r15_top_eco.rst``), and the shift has not been run on a routed netlist. A pattern takes 4,511 shifts, about 45 us at 100 MHz. In release 1.1 the partitions' chains are longer, which ``make scan-shift-top-eco`` shifted through the same placed top with release 1.1's placed partitions (runs r18 and r19), and a pattern takes 4,844 shifts. Shift runs with ``scan_en`` at 1 and both clocks at 10 ns in phase. Capture runs in the functional mode with ``scan_en`` at 0.
 
 Hand-off views
 --------------
@@ -188,7 +188,7 @@ constraints                                 ``constraints/mvp_top.{common,func,s
 pin order                                   ``flow/pins/mvp_top.pins``
 partition abstract, Liberty at SS, TT, FF   ``build/pnr/mvp_table/abstract/``                     r15
 top abstract and timing model               built by ``make handoff``, checked by handoff-check
-release 1.1: every view above               built by ``make handoff-eco`` into build/eco/handoff  r18
+release 1.1: every view above               built by ``make handoff-eco`` into build/eco/handoff  r19
 memory map of the rebank                    ``plan.rst``, Memories
 =========================================== ===================================================== ==============
 
@@ -197,7 +197,7 @@ The SRAM and register file cells in the GDS are empty, because the kit has no la
 Sign-off status
 ---------------
 
-Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r18, a ``make signoff`` of commit b3c036a (``runs/r18_release_1.1.rst``): both partitions SIGNOFF PASS, and the top fails ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs (listed in ``signoff/pending``) and is otherwise open on 'tool:' rows only.
+Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r19, a ``make signoff`` of commit 2af5d84 (``runs/r19_release_1.1.rst``): both partitions SIGNOFF PASS, and the top is SIGNOFF OPEN, 25 passed, open only on 'tool:' rows (``frozen`` and the four timing audits). Its first run, r18, had failed the top's ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs, which the partition's ECO stage for input buffers has since mended.
 
 ===================== =================================================================== ========================================
 level                 r15                                                                 r16
