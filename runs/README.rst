@@ -31,6 +31,9 @@ r18 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9       
 r19 make signoff (release 1.0)   ``mvp_table`` +68.2       n/a      +14.3        0                0             14,945      2,357           2af5d84
 r19 make signoff (release 1.1)   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,273      3,543           2af5d84
 r19 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9        0                0             111,628     14,947          2af5d84
+r20 make signoff (release 1.0)   ``mvp_table`` +68.2       n/a      +14.3        0                0             14,945      2,357           d3e7046
+r20 make signoff (release 1.1)   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,273      3,543           d3e7046
+r20 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9        0                0             111,628     14,947          d3e7046
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -54,3 +57,4 @@ Records
 * ``r17_request_queue.rst``: release 1.1's request queue, its depth chosen on the model, the ECO partition's first layout in the frozen outline and a trial of its sign-off.
 * ``r18_release_1.1.rst``: one make signoff of release 1.0's partition and release 1.1's partition and top, and what stopped the two starts before it. ``r18/layout_hashes_1.0.txt`` holds the hashes of this session's release 1.0 build against r16's.
 * ``r19_release_1.1.rst``: the ECO stage that buffers release 1.1's far partition inputs at their pins, and one make signoff of both releases' partitions and release 1.1's top, which is open only on 'tool:' rows. ``r19/signoff_excerpt.txt`` holds each check's line from the run's log.
+* ``r20_release_1.1.rst``: one make signoff of release 1.1's commit from an empty build folder: both releases' partitions pass and release 1.1's top is open only on 'tool:' rows, with one surviving mutant; the hand-off check and release 1.0's hashes on that build. ``r20/signoff_excerpt.txt`` holds each check's line from the run's log.
