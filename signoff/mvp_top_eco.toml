@@ -3,7 +3,8 @@ name = "mvp_top-eco"
 design = "designs/mvp_top_eco.json"
 # Twice every tool's time-out, which the top's slowest other tools need (the SS timing and the power
 # activity, about 40 minutes each at four jobs). The timing audits at SS search paths from each port in
-# turn, need 9 to 10 hours on the routed top, end at this time-out and are listed in signoff/pending.
+# turn, need 3 to 4 hours on the routed top (runs r18 to r20), end at this time-out and are listed
+# in signoff/pending.
 patience = 2
 
 # The top's netlist and routed database are release 1.0's, and its DEF a copy of the release's. Its
