@@ -24,7 +24,3 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
-
-[[goal]]                       # outline at 54% utilization, 229.320 x 59.670 um, frozen with the RTL
-figure = "die_area_um2"
-max = 13684

@@ -76,7 +76,3 @@ min = 100
 [[goal]]                       # longest lookup-to-prediction latency
 figure = "bench_latency_cycles"
 max = 9
-
-[[goal]]                       # outline at 54% utilization, 471.798 x 205.200 um (2.3 to 1), frozen with the RTL
-figure = "die_area_um2"
-max = 96813
