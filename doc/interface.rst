@@ -141,7 +141,7 @@ Ring protocol:
 
 * While ``ring_se`` is high at a ``ring_clk`` edge, ``ring_si`` enters bit 55 and the ring shifts toward bit 0.
 * ``ring_upd`` high at a ``ring_clk`` edge copies the ring (its value before that edge's shift) into the shadow and starts a copy into the core, unless a copy is pending. A copy is pending from that edge until the ring side has seen the core's acknowledge fall. An update while a copy is pending is ignored.
-* The core copies the shadow into its configuration registers two to three core cycles after the request rises, and the whole copy completes within about five ring cycles.
+* The core copies the shadow into its configuration registers two to three core cycles after the request rises, and the whole copy completes within about five ring cycles. Every stage uses the new fields from the cycle after the copy, so a lookup in flight can see old fields in early stages and new ones in later stages.
 
 Resets
 ------
@@ -156,7 +156,10 @@ event                     outcome
 ``core_rst_n`` rises      the first line accepted is the one sampled at the third rising edge after the
                           rise. Lookups of the first 260 accepted lines deliver no prediction and the
                           tables are cleared meanwhile. Results are ignored until the first flush.
-                          A ring copy still pending completes after the reset ends.
+                          A copy whose request the ring side still holds when the core reset ends
+                          (until it sees the acknowledge, about two ring cycles after the core's copy)
+                          is made again after the reset; otherwise the configuration stays at the
+                          defaults.
 ``ring_rst_n`` low        the ring, the shadow and the handshake are reset to the defaults, shifts and
                           updates are ignored and ``ring_so`` shows bit 0 of the default. The core
                           configuration and the prediction stream do not change.

@@ -144,7 +144,7 @@ An entry is training for exactly one cycle, the cycle after the trainer selects 
 Allocation
 ~~~~~~~~~~
 
-Every lookup that is accepted and not killed in S1 takes the next window ID A, and A then advances by one. The entry becomes waiting with the lookup's signature, stamp and base index, provider none, an empty map and every per-slot bit cleared. If the entry was still waiting or training, its old block is discarded (this needs more than 64 blocks in flight, which the interface forbids). A lookup sampled in the same cycle as a flush is discarded in S1 and takes no ID.
+Every lookup that is accepted and not killed in S1 takes the next window ID A, and A then advances by one. The entry becomes waiting with the lookup's signature, stamp and base index, provider none, an empty map and every per-slot bit cleared. If the entry was still waiting or training, its old block is discarded (this needs more than 64 blocks in flight, which the interface forbids). A lookup sampled in the same cycle as a flush is discarded in S1, takes no ID and reads no bank.
 
 The stamp is a 6-bit count of cycles since reset, which wraps.
 
@@ -180,7 +180,7 @@ Flush
 A flush to W acts in the cycle after it is sampled. Let d = (W - P) mod 64.
 
 * If the window is not synchronized (the first flush after a core reset), every entry becomes free, every lookup in S2 to S8 and every trainer stage up to T1 is killed, the validation buffer is emptied, P and A become W, the occupancy becomes 0 and the window becomes synchronized.
-* Else if d is at most the occupancy, the flush discards the waiting entries from W to A - 1 (their position, (ID - P) mod 64, is d or more). They become free, the lookups among them in S2 to S8 are killed, the trainer's T0 selection is killed when d is 0, their results in the validation buffer are invalidated, A becomes W and the occupancy becomes d. A flush with W equal to A discards nothing.
+* Else if d is at most the occupancy, the flush discards the waiting entries from W to A - 1 (their position, (ID - P) mod 64, is d or more). They become free, the lookups among them in S2 to S8 are killed, the trainer's T0 selection is killed when d is 0, their results in the validation buffer are invalidated, A becomes W and the occupancy becomes d, or d - 1 when T0 selects P in the same cycle. A flush with W equal to A discards nothing.
 * Else W is older than every waiting entry, because its block has already been selected for training. Every entry becomes free, every lookup in S2 to S8, the T0 selection and the T1 stage are killed, the validation buffer is emptied, and P and A become W with occupancy 0.
 
 The lookup sampled with the flush is discarded in S1 in every case. A request in T2 is never killed.
@@ -321,7 +321,7 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through two-flop synchronizers on their own clocks. The logic behind them uses synchronous resets. A line is accepted when its sampling edge is the third rising edge after ``core_rst_n`` rises, or later. The partitions receive the synchronized core reset through one more flop, so a partition's reset lasts at least two cycles. A partition needs that: on the first reset edge its output flops clear the hit but take the other fields from S5, and only the second edge clears them.
 
-A core reset alone resets the window, the pipelines, the trainer, the tables' contents (by the sweep) and the configuration registers to their defaults. A ring update that is pending completes after the core reset ends. A ring reset alone resets the ring and its shadow to the defaults and leaves the core configuration unchanged, so the prediction stream does not change.
+A core reset alone resets the window, the pipelines, the trainer, the tables' contents (by the sweep) and the configuration registers to their defaults. A copy whose request the ring side still holds when the core reset ends (until it sees the acknowledge, about two ring cycles after the core's copy) is made again after the reset; otherwise the configuration stays at the defaults. A ring reset alone resets the ring and its shadow to the defaults and leaves the core configuration unchanged, so the prediction stream does not change.
 
 Memories
 --------
