@@ -308,7 +308,9 @@ clock-arrivals: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TABLE_DIR)/6_fina
 	  --partition-lib '$(VIEWS_DIR)/mvp_table_{corner}.lib' --sdc $(TOP_SDC) --out build/clock_arrivals/final
 
 # The check must pass the small case, and fail it with a long clock wire to the output register
-# (2 kohm and 40 fF) and with the SPEF missing.
+# (2 kohm and 40 fF) and with the SPEF missing. The long wire puts the register about 46 ps from
+# the mean, so with the core clock's 1,250 ps period it must still fail: the bound is 30 ps at any
+# period.
 clock-arrivals-selftest: $(KIT)/manifest.json
 	rm -rf $(ARRIVAL_SELFTEST) && mkdir -p $(ARRIVAL_SELFTEST)
 	$(CLOCK_ARRIVALS) $(ARRIVAL_CASE_INPUTS) --top-spef $(ARRIVAL_CASE)/top.spef --out $(ARRIVAL_SELFTEST)/good
@@ -320,6 +322,13 @@ clock-arrivals-selftest: $(KIT)/manifest.json
 	grep '^FAIL TT clk: worst gap +[0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
 	grep '^FAIL FF clk: worst gap +[0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
 	grep '^FAIL TT clk clock pin slew: [0-9.]* ps at u_out/CLK' $(ARRIVAL_SELFTEST)/long.txt
+	sed 's/-period 500 /-period 1250 /' $(ARRIVAL_CASE)/top.sdc > $(ARRIVAL_SELFTEST)/core_period.sdc
+	! $(CLOCK_ARRIVALS) --top arrival_top --clocks clk --top-netlist $(ARRIVAL_CASE)/top.v \
+	  --sdc $(ARRIVAL_SELFTEST)/core_period.sdc --top-spef $(ARRIVAL_SELFTEST)/long.spef \
+	  --out $(ARRIVAL_SELFTEST)/core_period > $(ARRIVAL_SELFTEST)/core_period.txt
+	for corner in SS TT FF; do \
+	  grep "^FAIL $$corner clk: worst gap +[3-5][0-9].[0-9]* ps at u_out/CLK, bound 30.00 ps" \
+	    $(ARRIVAL_SELFTEST)/core_period.txt || exit 1; done
 	! $(CLOCK_ARRIVALS) $(ARRIVAL_CASE_INPUTS) --top-spef $(ARRIVAL_SELFTEST)/none.spef \
 	  --out $(ARRIVAL_SELFTEST)/none > $(ARRIVAL_SELFTEST)/none.txt
 	grep '^clock_arrivals: FAIL missing input' $(ARRIVAL_SELFTEST)/none.txt

@@ -13,8 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "clock_arrivals.tcl"
 CORNERS = ("SS", "TT", "FF")
 SLEW_CORNER = "TT"
-STRICT_PS = 30.0
-CLOCK_NUMBERS = ("period_ps", "mean_ps", "worst_gap_ps", "bound_ps", "margin_ps", "margin_30_ps")
+BOUND_PS = 30.0
+CLOCK_NUMBERS = ("period_ps", "mean_ps", "worst_gap_ps", "bound_ps", "margin_ps")
 CLOCK_COUNTS = ("sinks", "port_registers", "async_only", "skipped_ports", "no_arrival")
 SLEW_NUMBERS = ("slew_ps", "slew_bound_ps")
 SECTIONS = {"port_registers.rpt": "# {clock} AT {corner}", "clock_slew.rpt": "# {clock} CLOCK PIN SLEW AT TT"}
@@ -123,7 +123,7 @@ def judge(corner, clock, result):
     lines = []
     problems = []
     gap = abs(result["worst_gap_ps"])
-    bound = max(0.05 * result["period_ps"], STRICT_PS)
+    bound = BOUND_PS
     if abs(bound - result["bound_ps"]) > 0.01:
         problems.append(f"bound {result['bound_ps']:.2f} ps, expected {bound:.2f}")
     if result["port_registers"] == 0:
@@ -135,8 +135,7 @@ def judge(corner, clock, result):
         problems.append(f"the session judged {result['result']} on a gap of {gap:.2f} ps")
     verdict = "PASS" if arrival_ok and not problems else "FAIL"
     lines.append(f"{verdict} {corner} {clock}: worst gap {result['worst_gap_ps']:+.2f} ps at {result['worst_pin']}, "
-                 f"bound {bound:.2f} ps, margin {bound - gap:.2f} ps (against {STRICT_PS:.0f} ps alone "
-                 f"{STRICT_PS - gap:.2f}), mean {result['mean_ps']:.2f} ps, {result['port_registers']} port registers"
+                 f"bound {bound:.2f} ps, margin {bound - gap:.2f} ps, mean {result['mean_ps']:.2f} ps, {result['port_registers']} port registers"
                  + "".join(f", {problem}" for problem in problems))
     if corner == SLEW_CORNER:
         slew_ok = result["slew_ps"] <= result["slew_bound_ps"] and result["slew_result"] == "pass"

@@ -145,7 +145,7 @@ foreach name $::env(CLOCKS) {
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set period [$clock period]
-  set bound [expr {max(0.05 * $period, 30e-12)}]
+  set bound 30e-12
 
   # Registers on port paths
   set ports {}
@@ -224,7 +224,7 @@ foreach name $::env(CLOCKS) {
     ${name}_async_only $async_only ${name}_skipped_ports $skipped_ports ${name}_no_arrival [llength $no_arrival] \
     ${name}_worst_gap_ps [picoseconds $worst_gap] ${name}_worst_pin $worst_pin \
     ${name}_bound_ps [picoseconds $bound] ${name}_margin_ps [picoseconds [expr {$bound - $gap}]] \
-    ${name}_margin_30_ps [picoseconds [expr {30e-12 - $gap}]] ${name}_result $result
+    ${name}_result $result
 }
 close $stream
 stamp ports
