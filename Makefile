@@ -88,21 +88,14 @@ equiv-table: $(TABLE_NETLIST)
 
 
 # REFERENCE MODEL AND CASES
-# Release 1.1 takes the same stimulus with the partitions' request queue.
-ECO_QUEUE_ENTRIES := 8
-
 cases:
 	$(PYTHON) model/gen_cases.py
-	mkdir -p tests/cases/eco
-	$(PYTHON) model/gen_cases.py --request-queue $(ECO_QUEUE_ENTRIES) --out tests/cases/eco
 
 # The committed cases must equal what the generator writes now.
 check-cases:
-	rm -rf build/cases && mkdir -p build/cases/eco
+	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	$(PYTHON) model/gen_cases.py --request-queue $(ECO_QUEUE_ENTRIES) --out build/cases/eco
-	for file in tests/cases/*.stim tests/cases/*.exp build/cases/*.stim build/cases/*.exp \
-	    tests/cases/eco/*.stim tests/cases/eco/*.exp build/cases/eco/*.stim build/cases/eco/*.exp; do \
+	for file in tests/cases/*.stim tests/cases/*.exp build/cases/*.stim build/cases/*.exp; do \
 	  name=$${file#*/cases/}; \
 	  cmp -s tests/cases/$$name build/cases/$$name || { echo "differs: $$name"; exit 1; }; \
 	done
@@ -421,19 +414,9 @@ signoff-early-routed: $(TOP_DIR)/6_final.def
 # WHOLE SIGN-OFF, one level at a time, partition first
 SIGNOFF_RECORD ?= --record
 
-# Release 1.0's partition, then release 1.1: its partition, and the top around it with the release's
-# routed database. Release 1.0's top has a target of its own.
-# Release 1.1's function checks on the patched copy of the RTL
-signoff-function-eco: eco-rtl
-	signoff run signoff/mvp_table_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) \
-	  --out build/signoff/function_table_eco
-
 signoff: gds-table views-table scan-shift-table reset-4state check-placed check-macros
 	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_table
 	$(MAKE) gds-top scan-shift-top check-slvt
-	$(MAKE) signoff-eco
-
-signoff-top-1.0: gds-top scan-shift-top check-slvt
 	signoff run signoff/mvp_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_top
 	$(MAKE) -j 4 ir-budget flat-timing clock-arrivals signoff-early-routed check-placed-final
 
@@ -446,7 +429,7 @@ ir-budget-selftest:
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := check-model check-cases check-macros-selftest check-placed-selftest reset-4state \
-            reset-4state-selftest signoff-function signoff-function-eco pnr-table check-macros equiv-table signoff-early \
+            reset-4state-selftest signoff-function pnr-table check-macros equiv-table signoff-early \
             check-placed check-slvt check-slvt-selftest scan-shift-table scan-shift-selftest ir-budget-selftest \
             flat-timing-selftest clock-arrivals-selftest
 
@@ -454,191 +437,3 @@ ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
-
-# ECO OF THE PARTITION
-# Release 1.1 changes the partition's function by the patches in eco/, applied to a copy of the RTL
-# and the bench, and lays the partition out again inside the release's frozen floorplan and grid.
-ECO_DIR := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(shell find rtl tb -type f))
-ECO_RTL := $(ECO_DIR)/rtl.sha256
-ECO_TABLE_NETLIST := $(ECO_DIR)/synth/mvp_table/mvp_table.v
-
-include tools/eco.mk
-
-.PHONY: eco eco-rtl synth-table-eco check-eco-floorplan check-eco-floorplan-selftest gds-table-eco gds-top-eco \
-        signoff-top-1.0 signoff-eco check-placed-eco check-slvt-eco check-macros-eco equiv-table-eco \
-        scan-shift-table-eco scan-shift-top-eco reset-4state-eco flat-timing-eco clock-arrivals-eco \
-        ir-budget-eco signoff-early-routed-eco handoff-eco signoff-function-eco pictures-eco \
-        check-top-frozen-eco check-top-frozen-eco-selftest
-
-eco: $(ECO_TABLE_DIR)/6_final.gds views-table-eco
-eco-rtl: $(ECO_RTL)
-synth-table-eco: $(ECO_TABLE_NETLIST)
-gds-table-eco: $(ECO_TABLE_DIR)/6_final.gds
-gds-top-eco: $(ECO_DIR)/pnr/mvp_top/6_final.gds
-
-# The list of sources and patches is rewritten on every call, and its stamp changes only with it, so
-# that a patch or file taken away also remakes the copy. A patch must apply exactly, without fuzz.
-$(ECO_DIR)/sources.txt: FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_SOURCES) $(ECO_PATCHES) > $@
-
-$(ECO_RTL): $(call content,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_DIR)/sources.txt)
-	rm -rf $@ $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	cp -r rtl tb $(ECO_DIR)/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) < $(patch) && ) true
-	cd $(ECO_DIR) && find rtl -type f | sort | xargs sha256sum > $(@F)
-
-# Synthesis as for the release, from the patched copy; the netlist follows the copy's content.
-$(ECO_TABLE_NETLIST): private SYNTH_DIR := $(ECO_DIR)/synth
-$(ECO_TABLE_NETLIST): $(call content,$(SYNTH_INPUTS) designs/mvp_table_eco.json $(ECO_RTL) \
-                      constraints/mvp_table.func.sdc constraints/mvp_table.common.sdc)
-	$(call synthesize,mvp_table,constraints/mvp_table.func.sdc,,designs/mvp_table_eco.json)
-
-# FROZEN FLOORPLAN CHECK
-# The ECO's outline, rows, tracks, pins, macros, taps and grid against the release's.
-CHECK_FROZEN := $(PYTHON) scripts/check_eco_floorplan.py
-FROZEN_SELFTEST := $(ECO_DIR)/selftest
-
-$(ECO_TABLE_DIR)/2_pdn_frozen.txt: $(call content,$(ECO_TABLE_DIR)/2_pdn.def scripts/check_eco_floorplan.py \
-    $(FROZEN_TABLE)/2_pdn.def)
-	$(CHECK_FROZEN) --frozen $(FROZEN_TABLE)/2_pdn.def --def $(ECO_TABLE_DIR)/2_pdn.def | tee $@
-
-# Later stages are held to it too, where they exist.
-check-eco-floorplan: $(ECO_TABLE_DIR)/2_pdn_frozen.txt
-	for stage in 3_place 6_final; do \
-	  if [ -f $(ECO_TABLE_DIR)/$$stage.def ]; then \
-	    $(CHECK_FROZEN) --frozen $(FROZEN_TABLE)/2_pdn.def --def $(ECO_TABLE_DIR)/$$stage.def || exit 1; fi; \
-	done
-
-# The check must pass the release's grid against itself, and fail a copy with a taller die, a row
-# taken out, a track pitch changed, a pin, a macro and a tap moved and a strap widened, on exactly
-# those checks.
-check-eco-floorplan-selftest: $(FROZEN_TABLE)/2_pdn.def
-	rm -rf $(FROZEN_SELFTEST) && mkdir -p $(FROZEN_SELFTEST)
-	$(CHECK_FROZEN) --frozen $< --def $<
-	sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) )/DIEAREA ( 0 0 ) ( \1 1\2 )/' -e '/^ROW ROW_7 /d' \
-	  -e '0,/^TRACKS X \([0-9]*\) DO \([0-9]*\) STEP 80 LAYER M9/s//TRACKS X \1 DO \2 STEP 84 LAYER M9/' \
-	  -e '0,/+ FIXED ( \([0-9]*\) 42 ) N ;/s//+ FIXED ( \1 90 ) N ;/' \
-	  -e 's/^\( *- u_bank0.u_tag.u_macro fakeram7_256x32 + FIXED ( \)[0-9]* /\11080 /' \
-	  -e '0,/^\( *- \S* TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( [0-9]* \)[0-9]* )/s//\1270 )/' \
-	  -e '0,/^\( *NEW M6 \)288 /s//\1320 /' $< > $(FROZEN_SELFTEST)/edited.def
-	! $(CHECK_FROZEN) --frozen $< --def $(FROZEN_SELFTEST)/edited.def > $(FROZEN_SELFTEST)/edited.txt
-	grep '^FAIL' $(FROZEN_SELFTEST)/edited.txt | cut -d: -f1 | sort \
-	  | diff - <(printf 'FAIL %s\n' diearea macros pins rows specialnets taps tracks)
-
-# GDS
-$(ECO_TABLE_DIR)/6_final.gds: $(call content,flow/common/gds.py $(ECO_TABLE_DIR)/6_final.odb)
-	$(call gds_merge,$(ECO_TABLE_DIR),mvp_table,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeram7_256x32.lef)
-
-# The release's routed top with the ECO partition's layout in its four places. The top's DEF is
-# copied, since the merge writes beside the DEF that it reads.
-$(ECO_DIR)/pnr/mvp_top/6_final.gds: $(call content,flow/common/gds.py $(FROZEN_TOP)/6_final.def \
-    $(ECO_TABLE_DIR)/6_final.gds $(ECO_VIEWS_DIR)/mvp_table.lef)
-	mkdir -p $(@D)
-	cp $(FROZEN_TOP)/6_final.def $(@D)/6_final.def
-	$(call gds_merge,$(@D),mvp_top,$(KIT)/macros/fakeram_256x64.lef $(KIT)/macros/fakeregfile_64x64.lef \
-	  $(ECO_VIEWS_DIR)/mvp_table.lef,$(ECO_TABLE_DIR)/6_final.gds)
-
-# The top's own results of the release beside the merged GDS, so that the views and checks of the
-# ECO top find one folder.
-ECO_TOP_DIR := $(ECO_DIR)/pnr/mvp_top
-
-$(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef): $(ECO_TOP_DIR)/6_final.%: $(call content,$(FROZEN_TOP)/6_final.%)
-	@mkdir -p $(@D)
-	cp $(FROZEN_TOP)/6_final.$* $@
-
-$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/6_final.gds
-
-# CHECKS OF THE ECO DESIGN
-# The frozen outline holds the ECO's added cells, so its utilization misses the floorplan's 54%. That
-# miss is listed in signoff/pending (check_placed_eco), and the check fails on any other.
-check-placed-eco: $(ECO_TABLE_DIR)/3_place.odb
-	$(CHECK_PLACED) --level mvp_table --def $(ECO_TABLE_DIR)/3_place.def > $(ECO_DIR)/check_placed.txt || true
-	cat $(ECO_DIR)/check_placed.txt
-	verdict="$$(tail -1 $(ECO_DIR)/check_placed.txt)"; \
-	  listed="$$(awk '$$1 == "check_placed_eco" {print $$2}' signoff/pending)"; \
-	  [ "$$verdict" = "check_placed: PASS" ] || [ "$$verdict" = "check_placed: FAIL, 1 checks: $$listed" ] \
-	  || { echo "check-placed-eco: '$$verdict' is not what signoff/pending lists ('$$listed')"; exit 1; }
-
-check-slvt-eco: $(ECO_TABLE_DIR)/6_final.odb
-	$(PYTHON) scripts/check_slvt.py $(ECO_TABLE_DIR)/3_place.def $(ECO_TABLE_DIR)/6_final.def
-
-check-macros-eco: $(ECO_TABLE_NETLIST)
-	$(MACRO_CHECK) --top mvp_table --count fakeram7_256x32=2 --count fakeram_256x64=6 \
-	  --allow fakeram7_256x32 --allow fakeram_256x64 $(ECO_TABLE_NETLIST)
-
-equiv-table-eco: private SYNTH_DIR := $(ECO_DIR)/synth
-equiv-table-eco: private EQUIV_DIR := $(ECO_DIR)/equiv
-equiv-table-eco: $(ECO_TABLE_NETLIST)
-	$(call equivalence,mvp_table,core_clk)
-
-scan-shift-table-eco: $(ECO_TABLE_DIR)/3_place.odb
-	$(SCAN_SHIFT) --netlist $(ECO_TABLE_DIR)/3_place.v --chains $(ECO_TABLE_DIR)/scan_chains.txt --out build/scan/eco/mvp_table
-
-scan-shift-top-eco: $(TOP_DIR)/3_place.odb $(ECO_TABLE_DIR)/3_place.odb
-	$(SCAN_SHIFT) --netlist $(TOP_DIR)/3_place.v --chains $(TOP_DIR)/scan_chains.txt \
-	  --partition mvp_table=$(ECO_TABLE_DIR)/3_place.v:$(ECO_TABLE_DIR)/scan_chains.txt \
-	  --clock core_clk --clock ring_clk --out build/scan/eco/mvp_top
-
-reset-4state-eco: $(ECO_RTL)
-	mkdir -p build/tb/eco_reset
-	printf '%s\n' $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RESET_FILES)) > build/tb/eco_reset/files.f
-	$(call reset_four_state,build/tb/eco_reset/files.f)
-
-flat-timing-eco: $(addprefix $(ECO_TOP_DIR)/6_final.,v spef) $(ECO_TABLE_DIR)/6_final.v $(ECO_TABLE_DIR)/6_final.spef \
-                 $(KIT)/manifest.json
-	$(FLAT_TIMING) --top-netlist $(ECO_TOP_DIR)/6_final.v --top-spef $(ECO_TOP_DIR)/6_final.spef \
-	  --partition-netlist $(ECO_TABLE_DIR)/6_final.v --partition-spef $(ECO_TABLE_DIR)/6_final.spef \
-	  --sdc $(TOP_SDC) --out build/flat_timing/eco
-
-clock-arrivals-eco: $(addprefix $(ECO_TOP_DIR)/6_final.,v spef) $(ECO_VIEWS_DIR)/mvp_table_SS.lib \
-                    $(ECO_VIEWS_DIR)/mvp_table_TT.lib $(ECO_VIEWS_DIR)/mvp_table_FF.lib $(KIT)/manifest.json
-	$(CLOCK_ARRIVALS) --top-netlist $(ECO_TOP_DIR)/6_final.v --top-spef $(ECO_TOP_DIR)/6_final.spef \
-	  --partition-lib '$(ECO_VIEWS_DIR)/mvp_table_{corner}.lib' --sdc $(TOP_SDC) --out build/clock_arrivals/eco
-
-ir-budget-eco:
-	$(PYTHON) scripts/ir_budget.py --top build/signoff/mvp_top_eco/report.json \
-	  --partition build/signoff/mvp_table_eco/report.json
-
-signoff-early-routed-eco: $(ECO_TOP_DIR)/6_final.gds
-	signoff run signoff/mvp_top_eco.toml --early $(TOP_DIR)/6_final.def -j $(SIGNOFF_THREADS) \
-	  --out build/signoff/early_top_routed_eco
-
-# The views of the release's top around the ECO partition, and their check against flat timing. The
-# FF tolerance follows the reference registers' shift on this layout (doc/plan.rst).
-ECO_HANDOFF := HANDOFF_DIR=$(ECO_DIR)/handoff FINAL_TOP=$(CURDIR)/$(ECO_TOP_DIR) \
-               FINAL_TABLE=$(CURDIR)/$(ECO_TABLE_DIR) FINAL_VIEWS=$(CURDIR)/$(ECO_VIEWS_DIR) \
-               HANDOFF_TOLERANCE="12 10"
-
-handoff-eco: eco $(addprefix $(ECO_TOP_DIR)/6_final.,gds odb v spef)
-	$(MAKE) $(ECO_HANDOFF) handoff
-	$(MAKE) $(ECO_HANDOFF) handoff-check
-
-pictures-eco: $(ECO_TABLE_DIR)/6_final.odb
-	DEF=$(ECO_TABLE_DIR)/6_final.def IMAGE=$(ECO_TABLE_DIR)/6_final.png RESOLUTION=0.1 $(PICTURE)
-
-# The ECO leaves the top's routed layout as it was, which the sign-off's frozen check refuses to
-# compare (signoff/pending), so the top's DEF and netlist are compared byte for byte instead.
-check-top-frozen-eco: $(addprefix $(ECO_TOP_DIR)/6_final.,def v)
-	cmp $(FROZEN_TOP)/6_final.def $(ECO_TOP_DIR)/6_final.def
-	cmp $(FROZEN_TOP)/6_final.v $(ECO_TOP_DIR)/6_final.v
-	@echo "check-top-frozen-eco: PASS, the top's DEF and netlist equal release 1.0's"
-
-# The comparison must fail on a copy of the DEF with one cell moved by a site.
-check-top-frozen-eco-selftest: $(ECO_TOP_DIR)/6_final.def
-	mkdir -p $(ECO_DIR)/selftest
-	sed '0,/^\( *- \S* \S* + PLACED ( \)\([0-9]*\) /s//\1\2054 /' $(ECO_TOP_DIR)/6_final.def > $(ECO_DIR)/selftest/top_moved.def
-	! cmp -s $(FROZEN_TOP)/6_final.def $(ECO_DIR)/selftest/top_moved.def
-	[ "$$(diff $(FROZEN_TOP)/6_final.def $(ECO_DIR)/selftest/top_moved.def | grep -c '^>')" = 1 ]
-
-# WHOLE SIGN-OFF OF RELEASE 1.1
-signoff-eco: eco gds-top-eco check-eco-floorplan scan-shift-table-eco reset-4state-eco check-placed-eco \
-             check-macros-eco check-slvt-eco check-eco-ports check-eco-ports-selftest \
-             $(addprefix $(ECO_TOP_DIR)/6_final.,odb v spef)
-	signoff run signoff/mvp_table_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_table_eco
-	$(MAKE) scan-shift-top-eco
-	signoff run signoff/mvp_top_eco.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_top_eco
-	$(MAKE) -j 4 ir-budget-eco flat-timing-eco clock-arrivals-eco signoff-early-routed-eco check-placed-final \
-	  check-top-frozen-eco

@@ -19,7 +19,7 @@ RESET_LINES = 4
 FIRST_ACCEPTED = RESET_LINES + 1 + model.ACCEPT_DELAY
 FIRST_PREDICTED = FIRST_ACCEPTED + model.INIT_LINES
 PIPELINE = 8
-REQUEST_QUEUE = 0
+REQUEST_QUEUE = model.REQUEST_QUEUE
 MASK64 = model.MASK64
 DEFAULT_LENGTHS = model.Config().hist_length
 
@@ -1647,7 +1647,7 @@ def main():
     parser = argparse.ArgumentParser(description='Generate the test stimulus and expected streams.')
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       '..', 'tests', 'cases'))
-    parser.add_argument('--request-queue', type=int, default=0,
+    parser.add_argument('--request-queue', type=int, default=model.REQUEST_QUEUE,
                         help='request queue entries of each partition (0 drops as release 1.0 does)')
     parser.add_argument('names', nargs='*', help='cases to generate (default: all)')
     arguments = parser.parse_args()

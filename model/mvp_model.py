@@ -21,6 +21,7 @@ ACCEPT_DELAY = 2
 RING_APPLY_DELAY = 560
 LFSR_SEED = 0xACE1
 FAILURE_ENTRIES = 32
+REQUEST_QUEUE = 8
 
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
@@ -276,7 +277,7 @@ class Waiting:
 
 
 class Partition:
-    def __init__(self, number, queue_entries=0):
+    def __init__(self, number, queue_entries=REQUEST_QUEUE):
         self.number = number
         self.queue_entries = queue_entries
         self.queue = []
@@ -705,7 +706,7 @@ class Lookup:
 
 
 class Predictor:
-    def __init__(self, failure_entries=FAILURE_ENTRIES, trace=None, queue_entries=0):
+    def __init__(self, failure_entries=FAILURE_ENTRIES, trace=None, queue_entries=REQUEST_QUEUE):
         if not 32 <= failure_entries <= 96:
             raise ValueError('FAILURE_ENTRIES must be 32 to 96')
         self.failure_entries = failure_entries
@@ -1278,7 +1279,7 @@ def read_stimulus(path):
     return lines
 
 
-def run(lines, failure_entries=FAILURE_ENTRIES, trace=None, queue_entries=0):
+def run(lines, failure_entries=FAILURE_ENTRIES, trace=None, queue_entries=REQUEST_QUEUE):
     predictor = Predictor(failure_entries, trace, queue_entries)
     outputs = [predictor.step(line) for line in lines]
     return predictor, outputs
@@ -1289,7 +1290,7 @@ def main():
     parser.add_argument('stimulus')
     parser.add_argument('--failure-entries', type=int, default=FAILURE_ENTRIES)
     parser.add_argument('--trace', action='store_true', help='write internal events to stderr')
-    parser.add_argument('--request-queue', type=int, default=0,
+    parser.add_argument('--request-queue', type=int, default=REQUEST_QUEUE,
                         help='request queue entries of each partition (0 drops as release 1.0 does)')
     arguments = parser.parse_args()
     lines = read_stimulus(arguments.stimulus)

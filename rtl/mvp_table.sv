@@ -121,6 +121,7 @@ module mvp_table (
   logic [19:0]        search_slots;
   logic [127:0]       search_values;
   logic [63:0]        search_strides;
+  logic [3:0]         search_waiting;
 
   mvp_table_wbuf u_wbuf (
     .clk               (core_clk),
@@ -158,7 +159,8 @@ module mvp_table (
     .search_tag_equal  (search_tag_equal),
     .search_slots      (search_slots),
     .search_values     (search_values),
-    .search_strides    (search_strides)
+    .search_strides    (search_strides),
+    .search_waiting    (search_waiting)
   );
 
   // BANK ACCESS
@@ -290,7 +292,7 @@ module mvp_table (
     s5_slots <= entry_slots;
     s5_values <= entry_values;
     s5_strides <= entry_strides;
-    s5_count <= s4_count;
+    s5_count <= s4_count + 7'(search_waiting);
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
