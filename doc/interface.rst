@@ -27,6 +27,7 @@ port               width dir    clock      meaning
 ``exe_slot``       24    in     core_clk   position of the micro-op in its block (0 to 7)
 ``flush_valid``    1     in     core_clk   discard the blocks from ``flush_wid`` to the youngest
 ``flush_wid``      6     in     core_clk   window ID W of the oldest discarded block
+``flush_all``      1     in     core_clk   W is the oldest of 64 held blocks, and all of them are discarded
 ``ring_si``        1     in     ring_clk   ring serial input
 ``ring_se``        1     in     ring_clk   shift enable
 ``ring_upd``       1     in     ring_clk   copy the ring into the configuration
@@ -39,7 +40,7 @@ port               width dir    clock      meaning
 Pin order
 ~~~~~~~~~
 
-The pins are placed in the order of ``flow/pins/mvp_top.pins``, which ``flow/pins/make_pins.py`` writes from the port list of ``rtl/mvp_top.sv`` (``make pins``). The floorplan reads no other order. The north edge carries the core-side ports on M7, west to east: fetch, predictions, validation and flush. Predictions and validation are position-major, as the vectors are. Position p of the predictions is ``pred_value[64p]`` to ``pred_value[64p+63]``, then ``pred_valid[p]`` and ``pred_confident[p]``. Lane k of the validation is ``exe_valid[k]``, ``exe_result[64k]`` to ``exe_result[64k+63]``, ``exe_wid[6k]`` to ``exe_wid[6k+5]`` and ``exe_slot[3k]`` to ``exe_slot[3k+2]``. The west edge carries scan, the ring with ``ring_rst_n`` and ``ring_clk``, then ``core_clk`` and ``core_rst_n``, on M4 from south to north within the spine.
+The pins are placed in the order of ``flow/pins/mvp_top.pins``, which ``flow/pins/make_pins.py`` writes from the port list of ``rtl/mvp_top.sv`` (``make pins``). The floorplan reads no other order. The north edge carries the core-side ports on M7, west to east: fetch, predictions, validation and flush. Predictions and validation are position-major, as the vectors are. Position p of the predictions is ``pred_value[64p]`` to ``pred_value[64p+63]``, then ``pred_valid[p]`` and ``pred_confident[p]``. Lane k of the validation is ``exe_result[64k]`` to ``exe_result[64k+63]``, ``exe_wid[6k]`` to ``exe_wid[6k+5]``, ``exe_slot[3k]`` to ``exe_slot[3k+2]`` and ``exe_valid[k]``, in the field order of the validation lanes. The flush is ``flush_valid``, ``flush_wid[0]`` to ``flush_wid[5]`` and ``flush_all``. The west edge carries scan, the ring with ``ring_rst_n`` and ``ring_clk``, then ``core_clk`` and ``core_rst_n``, on M4 from south to north within the spine.
 
 The groups in the routed top of run r15 are given below. An offset is the distance of the pin's centre from the die's south-west corner along its edge (x on the north edge, y on the west edge). North pins stand on every fifth free M7 track, so a group takes wider steps where it passes an M7 strap or the inner edge of a partition. ``pins.rst`` lists every pin with its offset, generated from the pin file and the routed DEF by ``make pin-listing``, and ``make check-placed-final`` holds the routed DEF to the pin file.
 
@@ -65,7 +66,7 @@ Window IDs
 
 Window IDs are implicit. The n-th accepted lookup after a flush to W gets W + n - 1 mod 64, and after a core reset the numbering starts at 0. Rename must keep the same count. A lookup sampled in the same cycle as a flush is discarded and takes no ID, so fetch must not present its first lookup of the new path with the flush.
 
-The core must hold at most 64 blocks between a block's lookup and its last validation or flush. A flush to W discards the IDs from W up to the youngest, the lookups among them still in the pipeline, and their results waiting in the validation buffer. A flush to the next ID to be allocated discards nothing, unless 64 blocks are waiting, in which case it discards all of them. A flush to a block whose training has already begun discards every block in the window.
+The core must hold at most 64 blocks between a block's lookup and its last validation or flush. A flush to W discards the IDs from W up to the youngest, the lookups among them still in the pipeline, and their results waiting in the validation buffer. When the core holds 64 blocks, the oldest one's ID is also the next ID to be allocated, so the core tells the two flushes apart by ``flush_all``. It sets ``flush_all`` with a flush to the oldest of 64 held blocks, which discards all of them, and clears it with every other flush. A flush to the next ID to be allocated with ``flush_all`` clear discards nothing. A flush with ``flush_all`` set, or to a block whose training has already begun, discards every block in the window.
 
 After a core reset the predictor numbers lookups from 0 but ignores every result until the first flush, which sets the numbering on both sides and discards every block and every lookup in the pipeline. Without this rule a predictor reset alone would train one block's results into another.
 
@@ -180,6 +181,10 @@ a result and a flush that discards its block          the result is ignored
 a flush of lookups in S1 to S8                        they deliver zeros and write nothing into the window
 a flush of results waiting in the validation buffer   they are discarded without a write
 a flush of a block under training                     every block is discarded (its request may still arrive)
+a flush with ``flush_all`` set                        every block is discarded
+a flush to the next ID with ``flush_all`` clear       nothing is discarded, even with 64 blocks waiting
+a lookup of a block that a flush rolled back          no confident position until a training of the block after
+                                                      the flush has reached its tables
 two lanes on one slot memory                          lane order, and the later one waits in the buffer
 two lanes with the same ID and position               the lower lane is taken, the other ignored
 lanes that claim free slots of one entry              in lane order, lowest free slot first
@@ -216,7 +221,7 @@ The testbench and the reference model share two text files per test in ``tests/c
 
 ``NAME.stim`` has one line per core cycle, line n giving the inputs sampled at edge E\ :sub:`n`, as space-separated hexadecimal fields:
 
-``core_rst_n ring_rst_n fetch_valid fetch_addr fetch_hist flush_valid flush_wid exe_valid exe_wid exe_slot exe_result ring``
+``core_rst_n ring_rst_n fetch_valid fetch_addr fetch_hist flush_valid flush_wid flush_all exe_valid exe_wid exe_slot exe_result ring``
 
 The ``ring`` field is 0 or a 56-bit value with bit 56 set. A value tells the testbench to start shifting it into the ring at that line and to pulse ``ring_upd`` after the last shift. The generator leaves the 600 lines that follow free of lookups, results and flushes, and the model applies the new configuration 560 lines after the start.
 

@@ -36,6 +36,7 @@ high-half buffer            32    entries of 32 bits
 write-buffer rows           4     per tagged table
 request queue               8     training requests waiting in each tagged table
 validation buffer depth     4     results per slot memory
+accuracy table              32    rows of four class counters, indexed by the block signature
 training time-out           48    cycles from a lookup to its forced training
 initialization sweep        256   cycles, and 260 lines of lookups without prediction
 ``FAILURE_ENTRIES``         32    failure-list entries, accepted 32 to 96
@@ -89,15 +90,15 @@ predicted         1      set when the prediction has left S8
 provider          3      table 0 to 3, base, or none
 map               16     valid and offset of each slot
 delivered         4      the slot's value reached its position on the outputs
-code              32     8-bit check code of each delivered value
 confidence        12     the provider slot's confidence, for base training
 confident         4      the slot was delivered with confidence at least the threshold
 validated         4      the slot's result is in the window memory
 untrained         4      the slot's result was dropped by the validation buffer
 class             8      latency class of each validated result
+rolled back       1      the block's training may have been discarded by a flush
 ================= ====== ========================================================
 
-The check code of a 64-bit value is the exclusive OR of its eight bytes. The results themselves are kept in the window memory, four 64x64 register files, one per slot, addressed by window ID.
+The results are kept in the window memory, and the delivered values in the delivered-value memory. Each is four 64x64 register files, one per slot, addressed by window ID.
 
 Lookup pipeline
 ---------------
@@ -107,7 +108,8 @@ stage  level     work
 ====== ========= =============================================================================
 S0     top       input flops at E\ :sub:`n`
 S1     top       signature, folded history, table indices and tags, base index, failure-list
-                 match, window match and in-flight count, window allocation, flops at E1
+                 match, window match, in-flight count and rollback match, window allocation,
+                 flops at E1
 S2     partition ports cross to the partition, input flops and row and tag record at E2
 S3     partition bank address and enable, the macros sample at E3; base table likewise
 S4     partition read data, write-buffer search, tag compare, flops at E4
@@ -160,9 +162,9 @@ In S6 the provider is the highest-numbered table that hits, or else the base tab
 
 In S7 the upper half of a table slot's value is the high-half buffer entry at its pointer (mode 0) or the sign extension of bit 31 (mode 1). A slot is confident when it is valid and its confidence is at least the threshold.
 
-In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value, and its confidence flag is set when the slot is confident and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1. A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
+In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value, and its confidence flag is set when the slot is confident and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1, or when the lookup was rolled back (see the window). A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
 
-At the end of S8 the window entry of a lookup that was not killed takes the provider, the map (valid slots and their offsets), the delivered, code, confidence and confident bits of each slot, and is marked predicted. The confident bit is the S7 flag of a delivered slot and ignores the block, so it can differ from the confidence flag on the outputs. A lookup in the initialization period writes provider none and an empty map. The window update does not depend on ``predict_enable``.
+At the end of S8 the window entry of a lookup that was not killed takes the provider, the map (valid slots and their offsets), the delivered, confidence and confident bits of each slot, and is marked predicted. In the same cycle delivered-value memory s writes the 64-bit value of slot s at the lookup's window ID, or zero when the slot is not delivered. The confident bit is the S7 flag of a delivered slot and ignores the block, so it can differ from the confidence flag on the outputs. A lookup in the initialization period writes provider none and an empty map. The window update does not depend on ``predict_enable``.
 
 Kills
 ~~~~~
@@ -180,10 +182,18 @@ Flush
 A flush to W acts in the cycle after it is sampled. Let d = (W - P) mod 64.
 
 * If the window is not synchronized (the first flush after a core reset), every entry becomes free, every lookup in S2 to S8 and every trainer stage up to T1 is killed, the validation buffer is emptied, P and A become W, the occupancy becomes 0 and the window becomes synchronized.
-* Else if d is at most the occupancy, the flush discards the waiting entries from W to A - 1 (their position, (ID - P) mod 64, is d or more). They become free, the lookups among them in S2 to S8 are killed, the trainer's T0 selection is killed when d is 0, their results in the validation buffer are invalidated, A becomes W and the occupancy becomes d, or d - 1 when T0 selects P in the same cycle. A flush with W equal to A discards nothing.
-* Else W is older than every waiting entry, because its block has already been selected for training. Every entry becomes free, every lookup in S2 to S8, the T0 selection and the T1 stage are killed, the validation buffer is emptied, and P and A become W with occupancy 0.
+* Else if ``flush_all`` is clear and W equals A, the flush discards nothing, even with 64 entries waiting. P and the occupancy follow the trainer as in a cycle without a flush, and A stays.
+* Else if ``flush_all`` is clear and d is at most the occupancy, the flush discards the waiting entries from W to A - 1 (their position, (ID - P) mod 64, is d or more). They become free, the lookups among them in S2 to S8 are killed, the trainer's T0 selection is killed when d is 0, their results in the validation buffer are invalidated, A becomes W and the occupancy becomes d, or d - 1 when T0 selects P in the same cycle.
+* Else the flush discards every block in the window. Either W is older than every waiting entry, because its block has already been selected for training, or ``flush_all`` is set, because the core held 64 blocks and flushes to the oldest, whose ID is also A. Every entry becomes free, every lookup in S2 to S8, the T0 selection and the T1 stage are killed, the validation buffer is emptied, and P and A become W with occupancy 0. The entries from W to P - 1 (none when W is P) become rolled back.
 
 The lookup sampled with the flush is discarded in S1 in every case. A request in T2 is never killed.
+
+Rollback
+~~~~~~~~
+
+A flush that discards every block can go back past blocks that have already trained, and their training stays in the tables. The entries from W to P - 1 are those blocks, so the flush marks them rolled back. A free entry keeps its mark and its signature until it is allocated again, and a core reset clears every mark.
+
+In S1 a lookup is rolled back when its signature equals the signature of an entry that is marked at the start of the cycle, whatever that entry's state. A rolled-back lookup delivers no confident position, and its own entry is marked at allocation. An allocation of a lookup that is not rolled back clears the entry's mark. At the end of T1, when the entry in training is marked, has a validated slot and is not killed, every entry with the same signature loses its mark, unless it is allocated in that cycle. So the block's first training after the flush compares its results with a prediction made from the discarded training, and its misses lower the confidence before a lookup of the block can be confident again. A lookup in S1 in the cycle after that T1 sees the training in its S4, by the timing of the in-flight count.
 
 Validation
 ----------
@@ -214,7 +224,7 @@ The entry at P is ready when every slot is mapped and each slot is validated or 
 
 Trainer stages:
 
-* T0: when the occupancy is above zero, the entry at P is ready and the flush does not kill the selection, the trainer selects P, reads the four slot memories at P, copies the entry's fields, and at the end of the cycle the entry becomes training, P advances and the occupancy drops by one.
+* T0: when the occupancy is above zero, the entry at P is ready and the flush does not kill the selection, the trainer selects P, reads the four slot memories and the four delivered-value memories at P, copies the entry's fields, and at the end of the cycle the entry becomes training, P advances and the occupancy drops by one.
 * T1: the slot results arrive. The trainer computes the correctness, the high-half pointers, the increments and the accuracy update, and updates the high-half buffer, the accuracy table, the failure list and the base write register at the end of the cycle. The entry becomes free at the end of T1. The request flops to the tables are loaded at the end of T1.
 * T2: the request flops drive the ``tr_*`` ports, and each partition captures them at the end of T2.
 
@@ -223,11 +233,11 @@ Correctness and class
 
 For slot s with result r:
 
-* correct when the slot is validated, it was delivered and code(r) equals the stored code;
+* correct when the slot is validated, it was delivered and r equals the delivered value;
 * mispredicted when it is validated and not correct (a slot with no delivered prediction counts here);
 * confident-wrong when it is validated, its confident bit is set and it is not correct.
 
-The confident bit does not look at the failure list. A blocked block whose slots are correct with confidence at least the threshold therefore counts its own failure-list entry down, and the third such training releases it unless a confident miss renews the entry meanwhile.
+The confident bit does not look at the failure list or the rollback. A blocked block whose slots are correct with confidence at least the threshold therefore counts its own failure-list entry down, and the third such training releases it unless a confident miss renews the entry meanwhile.
 
 High half
 ~~~~~~~~~
@@ -237,9 +247,9 @@ For each validated slot the trainer takes hi = r[63:32]. If hi is the sign exten
 Increments, accuracy and the LFSR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The validation lanes carry no op type, so the op kind and latency class that the accuracy table is indexed by are both inferred from the latency class above. The accuracy table holds one 4-bit counter per class, reset to 8. At the end of T1 each class counter becomes clamp(counter + correct - 4 x wrong, 0, 15), counting the validated delivered slots of that class that were correct and wrong.
+The accuracy table follows the RH-VTAGE reference (section 2), which keeps its accuracy by instruction type and latency and indexes it by the instruction's address. The validation lanes carry no op type, so the op kind and latency class are both inferred from the latency class above. The table has 32 rows, and the row of a block is bits 4:0 of its signature. A row holds one 4-bit counter per class, and every counter is reset to 8. At the end of T1 each class counter of the trained block's row becomes clamp(counter + correct - 4 x wrong, 0, 15), counting the validated delivered slots of that class that were correct and wrong. Blocks that share a row share its counters.
 
-The 16-bit LFSR shifts once every cycle: the new bit 0 is bit 15 xor bit 13 xor bit 12 xor bit 10, and the other bits move up by one. It holds 0xACE1 in the first cycle after a core reset. Slot s may increment when the low k bits of the LFSR rotated left by 4s (the LFSR value of the T1 cycle) are all zero, where k is the configured odds of its class (0 to 8; larger values count as 8), and the accuracy counter of its class (before this cycle's update) is at least the accuracy threshold. With the default odds, class 3 (long loads) always increments and class 0 (single-cycle ALU ops) one time in 256.
+The 16-bit LFSR shifts once every cycle: the new bit 0 is bit 15 xor bit 13 xor bit 12 xor bit 10, and the other bits move up by one. It holds 0xACE1 in the first cycle after a core reset. Slot s may increment when the low k bits of the LFSR rotated left by 4s (the LFSR value of the T1 cycle) are all zero, where k is the configured odds of its class (0 to 8; larger values count as 8), and the counter of its class in the block's row (before this cycle's update) is at least the accuracy threshold. With the default odds, class 3 (long loads) always increments and class 0 (single-cycle ALU ops) one time in 256.
 
 Failure list
 ~~~~~~~~~~~~
@@ -257,7 +267,7 @@ The trainer sends at most one request to each table per cycle:
 * an update to the provider, when it is a tagged table and at least one slot has its update bit set;
 * an allocation to the next longer table (table 0 after the base table), when a slot mispredicted, the provider is not table 3 and the target table is enabled.
 
-Both carry the window ID, the entry's map and offsets, the update bits, the low 32 bits of each result, the mode and pointer of each slot, and for an update the correct and increment bits. When the provider is the base table, the base write register takes the base row with every validated slot written as offset, new confidence and r[25:0], and every other slot zero. The new base confidence is min(7, c + 1) for a correct slot that may increment, c for a correct slot that may not, max(1, miss(c)) for a slot that was delivered and wrong, and 1 for a slot that was not delivered, where c is the stored confidence.
+Both carry the window ID, the map, the entry's offsets, the update bits, the low 32 bits of each result, the mode and pointer of each slot, and for an update the correct and increment bits. The map of a request holds the entry's mapped slots that are validated or untrained. A mapped slot without a result, such as a base slot of another block that shares the base row or a position that no longer produces a value, is left out, so an update frees it and an allocation does not start it. When the provider is the base table, the base write register takes the base row with every validated slot written as offset, new confidence and r[25:0], and every other slot zero. The new base confidence is min(7, c + 1) for a correct slot that may increment, c for a correct slot that may not, max(1, miss(c)) for a slot that was delivered and wrong, and 1 for a slot that was not delivered, where c is the stored confidence.
 
 The base write register writes its row in any cycle in which the base lookup in S3 does not read the same bank and the top is not sweeping. A new base write replaces one that is still waiting.
 
@@ -334,6 +344,7 @@ partition values          2 x 256x128           each bank two 256x64 side by sid
 partition strides         2 x 256x64            unchanged                             2
 base table                4 x 256x128           each bank two 256x64 side by side     8
 window memory             4 x 64x64 1R1W        unchanged                             4
+delivered-value memory    4 x 64x64 1R1W        unchanged                             4
 ========================= ===================== ===================================== ======
 
 Memory map of the rebank
@@ -350,6 +361,7 @@ tagged table        512     index bit 0 (``u_bank0``, ``u_bank1``)    index bits
 base table          1,024   base index bits 1:0 (``u_bank0_*`` to     base index bits    2
                             ``u_bank3_*``)                            9:2
 window memory       4 x 64  slot s (``u_slot_mem<s>``)                window ID          1
+delivered values    4 x 64  slot s (``u_delivered_mem<s>``)           window ID          1
 =================== ======= ========================================= ================== ============
 
 The tagged index is the lookup's 9-bit index for a lookup, the record's index for a training read and the buffered row's index for a write-back. During the initialization sweep every bank of both tables writes zero at the sweep's row.
@@ -380,6 +392,8 @@ macro                                         master                  original a
                                                                                      63:0: slot 2 at 31:0, slot 3 at
                                                                                      63:32
 ``u_window.u_validate.u_slot_mem<s>.u_macro`` ``fakeregfile_64x64``   window slot s  the 64-bit result of slot s
+``u_window.u_delivered_mem<s>.u_macro``       ``fakeregfile_64x64``   delivered s    the 64-bit delivered value of
+                                                                                     slot s
 ============================================= ======================= ============== ===================================
 
 A base slot holds the offset at 31:29, the confidence at 28:26 and the value at 25:0.
@@ -399,9 +413,10 @@ tagged training read  R0, on a bank that neither the S3 lookup nor     R1: merge
 base lookup           S3, from the base table's flops at E2; both      S4: bank select, flops at E4, held to E5 for
                       halves of the bank sample at E3                  the select in S6
 window read           T0, at the training pointer P                    T1: the trainer's results
+delivered-value read  T0, at the training pointer P                    T1: the trainer's correctness
 ===================== ================================================ ==============================================
 
-Writes never take a bank from a lookup. A tagged write-back writes a whole entry into the four macros of its bank in a cycle when the bank has no sweep, S3 lookup or training read. The base write register writes both halves of its bank in a cycle when the S3 lookup does not read that bank. The head of validation buffer s writes window memory s at its window ID.
+Writes never take a bank from a lookup. A tagged write-back writes a whole entry into the four macros of its bank in a cycle when the bank has no sweep, S3 lookup or training read. The base write register writes both halves of its bank in a cycle when the S3 lookup does not read that bank. The head of validation buffer s writes window memory s at its window ID, and S8 writes delivered-value memory s at the lookup's window ID.
 
 Macro count
 ^^^^^^^^^^^
@@ -410,8 +425,8 @@ Macro count
 level              instances macros in each                                  macros
 ================== ========= =============================================== ========
 ``mvp_table``      4         2 ``fakeram7_256x32``, 6 ``fakeram_256x64``     32
-``mvp_top`` itself 1         8 ``fakeram_256x64``, 4 ``fakeregfile_64x64``   12
-both levels                                                                  44 of 48
+``mvp_top`` itself 1         8 ``fakeram_256x64``, 8 ``fakeregfile_64x64``   16
+both levels                                                                  48 of 48
 ================== ========= =============================================== ========
 
 The routed netlists of run r15 hold these instances, and no netlist of either level names the withdrawn 256x128 macro:
@@ -613,7 +628,7 @@ Limitations
 
 * The latency class stands in for the op kind, because the lanes carry no op type. A dependent ALU op validated just after its load is classed with loads and gets the load's odds. The integration notes ask for a class field on each lane.
 * A request that finds the request queue full is dropped, and its block then predicts one stride short until its row trains again (in release 1.0 every request that finds neither its row nor a free bank is dropped).
-* A flush back past blocks that have already trained leaves their training in the tables.
+* A rolled-back block keeps its discarded training in the tables when it is not looked up again before every entry that holds its mark is allocated again, or when its first training after the flush is dropped by a full request queue.
 * The window's 64 entries bound the blocks in flight, and a result more than 46 lines after its lookup is lost.
 
 Hand-off views and their tolerance

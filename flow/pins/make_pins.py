@@ -12,8 +12,8 @@ POSITIONS = 8
 NORTH_GROUPS = [
     ("fetch", ["fetch_valid", "fetch_addr", "fetch_hist"], False),
     ("predictions", ["pred_value", "pred_valid", "pred_confident"], True),
-    ("validation", ["exe_valid", "exe_result", "exe_wid", "exe_slot"], True),
-    ("flush", ["flush_valid", "flush_wid"], False),
+    ("validation", ["exe_result", "exe_wid", "exe_slot", "exe_valid"], True),
+    ("flush", ["flush_valid", "flush_wid", "flush_all"], False),
 ]
 
 # West edge, south to north, all within the spine.
