@@ -1231,8 +1231,8 @@ class Predictor:
 
 # STIMULUS FILES
 STIM_FIELDS = ('core_rst_n', 'ring_rst_n', 'fetch_valid', 'fetch_addr', 'fetch_hist',
-               'flush_valid', 'flush_wid', 'exe_valid', 'exe_wid', 'exe_slot', 'exe_result', 'ring')
-STIM_WIDTHS = (1, 1, 1, 48, 64, 1, 6, 8, 48, 24, 512, 57)
+               'flush_valid', 'flush_wid', 'flush_all', 'exe_valid', 'exe_wid', 'exe_slot', 'exe_result', 'ring')
+STIM_WIDTHS = (1, 1, 1, 48, 64, 1, 6, 1, 8, 48, 24, 512, 57)
 
 
 class StimLine:

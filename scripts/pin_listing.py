@@ -14,8 +14,8 @@ from check_placed import pin_center, read_pins
 GROUPS = [
     ("fetch lookup", ["fetch_valid", "fetch_addr", "fetch_hist"]),
     ("predictions", ["pred_value", "pred_valid", "pred_confident"]),
-    ("validation", ["exe_valid", "exe_result", "exe_wid", "exe_slot"]),
-    ("flush", ["flush_valid", "flush_wid"]),
+    ("validation", ["exe_result", "exe_wid", "exe_slot", "exe_valid"]),
+    ("flush", ["flush_valid", "flush_wid", "flush_all"]),
     ("scan", ["scan_in", "scan_out", "scan_en"]),
     ("configuration ring", ["ring_rst_n", "ring_clk", "ring_si", "ring_se", "ring_upd", "ring_so"]),
     ("core clock and reset", ["core_clk", "core_rst_n"]),

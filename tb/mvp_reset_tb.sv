@@ -39,6 +39,7 @@ module mvp_reset_tb;
   logic [23:0]  exe_slot = '0;
   logic         flush_valid = 1'b0;
   logic [5:0]   flush_wid = '0;
+  logic         flush_all = 1'b0;
   logic         ring_si = 1'b0;
   logic         ring_se = 1'b0;
   logic         ring_upd = 1'b0;
@@ -65,6 +66,7 @@ module mvp_reset_tb;
     .exe_slot       (exe_slot),
     .flush_valid    (flush_valid),
     .flush_wid      (flush_wid),
+    .flush_all      (flush_all),
     .ring_si        (ring_si),
     .ring_se        (ring_se),
     .ring_upd       (ring_upd),

@@ -10,7 +10,7 @@ module mvp_tb;
   localparam int WARMUP_LINES = 260;         // accepted lines without prediction after a core reset
   localparam int ERROR_LIMIT = 5;
   localparam int WATCHDOG_LINES = 2000;
-  localparam int STIMULUS_FIELDS = 12;
+  localparam int STIMULUS_FIELDS = 13;
   localparam int EXPECTED_FIELDS = 3;
   localparam int RING_BITS = 56;
   localparam real RING_PERIOD_NS = 10.0;
@@ -40,6 +40,7 @@ module mvp_tb;
     logic [63:0]  fetch_hist;
     logic         flush_valid;
     logic [5:0]   flush_wid;
+    logic         flush_all;
     logic [7:0]   exe_valid;
     logic [47:0]  exe_wid;
     logic [23:0]  exe_slot;
@@ -70,6 +71,7 @@ module mvp_tb;
   logic [23:0]  exe_slot = '0;
   logic         flush_valid = 1'b0;
   logic [5:0]   flush_wid = '0;
+  logic         flush_all = 1'b0;
   logic         ring_si = 1'b0;
   logic         ring_se = 1'b0;
   logic         ring_upd = 1'b0;
@@ -96,6 +98,7 @@ module mvp_tb;
     .exe_slot       (exe_slot),
     .flush_valid    (flush_valid),
     .flush_wid      (flush_wid),
+    .flush_all      (flush_all),
     .ring_si        (ring_si),
     .ring_se        (ring_se),
     .ring_upd       (ring_upd),
@@ -191,7 +194,7 @@ module mvp_tb;
     string text;
     string extra;
     logic [511:0] field [STIMULUS_FIELDS];
-    int widths [STIMULUS_FIELDS] = '{1, 1, 1, 48, 64, 1, 6, 8, 48, 24, 512, 57};
+    int widths [STIMULUS_FIELDS] = '{1, 1, 1, 48, 64, 1, 6, 1, 8, 48, 24, 512, 57};
     bit [2:0] reset_history = 3'b000;
     int accepted_lines = 0;
     stimulus_t line;
@@ -213,12 +216,12 @@ module mvp_tb;
       end
 
       // Some simulators return -1 for a scan that reaches the end of the text, so trailing text is looked for apart.
-      count = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h",
+      count = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h",
                       field[0], field[1], field[2], field[3], field[4], field[5],
-                      field[6], field[7], field[8], field[9], field[10], field[11]);
-      if ($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %s",
+                      field[6], field[7], field[8], field[9], field[10], field[11], field[12]);
+      if ($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %s",
                   field[0], field[1], field[2], field[3], field[4], field[5],
-                  field[6], field[7], field[8], field[9], field[10], field[11], extra) > STIMULUS_FIELDS) begin
+                  field[6], field[7], field[8], field[9], field[10], field[11], field[12], extra) > STIMULUS_FIELDS) begin
         count = STIMULUS_FIELDS + 1;
       end
       if (count != STIMULUS_FIELDS) begin
@@ -230,7 +233,7 @@ module mvp_tb;
           setup_error($sformatf("%s:%0d: field %0d does not fit %0d bits", path, file_line, index + 1, widths[index]));
         end
       end
-      if (field[11] != 0 && field[11][56] != 1'b1) begin
+      if (field[12] != 0 && field[12][56] != 1'b1) begin
         setup_error($sformatf("%s:%0d: ring field without bit 56", path, file_line));
       end
 
@@ -241,11 +244,12 @@ module mvp_tb;
       line.fetch_hist = field[4][63:0];
       line.flush_valid = field[5][0];
       line.flush_wid = field[6][5:0];
-      line.exe_valid = field[7][7:0];
-      line.exe_wid = field[8][47:0];
-      line.exe_slot = field[9][23:0];
-      line.exe_result = field[10];
-      line.ring = field[11][56:0];
+      line.flush_all = field[7][0];
+      line.exe_valid = field[8][7:0];
+      line.exe_wid = field[9][47:0];
+      line.exe_slot = field[10][23:0];
+      line.exe_result = field[11];
+      line.ring = field[12][56:0];
       stimulus.push_back(line);
 
       // A line is accepted from the third core edge after the reset rises.
@@ -323,6 +327,7 @@ module mvp_tb;
     fetch_hist = inputs.fetch_hist;
     flush_valid = inputs.flush_valid;
     flush_wid = inputs.flush_wid;
+    flush_all = inputs.flush_all;
     exe_valid = inputs.exe_valid;
     exe_wid = inputs.exe_wid;
     exe_slot = inputs.exe_slot;
