@@ -23,7 +23,7 @@ GROUPS = [
 
 POSITIONS = 8
 PREDICTION_FIELDS = [("pred_value", 64), ("pred_valid", 1), ("pred_confident", 1)]
-VALIDATION_FIELDS = [("exe_valid", 1), ("exe_result", 64), ("exe_wid", 6), ("exe_slot", 3)]
+VALIDATION_FIELDS = [("exe_result", 64), ("exe_wid", 6), ("exe_slot", 3), ("exe_valid", 1)]
 
 
 def group_of(port):

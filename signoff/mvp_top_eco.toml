@@ -5,7 +5,7 @@ design = "designs/mvp_top_eco.json"
 # activity, about 40 minutes each at four jobs). The timing audits at SS search paths from each port in
 # turn, need 3 to 4 hours on the routed top (runs r18 to r20), end at this time-out and are listed
 # in signoff/pending.
-patience = 2
+patience = 8
 
 # The top's netlist and routed database are release 1.0's, and its DEF a copy of the release's. Its
 # GDS merges them with the release 1.1 partition, whose views replace 1.0's.
