@@ -193,7 +193,7 @@ Rollback
 
 A flush that discards every block can go back past blocks that have already trained, and their training stays in the tables. The entries from W to P - 1 are those blocks, so the flush marks them rolled back. A free entry keeps its mark and its signature until it is allocated again, and a core reset clears every mark.
 
-In S1 a lookup is rolled back when its signature equals the signature of an entry that is marked at the start of the cycle, whatever that entry's state. A rolled-back lookup delivers no confident position, and its own entry is marked at allocation. An allocation of a lookup that is not rolled back clears the entry's mark. At the end of T1, when the entry in training is marked, has a validated slot and is not killed, every entry with the same signature loses its mark, unless it is allocated in that cycle. So the block's first training after the flush compares its results with a prediction made from the discarded training, and its misses lower the confidence before a lookup of the block can be confident again. A lookup in S1 in the cycle after that T1 sees the training in its S4, by the timing of the in-flight count.
+In S1 a lookup is rolled back when its signature equals the signature of an entry that is marked at the start of the cycle, whatever that entry's state. A rolled-back lookup delivers no confident position, and its own entry is marked at allocation. An allocation of a lookup that is not rolled back clears the entry's mark. At the end of T1, when the entry in training was marked as T0 selected it, has a validated slot and is not killed, every entry with the same signature loses its mark, unless it is allocated in that cycle. So the block's first training after the flush compares its results with a prediction made from the discarded training, and its misses lower the confidence before a lookup of the block can be confident again. A lookup in S1 in the cycle after that T1 sees the training in its S4, by the timing of the in-flight count.
 
 Validation
 ----------

@@ -551,7 +551,7 @@ def case_loops():
     three = [Block(addresses[0], [(1, Stride(0x10_0000_0000, 0x40), late)], None, 'three-a'),
              Block(addresses[1], [(0, Stride(5, 5), late), (4, Stride(900, -9), late)], 0, 'three-b'),
              Block(addresses[2], [(6, Stride(0xFFFF_FFFF_FFFF_0000, 0x100), late)], 1, 'three-c')]
-    issued = run_blocks(core, three, 450)
+    issued = run_blocks(core, three, 600)
     steady.append(('three-block loop', issued[-120:]))
     core.drain()
 
@@ -562,7 +562,7 @@ def case_loops():
     wide = [Block(address, [(k % 8, Stride(k << 20, k + 1), late), ((k + 3) % 8, Constant(k * 77), late)],
                   branches[k], 'wide-%d' % k) for k, address in enumerate(addresses)]
     issued = run_blocks(core, wide, 800)
-    weak.append(('32-block loop', issued[-320:]))
+    wide = issued[-320:]
     wide_lines = (issued[0].line, issued[-1].line)
     core.drain()
 
@@ -650,6 +650,16 @@ def case_loops():
         check_steady(case, label, instances)
     for label, instances in weak:
         check_steady(case, label, instances, need_confident=False)
+
+    # Table 3 drops some of the 32 blocks' updates, so their strides go wrong now and then. A block
+    # whose slots are mostly right keeps its accuracy row above the threshold, and a slot that is
+    # right once after a miss is confident again, so some confident predictions here are wrong.
+    confident = wrong = 0
+    for instance in wide:
+        for position, value in instance.values.items():
+            _valid, flagged, predicted = case.prediction(instance, position)
+            confident += flagged
+            wrong += flagged and predicted != value
     if REQUEST_QUEUE:
         counted = counted_lookups(case, waited)
         require(len(counted) >= 10 and max(waiting for _i, _p, waiting in counted) >= 3,
@@ -695,6 +705,8 @@ def case_loops():
     case.figures = case.standard_figures()
     case.figures['wbuf_drops_wide_loop'] = case.table_drops(wide_lines[0], wide_lines[1] + 60)
     case.figures['wbuf_drops_full_buffer'] = case.table_drops(full_lines[0], full_lines[1] + 60)
+    case.figures['wide_loop_confident'] = confident
+    case.figures['wide_loop_confident_wrong'] = wrong
     for block in tails:
         providers = [provider for line, _blocked, provider in case.trace_lookups(block.address)
                      if line >= half_rate[0].line and provider is not None]

@@ -21,6 +21,7 @@ ACCEPT_DELAY = 2
 RING_APPLY_DELAY = 560
 LFSR_SEED = 0xACE1
 FAILURE_ENTRIES = 32
+ACCURACY_ROWS = 32
 REQUEST_QUEUE = 8
 
 MASK32 = (1 << 32) - 1
@@ -36,6 +37,7 @@ TRAINING = 2
 FLUSH_FIRST = 'first'
 FLUSH_PARTIAL = 'partial'
 FLUSH_ALL = 'all'
+FLUSH_NONE = 'none'
 
 
 # ARITHMETIC
@@ -48,13 +50,6 @@ def sign_extend(value, bits):
 
 def fits_signed(value, bits):
     return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
-
-
-def check_code(value):
-    code = 0
-    for shift in range(0, 64, 8):
-        code ^= (value >> shift) & 0xFF
-    return code
 
 
 def fold(value, width):
@@ -623,11 +618,13 @@ class FailureList:
 # WINDOW
 class WindowEntry:
     def __init__(self):
+        self.signature = 0
+        self.rolled = 0
         self.clear()
 
+    # A free entry keeps its signature and rollback mark until it is allocated again.
     def clear(self):
         self.state = FREE
-        self.signature = 0
         self.stamp = 0
         self.base_index = 0
         self.predicted = False
@@ -635,19 +632,19 @@ class WindowEntry:
         self.mapped = [0] * SLOTS
         self.offset = [0] * SLOTS
         self.delivered = [0] * SLOTS
-        self.code = [0] * SLOTS
         self.confidence = [0] * SLOTS
         self.confident = [0] * SLOTS
         self.validated = [0] * SLOTS
         self.untrained = [0] * SLOTS
         self.latency_class = [0] * SLOTS
 
-    def snapshot(self, wid, results):
+    def snapshot(self, wid, results, values):
         copy = WindowEntry()
         copy.__dict__.update({name: (list(value) if isinstance(value, list) else value)
                               for name, value in self.__dict__.items()})
         copy.wid = wid
         copy.results = results
+        copy.values = values
         return copy
 
     def ready(self, cycle):
@@ -664,14 +661,19 @@ class Flush:
         self.occupancy = occupancy
         self.distance = distance
 
+    def everything(self):
+        return self.kind in (FLUSH_FIRST, FLUSH_ALL)
+
     def discards(self, wid):
+        if self.kind == FLUSH_NONE:
+            return False
         if self.kind != FLUSH_PARTIAL:
             return True
         position = (wid - self.start) % WINDOW_ENTRIES
         return self.distance <= position < self.occupancy
 
     def kills_selection(self):
-        return self.kind != FLUSH_PARTIAL or self.distance == 0
+        return self.everything() or (self.kind == FLUSH_PARTIAL and self.distance == 0)
 
 
 class BufferedResult:
@@ -696,6 +698,7 @@ class Lookup:
         self.init = init
         self.index = [0] * TABLES
         self.tag = [0] * TABLES
+        self.rolled = False
         self.killed = False
         self.table_read = [None] * TABLES
         self.table_out = [None] * TABLES
@@ -735,6 +738,7 @@ class Predictor:
         self.config = Config()
         self.entries = [WindowEntry() for _ in range(WINDOW_ENTRIES)]
         self.memory = [[0] * WINDOW_ENTRIES for _ in range(SLOTS)]
+        self.delivered_memory = [[0] * WINDOW_ENTRIES for _ in range(SLOTS)]
         self.train_pointer = 0
         self.alloc_pointer = 0
         self.occupancy = 0
@@ -745,7 +749,8 @@ class Predictor:
         self.requests = [None] * TABLES
         self.high_half = HighHalfBuffer()
         self.failure = FailureList(self.failure_entries)
-        self.accuracy = [8] * 4
+        self.accuracy = [[8] * 4 for _ in range(ACCURACY_ROWS)]
+        self.allocated = None
         self.lfsr = LFSR_SEED
         self.cycle_count = 0
         self.outputs = (0, 0, 0)
@@ -815,7 +820,7 @@ class Predictor:
         outputs, update = self.align(self.stages[8], config)
 
         training_effects = None
-        if self.training is not None and not (flush is not None and flush.kind != FLUSH_PARTIAL):
+        if self.training is not None and not (flush is not None and flush.everything()):
             training_effects = self.train(self.training, config)
 
         for table, partition in enumerate(self.partitions):
@@ -844,14 +849,17 @@ class Predictor:
         if not line.flush_valid:
             return None
         target = line.flush_wid
+        distance = (target - self.train_pointer) % WINDOW_ENTRIES
         if not self.synchronized:
             flush = Flush(FLUSH_FIRST, target)
+        elif line.flush_all:
+            flush = Flush(FLUSH_ALL, target, self.train_pointer)
+        elif target == self.alloc_pointer:
+            flush = Flush(FLUSH_NONE, target)
+        elif distance <= self.occupancy:
+            flush = Flush(FLUSH_PARTIAL, target, self.train_pointer, self.occupancy, distance)
         else:
-            distance = (target - self.train_pointer) % WINDOW_ENTRIES
-            if distance <= self.occupancy:
-                flush = Flush(FLUSH_PARTIAL, target, self.train_pointer, self.occupancy, distance)
-            else:
-                flush = Flush(FLUSH_ALL, target)
+            flush = Flush(FLUSH_ALL, target, self.train_pointer)
         self.log('flush %s to %d distance %d occupancy %d' % (flush.kind, target, flush.distance,
                                                               flush.occupancy))
         return flush
@@ -867,7 +875,8 @@ class Predictor:
             return None
         wid = self.train_pointer
         results = [self.memory[s][wid] for s in range(SLOTS)]
-        return entry.snapshot(wid, results)
+        values = [self.delivered_memory[s][wid] for s in range(SLOTS)]
+        return entry.snapshot(wid, results, values)
 
     # V1
     def validate(self, line, now, selection, flush):
@@ -929,8 +938,8 @@ class Predictor:
                 self.figures['vbuf_drops'] += 1
                 self.vbuf_drop_lines.append(self.line)
                 self.log('validation buffer %d drops a result of %d' % (slot, dropped.wid))
-            if flush is not None:
-                if flush.kind != FLUSH_PARTIAL:
+            if flush is not None and flush.kind != FLUSH_NONE:
+                if flush.everything():
                     fifo.clear()
                 else:
                     for item in fifo:
@@ -944,18 +953,23 @@ class Predictor:
             return None
         signature = signature_of(line.fetch_addr)
         count = 1
+        rolled = False
         for entry in self.entries:
             if entry.state != FREE and entry.signature == signature:
                 count += 1
+            if entry.rolled and entry.signature == signature:
+                rolled = True
         blocked = self.failure.find(signature) is not None
         lookup = Lookup(self.line, self.alloc_pointer, line.fetch_addr, count, blocked,
                         self.line < self.init_until)
+        lookup.rolled = rolled
         for table in range(TABLES):
             lookup.index[table], lookup.tag[table] = table_index_and_tag(
                 line.fetch_addr, line.fetch_hist, config.hist_length[table])
         self.figures['lookups'] += 1
-        self.log('lookup %012x id %d count %d%s' % (line.fetch_addr, lookup.wid, count,
-                                                    ' blocked' if blocked else ''))
+        self.log('lookup %012x id %d count %d%s%s' % (line.fetch_addr, lookup.wid, count,
+                                                      ' blocked' if blocked else '',
+                                                      ' rolled back' if rolled else ''))
         return lookup
 
     # S6
@@ -1002,7 +1016,7 @@ class Predictor:
         valid_bits = 0
         confident_bits = 0
         values = 0
-        unblocked = 0 if lookup.blocked else 1
+        unblocked = 0 if lookup.blocked or lookup.rolled else 1
         for position in range(POSITIONS):
             for number, (valid, offset, value, _confidence, confident) in enumerate(lookup.expanded):
                 if valid and offset == position:
@@ -1020,7 +1034,9 @@ class Predictor:
     # T1
     def train(self, entry, config):
         effects = {'requests': [None] * TABLES, 'base': None, 'high_half': None,
-                   'accuracy': None, 'failure': None}
+                   'accuracy': None, 'failure': None, 'rollback': None}
+        if entry.rolled and any(entry.validated):
+            effects['rollback'] = entry.signature
         if entry.provider == PROVIDER_NONE:
             return effects
         self.figures['trainings'] += 1
@@ -1032,7 +1048,7 @@ class Predictor:
         for s in range(SLOTS):
             if not entry.validated[s]:
                 continue
-            correct[s] = int(bool(entry.delivered[s]) and check_code(results[s]) == entry.code[s])
+            correct[s] = int(bool(entry.delivered[s]) and results[s] == entry.values[s])
             wrong[s] = int(bool(entry.delivered[s]) and not correct[s])
             mispredicted[s] = int(not correct[s])
             confident_wrong[s] = int(bool(entry.confident[s]) and not correct[s])
@@ -1061,24 +1077,25 @@ class Predictor:
         effects['high_half'] = allocation
 
         # INCREMENTS
+        row = entry.signature % ACCURACY_ROWS
         increment = [0] * SLOTS
         for s in range(SLOTS):
             klass = entry.latency_class[s]
             mask = (1 << config.odds[klass]) - 1
             lucky = (rotate_left16(self.lfsr, 4 * s) & mask) == 0
-            increment[s] = int(lucky and self.accuracy[klass] >= config.accuracy_threshold)
+            increment[s] = int(lucky and self.accuracy[row][klass] >= config.accuracy_threshold)
             if entry.validated[s] and correct[s] and increment[s]:
                 self.increments_granted[klass] += 1
             if entry.validated[s]:
                 self.classes_validated[klass] += 1
 
         # ACCURACY
-        accuracy = list(self.accuracy)
+        accuracy = list(self.accuracy[row])
         for klass in range(4):
             right = sum(1 for s in range(SLOTS) if correct[s] and entry.latency_class[s] == klass)
             missed = sum(1 for s in range(SLOTS) if wrong[s] and entry.latency_class[s] == klass)
             accuracy[klass] = max(0, min(15, accuracy[klass] + right - 4 * missed))
-        effects['accuracy'] = accuracy
+        effects['accuracy'] = (row, accuracy)
 
         # FAILURE LIST
         if any(confident_wrong):
@@ -1090,7 +1107,7 @@ class Predictor:
         def request(allocate):
             message = TableRequest(entry.wid, allocate)
             for s in range(SLOTS):
-                message.mapped[s] = entry.mapped[s]
+                message.mapped[s] = int(bool(entry.mapped[s]) and bool(entry.validated[s] or entry.untrained[s]))
                 message.offset[s] = entry.offset[s]
                 message.update[s] = update[s]
                 message.value[s] = results[s] & MASK32 if update[s] else 0
@@ -1140,7 +1157,12 @@ class Predictor:
             self.high_half.value[number] = high
             self.high_half.pointer = (number + 1) % HIGH_HALF_ENTRIES
         if effects['accuracy'] is not None:
-            self.accuracy = effects['accuracy']
+            row, counters = effects['accuracy']
+            self.accuracy[row] = counters
+        if effects['rollback'] is not None:
+            for wid, entry in enumerate(self.entries):
+                if entry.rolled and entry.signature == effects['rollback'] and wid != self.allocated:
+                    entry.rolled = 0
         if effects['failure'] == 'mispredicted':
             self.failure.mispredicted(effects['signature'])
         elif effects['failure'] == 'confirmed':
@@ -1148,16 +1170,20 @@ class Predictor:
 
     # END OF CYCLE
     def commit_window(self, flush, selection, claims, untrained, writes, update, lookup, now):
-        if flush is not None and flush.kind != FLUSH_PARTIAL:
+        self.allocated = None
+        if flush is not None and flush.everything():
             for entry in self.entries:
                 entry.clear()
+            if flush.kind == FLUSH_ALL:
+                for offset in range((flush.start - flush.target) % WINDOW_ENTRIES):
+                    self.entries[(flush.target + offset) % WINDOW_ENTRIES].rolled = 1
             self.train_pointer = flush.target
             self.alloc_pointer = flush.target
             self.occupancy = 0
             self.synchronized = True
             return
 
-        if flush is not None:
+        if flush is not None and flush.kind == FLUSH_PARTIAL:
             for wid, entry in enumerate(self.entries):
                 if entry.state == WAITING and flush.discards(wid):
                     entry.clear()
@@ -1190,7 +1216,7 @@ class Predictor:
                     entry.mapped[s] = valid
                     entry.offset[s] = offset if valid else 0
                     entry.delivered[s] = delivered[s]
-                    entry.code[s] = check_code(value) if delivered[s] else 0
+                    self.delivered_memory[s][pending.wid] = value if delivered[s] else 0
                     entry.confidence[s] = confidence
                     entry.confident[s] = confident if delivered[s] else 0
 
@@ -1208,6 +1234,8 @@ class Predictor:
             entry.clear()
             entry.state = WAITING
             entry.signature = lookup.signature
+            entry.rolled = int(lookup.rolled)
+            self.allocated = self.alloc_pointer
             entry.stamp = now
             entry.base_index = lookup.base_index
             self.alloc_pointer = (self.alloc_pointer + 1) % WINDOW_ENTRIES

@@ -61,7 +61,6 @@ def test_hashes():
     require_equal(model.table_index_and_tag(address, 0, 64), (0x103, 0x900), 'index and tag, no history')
     require_equal(model.table_index_and_tag(address, 0x101, 12), (0x002, 0x801), 'index and tag, 12 bits')
     require_equal(model.table_index_and_tag(address, 0x101, 4), (0x102, 0x901), 'index and tag, 4 bits')
-    require_equal(model.check_code(0x0102_0304_0506_0708), 0x08, 'check code')
 
 
 def test_entry_layout():
@@ -156,9 +155,10 @@ def test_reset_acceptance():
 
 
 def test_dropped_request_leaves_its_bank_to_a_write_back():
-    # Four buffered rows and an update for row 3 (bank 1), which is neither buffered nor read by
-    # a lookup: the request is dropped without a training read, and row 1 of bank 1 writes back.
-    partition = model.Partition(0)
+    # Without a request queue (release 1.0), four buffered rows and an update for row 3 (bank 1),
+    # which is neither buffered nor read by a lookup: the request is dropped without a training
+    # read, and row 1 of bank 1 writes back.
+    partition = model.Partition(0, queue_entries=0)
     for number, index in enumerate((2, 1, 4, 6)):
         partition.buffer[number] = (index, model.TableEntry(0x40 + index))
     partition.record[7] = (3, 0x43)
@@ -192,7 +192,9 @@ def test_blocked_block_counts_down():
     require_equal(entry.confident, [1, 0, 0, 0], 'window confident bits when blocked')
 
     entry.validated = [1, 1, 0, 0]
-    snapshot = entry.snapshot(5, [0x1234, 0x98, 0, 0])
+    values = [predictor.delivered_memory[slot][5] for slot in range(model.SLOTS)]
+    require_equal(values, [0x1234, 0x99, 0, 0], 'delivered values in the window')
+    snapshot = entry.snapshot(5, [0x1234, 0x98, 0, 0], values)
     effects = predictor.train(snapshot, predictor.config)
     require_equal(effects['failure'], 'confirmed', 'failure-list action')
     predictor.commit_training(effects)
