@@ -75,7 +75,7 @@ MACRO_CHECK := $(PYTHON) scripts/check_macros.py --cells $(KIT)/lib/SS
 check-macros: $(TABLE_NETLIST) $(TOP_NETLIST)
 	$(MACRO_CHECK) --top mvp_table --count fakeram7_256x32=2 --count fakeram_256x64=6 \
 	  --allow fakeram7_256x32 --allow fakeram_256x64 $(TABLE_NETLIST)
-	$(MACRO_CHECK) --top mvp_top --count fakeram_256x64=8 --count fakeregfile_64x64=4 --count mvp_table=4 \
+	$(MACRO_CHECK) --top mvp_top --count fakeram_256x64=8 --count fakeregfile_64x64=8 --count mvp_table=4 \
 	  --allow fakeram_256x64 --allow fakeregfile_64x64 --allow mvp_table $(TOP_NETLIST)
 
 # The check must refuse the withdrawn macro in this netlist.
