@@ -102,6 +102,7 @@ port               width dir    meaning
 ``tr_map``         4     in     slot s is mapped
 ``tr_offset``      12    in     offset of slot s at 3s+2:3s
 ``tr_update``      4     in     slot s has a result to train
+``tr_stale``       4     in     slot s is mapped and has no result
 ``tr_value``       128   in     low 32 bits of the result of slot s at 32s+31:32s
 ``tr_mode``        4     in     mode of slot s
 ``tr_pointer``     20    in     high-half pointer of slot s at 5s+4:5s (mode 0)
@@ -184,7 +185,7 @@ a flush of a block under training                     every block is discarded (
 a flush with ``flush_all`` set                        every block is discarded
 a flush to the next ID with ``flush_all`` clear       nothing is discarded, even with 64 blocks waiting
 a lookup of a block that a flush rolled back          no confident position until a training of the block after
-                                                      the flush has reached its tables
+                                                      the flush with every delivered slot validated
 two lanes on one slot memory                          lane order, and the later one waits in the buffer
 two lanes with the same ID and position               the lower lane is taken, the other ignored
 lanes that claim free slots of one entry              in lane order, lowest free slot first

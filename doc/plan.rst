@@ -95,7 +95,6 @@ confident         4      the slot was delivered with confidence at least the thr
 validated         4      the slot's result is in the window memory
 untrained         4      the slot's result was dropped by the validation buffer
 class             8      latency class of each validated result
-rolled back       1      the block's training may have been discarded by a flush
 ================= ====== ========================================================
 
 The results are kept in the window memory, and the delivered values in the delivered-value memory. Each is four 64x64 register files, one per slot, addressed by window ID.
@@ -162,7 +161,7 @@ In S6 the provider is the highest-numbered table that hits, or else the base tab
 
 In S7 the upper half of a table slot's value is the high-half buffer entry at its pointer (mode 0) or the sign extension of bit 31 (mode 1). A slot is confident when it is valid and its confidence is at least the threshold.
 
-In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value, and its confidence flag is set when the slot is confident and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1, or when the lookup was rolled back (see the window). A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
+In S8 position i takes the lowest-numbered valid slot whose offset is i. That slot is delivered. The position is then valid, with the slot's 64-bit value, and its confidence flag is set when the slot is confident and the block is not blocked. A block is blocked when its signature matched a valid failure-list entry in S1, or when the lookup was rolled back (see the rollback list). A position that no valid slot maps is not valid, and its value and confidence flag are zero. A lookup that is killed, a lookup in the initialization period, a cycle with no lookup and a cleared ``predict_enable`` all give zeros on every position.
 
 At the end of S8 the window entry of a lookup that was not killed takes the provider, the map (valid slots and their offsets), the delivered, confidence and confident bits of each slot, and is marked predicted. In the same cycle delivered-value memory s writes the 64-bit value of slot s at the lookup's window ID, or zero when the slot is not delivered. The confident bit is the S7 flag of a delivered slot and ignores the block, so it can differ from the confidence flag on the outputs. A lookup in the initialization period writes provider none and an empty map. The window update does not depend on ``predict_enable``.
 
@@ -184,16 +183,18 @@ A flush to W acts in the cycle after it is sampled. Let d = (W - P) mod 64.
 * If the window is not synchronized (the first flush after a core reset), every entry becomes free, every lookup in S2 to S8 and every trainer stage up to T1 is killed, the validation buffer is emptied, P and A become W, the occupancy becomes 0 and the window becomes synchronized.
 * Else if ``flush_all`` is clear and W equals A, the flush discards nothing, even with 64 entries waiting. P and the occupancy follow the trainer as in a cycle without a flush, and A stays.
 * Else if ``flush_all`` is clear and d is at most the occupancy, the flush discards the waiting entries from W to A - 1 (their position, (ID - P) mod 64, is d or more). They become free, the lookups among them in S2 to S8 are killed, the trainer's T0 selection is killed when d is 0, their results in the validation buffer are invalidated, A becomes W and the occupancy becomes d, or d - 1 when T0 selects P in the same cycle.
-* Else the flush discards every block in the window. Either W is older than every waiting entry, because its block has already been selected for training, or ``flush_all`` is set, because the core held 64 blocks and flushes to the oldest, whose ID is also A. Every entry becomes free, every lookup in S2 to S8, the T0 selection and the T1 stage are killed, the validation buffer is emptied, and P and A become W with occupancy 0. The entries from W to P - 1 (none when W is P) become rolled back.
+* Else the flush discards every block in the window. Either W is older than every waiting entry, because its block has already been selected for training, or ``flush_all`` is set, because the core held 64 blocks and flushes to the oldest, whose ID is also A. Every entry becomes free, every lookup in S2 to S8, the T0 selection and the T1 stage are killed, the validation buffer is emptied, and P and A become W with occupancy 0. The blocks that had been selected for training among those discarded enter the rollback list (below).
 
 The lookup sampled with the flush is discarded in S1 in every case. A request in T2 is never killed.
 
-Rollback
-~~~~~~~~
+Rollback list
+~~~~~~~~~~~~~
 
-A flush that discards every block can go back past blocks that have already trained, and their training stays in the tables. The entries from W to P - 1 are those blocks, so the flush marks them rolled back. A free entry keeps its mark and its signature until it is allocated again, and a core reset clears every mark.
+A flush that discards every block can go back past blocks that have already trained, and their training stays in the tables. The rollback list keeps the signatures of such blocks, with one entry of a valid bit and a 16-bit signature for each window ID. A core reset clears every valid bit.
 
-In S1 a lookup is rolled back when its signature equals the signature of an entry that is marked at the start of the cycle, whatever that entry's state. A rolled-back lookup delivers no confident position, and its own entry is marked at allocation. An allocation of a lookup that is not rolled back clears the entry's mark. At the end of T1, when the entry in training was marked as T0 selected it, has a validated slot and is not killed, every entry with the same signature loses its mark, unless it is allocated in that cycle. So the block's first training after the flush compares its results with a prediction made from the discarded training, and its misses lower the confidence before a lookup of the block can be confident again. A lookup in S1 in the cycle after that T1 sees the training in its S4, by the timing of the in-flight count.
+Such a flush writes the list at the IDs of the discarded blocks that had been selected for training. Without ``flush_all`` these are the IDs from W to P - 1. With ``flush_all`` they are the 64 - n IDs from W on, where n is the occupancy, since the core held 64 blocks. Each written entry becomes valid with the signature of its window entry, which a free entry keeps until it is allocated again. The other entries of the list keep their contents, and allocation does not change the list.
+
+In S1 a lookup is rolled back when its signature equals the signature of a valid list entry at the start of the cycle. A rolled-back lookup delivers no confident position. At the end of a T1 that is not killed, in which every delivered slot is validated and at least one slot is validated, every list entry with the trained block's signature becomes invalid. After a flush that discards every block, the window is empty, so the first such training of a block is that of a lookup made after the flush. It compares its results with a prediction made from the tables as the discarded training left them, and its misses lower the confidence before a lookup of the block can be confident again.
 
 Validation
 ----------
@@ -267,7 +268,7 @@ The trainer sends at most one request to each table per cycle:
 * an update to the provider, when it is a tagged table and at least one slot has its update bit set;
 * an allocation to the next longer table (table 0 after the base table), when a slot mispredicted, the provider is not table 3 and the target table is enabled.
 
-Both carry the window ID, the map, the entry's offsets, the update bits, the low 32 bits of each result, the mode and pointer of each slot, and for an update the correct and increment bits. The map of a request holds the entry's mapped slots that are validated or untrained. A mapped slot without a result, such as a base slot of another block that shares the base row or a position that no longer produces a value, is left out, so an update frees it and an allocation does not start it. When the provider is the base table, the base write register takes the base row with every validated slot written as offset, new confidence and r[25:0], and every other slot zero. The new base confidence is min(7, c + 1) for a correct slot that may increment, c for a correct slot that may not, max(1, miss(c)) for a slot that was delivered and wrong, and 1 for a slot that was not delivered, where c is the stored confidence.
+Both carry the window ID, the entry's map and offsets, the stale bits, the update bits, the low 32 bits of each result, the mode and pointer of each slot, and for an update the correct and increment bits. A mapped slot is stale when it is neither validated nor untrained, so it has no result. Such a slot can be a base slot of another block that shares the base row, a position that no longer produces a value, or a result that came too late. An allocation does not start a stale slot, and an update lowers its confidence and frees it once the confidence is 0 (see the partition's training), so a slot without results cannot hold its place for good. When the provider is the base table, the base write register takes the base row with every validated slot written as offset, new confidence and r[25:0], and every other slot zero. The new base confidence is min(7, c + 1) for a correct slot that may increment, c for a correct slot that may not, max(1, miss(c)) for a slot that was delivered and wrong, and 1 for a slot that was not delivered, where c is the stored confidence.
 
 The base write register writes its row in any cycle in which the base lookup in S3 does not read the same bank and the top is not sweeping. A new base write replaces one that is still waiting.
 
@@ -293,10 +294,10 @@ A candidate that needs a new buffer row (the last three cases) has a source only
 In R1 the update merges the request into the row and the result enters the write buffer at the end of the cycle, so lookups see it from the following cycle. An update whose row has a different tag from the record is discarded, because the row now holds another block. For each slot of an update:
 
 * a slot that the request does not map becomes invalid, and all its fields are cleared;
-* a mapped slot that the row already holds at the same offset is updated if its update bit is set: the stride becomes the difference between the new and the last value when it fits the mode's signed width (8 bits in mode 0, 13 bits in mode 1), else 0; mode and pointer come from the request in mode 0; the confidence follows the confidence rules; the last value becomes the new value. Without the update bit the slot is kept;
-* a mapped slot that the row does not hold is started: valid, the request's offset, last value, mode and pointer if its update bit is set (else last value 0 and mode 1), stride 0 and confidence 0.
+* a mapped slot that the row already holds at the same offset is updated if its update bit is set: the stride becomes the difference between the new and the last value when it fits the mode's signed width (8 bits in mode 0, 13 bits in mode 1), else 0; mode and pointer come from the request in mode 0; the confidence follows the confidence rules; the last value becomes the new value. A stale slot becomes invalid when its confidence is 0, and otherwise its confidence becomes miss(c). Without either bit the slot is kept;
+* a mapped slot that the row does not hold is started: valid, the request's offset, last value, mode and pointer if its update bit is set (else last value 0 and mode 1), stride 0 and confidence 0. A stale slot is not started and becomes invalid.
 
-An allocation writes the record's tag and starts every mapped slot in the same way. The new row enters the lowest free buffer row.
+An allocation writes the record's tag and starts every mapped slot that is not stale in the same way. The new row enters the lowest free buffer row.
 
 Request queue
 ~~~~~~~~~~~~~
@@ -309,7 +310,7 @@ A request that waits is still in flight. The S4 search counts the requests in th
 
 The queue is not affected by a flush, since a request in T2 is never killed. A core reset empties the queue, R0, R1 and the write buffer, and the sweep that follows clears every row. A partition ignores requests while it sweeps.
 
-Release 1.0, the frozen RTL, has no queue and drops a request that finds no source or no free row at once. The reference model gives release 1.1's streams with ``--request-queue 8`` and release 1.0's with 0, its default. It drops 706 of 1,612 tagged requests in the sustained workload (model run of the ``workload`` case with ``--request-queue 0``). With the queue, the workload drops 31 of 1,646 (model run with ``--request-queue 8``). Every one of those drops is in table 3, whose rows lie mostly in bank 0, the bank that its own lookups read in three cycles of five. The stride loops in ``loops`` reach correct, confident predictions in both releases, because their rows are read by their own lookups.
+Release 1.0 has no queue and drops a request that finds no source or no free row at once. The reference model gives release 1.0's behaviour with ``--request-queue 0``, and 8 is its default. It drops 706 of 1,612 tagged requests in the sustained workload (model run of the ``workload`` case with ``--request-queue 0``). With the queue, the workload drops 31 of 1,646 (model run with ``--request-queue 8``). Every one of those drops is in table 3, whose rows lie mostly in bank 0, the bank that its own lookups read in three cycles of five. The stride loops in ``loops`` reach correct, confident predictions in both releases, because their rows are read by their own lookups.
 
 Write buffer and banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +345,7 @@ partition values          2 x 256x128           each bank two 256x64 side by sid
 partition strides         2 x 256x64            unchanged                             2
 base table                4 x 256x128           each bank two 256x64 side by side     8
 window memory             4 x 64x64 1R1W        unchanged                             4
-delivered-value memory    4 x 64x64 1R1W        unchanged                             4
+delivered-value memory    none (added)          4 x 64x64 1R1W                        4
 ========================= ===================== ===================================== ======
 
 Memory map of the rebank
@@ -566,16 +567,16 @@ level               cells             flops             first estimate       lim
 four tables and top 115,863 (at 32)                     about 115,000        about 115,000
 =================== ================= ================= ==================== ====================
 
-Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The first estimates left out the cost of the window's eight validation lanes and of the high-half buffer's searches. The limits therefore take the planned size at RTL freeze from synthesis, 11,000 cells for the partition and 74,000 for the top, and the frozen outlines join them as goals on the die area (at most 13,684 um2 and 96,813 um2). The function is neither added to nor cut. Before the correction the top's count stood above its ``cells`` ceiling of 38,000, and three attempts on the window unit (trainer-only fields in two more register files, and finer clock gates on the entries) reached 64,556 cells at best and were not adopted (run ``r11``).
+Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The first estimates left out the cost of the window's eight validation lanes and of the high-half buffer's searches. The limits therefore take the planned size at RTL freeze from synthesis, 11,000 cells for the partition and 74,000 for the top. The function is neither added to nor cut. Before the correction the top's count stood above its ``cells`` ceiling of 38,000, and three attempts on the window unit (trainer-only fields in two more register files, and finer clock gates on the entries) reached 64,556 cells at best and were not adopted (run ``r11``).
 
 Release 1.1 adds the request queue to the partition: eight entries of 204 bits, the selection of one of nine candidates into R1 and the S4 count. It synthesizes to 14,847 cells with 4,843 flops, 1.35 times the planned 11,000 and within the size check's 1.5 times, and its layout keeps the frozen outline at 62.5% utilization with growth, against the planned 54% (run ``r17``). Every data input of the partition keeps a buffer within 20 um of its pin, as in release 1.0, whose farthest first load lies 19.0 um away: the top's drivers are sized for the pin loads of release 1.0's views (at most 4.7 fF at SS). The layout of release 1.1 lost three such buffers in its tree stage's repairs, and an ECO stage on the routed partition puts them back (run ``r19``).
 
-RTL freeze
-----------
+Releases
+--------
 
-The RTL is frozen at commit ``e4756fe``, the last one that changed ``rtl/``. The runs since then changed constraints, scripts and the layout only, and a later change to the function is made as an ECO on the frozen design. Coverage runs in CI from the freeze on.
+Release 1.0's RTL was frozen at commit ``e4756fe``. Release 1.1 added the request queue to the partition as an ECO on that design (``eco/`` and ``flow/eco/``, run at commit ``d3e7046``), inside release 1.0's outlines. Release 1.2 holds the request queue in ``rtl/`` and adds the mends of review rows E5 to E12, with the delivered-value memory, the rollback list and a port at each level (``flush_all`` at the top, ``tr_stale`` at the partition), so both levels are laid out again from ``rtl/`` and their outlines are sized again at 54%. Coverage runs in CI.
 
-At 54% utilization the floorplan scripts give these outlines, which join the limits as goals on ``die_area_um2``:
+Release 1.0's outlines at 54% utilization were these:
 
 =============== ========================= ================ =============
 level           die                       area             aspect
@@ -628,7 +629,7 @@ Limitations
 
 * The latency class stands in for the op kind, because the lanes carry no op type. A dependent ALU op validated just after its load is classed with loads and gets the load's odds. The integration notes ask for a class field on each lane.
 * A request that finds the request queue full is dropped, and its block then predicts one stride short until its row trains again (in release 1.0 every request that finds neither its row nor a free bank is dropped).
-* A rolled-back block keeps its discarded training in the tables when it is not looked up again before every entry that holds its mark is allocated again, or when its first training after the flush is dropped by a full request queue.
+* The rollback list knows a block by its signature, not by its table rows. The first checked training of a block after a rollback releases the block even when its lookup hit another table or row than the discarded training (another history), or when the block only shares the signature. A lookup in the cycle after that training, or later, can then be confident from the discarded training if the training's request waits in the request queue, is dropped, or its base write waits for a free bank cycle.
 * The window's 64 entries bound the blocks in flight, and a result more than 46 lines after its lookup is lost.
 
 Hand-off views and their tolerance

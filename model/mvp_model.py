@@ -233,7 +233,7 @@ class TableEntry:
 
 # PARTITION
 class TableRequest:
-    __slots__ = ('wid', 'allocate', 'mapped', 'offset', 'update', 'value', 'mode',
+    __slots__ = ('wid', 'allocate', 'mapped', 'offset', 'update', 'stale', 'value', 'mode',
                  'pointer', 'correct', 'increment')
 
     def __init__(self, wid, allocate):
@@ -242,6 +242,7 @@ class TableRequest:
         self.mapped = [0] * SLOTS
         self.offset = [0] * SLOTS
         self.update = [0] * SLOTS
+        self.stale = [0] * SLOTS
         self.value = [0] * SLOTS
         self.mode = [0] * SLOTS
         self.pointer = [0] * SLOTS
@@ -453,7 +454,7 @@ class Partition:
         if request.allocate:
             entry = TableEntry(merge.tag)
             for number in range(SLOTS):
-                if request.mapped[number]:
+                if request.mapped[number] and not request.stale[number]:
                     entry.slots[number] = start_slot(request, number)
             return (row, merge.index, entry, new)
 
@@ -468,8 +469,15 @@ class Partition:
             elif slot.valid and slot.offset == request.offset[number]:
                 if request.update[number]:
                     update_slot(slot, request, number, threshold)
-            else:
+                elif request.stale[number]:
+                    if slot.confidence == 0:
+                        entry.slots[number] = TableSlot()
+                    else:
+                        slot.confidence = miss_confidence(slot.confidence, threshold)
+            elif not request.stale[number]:
                 entry.slots[number] = start_slot(request, number)
+            else:
+                entry.slots[number] = TableSlot()
         return (row, merge.index, entry, new)
 
     def waiting_instances(self, index, tag):
@@ -619,10 +627,9 @@ class FailureList:
 class WindowEntry:
     def __init__(self):
         self.signature = 0
-        self.rolled = 0
         self.clear()
 
-    # A free entry keeps its signature and rollback mark until it is allocated again.
+    # A free entry keeps its signature until it is allocated again.
     def clear(self):
         self.state = FREE
         self.stamp = 0
@@ -654,7 +661,8 @@ class WindowEntry:
 
 
 class Flush:
-    def __init__(self, kind, target, start=0, occupancy=0, distance=0):
+    def __init__(self, kind, target, start=0, occupancy=0, distance=0, all_held=False):
+        self.all_held = all_held
         self.kind = kind
         self.target = target
         self.start = start
@@ -750,7 +758,7 @@ class Predictor:
         self.high_half = HighHalfBuffer()
         self.failure = FailureList(self.failure_entries)
         self.accuracy = [[8] * 4 for _ in range(ACCURACY_ROWS)]
-        self.allocated = None
+        self.rollback = [None] * WINDOW_ENTRIES
         self.lfsr = LFSR_SEED
         self.cycle_count = 0
         self.outputs = (0, 0, 0)
@@ -853,7 +861,7 @@ class Predictor:
         if not self.synchronized:
             flush = Flush(FLUSH_FIRST, target)
         elif line.flush_all:
-            flush = Flush(FLUSH_ALL, target, self.train_pointer)
+            flush = Flush(FLUSH_ALL, target, self.train_pointer, all_held=True)
         elif target == self.alloc_pointer:
             flush = Flush(FLUSH_NONE, target)
         elif distance <= self.occupancy:
@@ -953,12 +961,10 @@ class Predictor:
             return None
         signature = signature_of(line.fetch_addr)
         count = 1
-        rolled = False
         for entry in self.entries:
             if entry.state != FREE and entry.signature == signature:
                 count += 1
-            if entry.rolled and entry.signature == signature:
-                rolled = True
+        rolled = signature in self.rollback
         blocked = self.failure.find(signature) is not None
         lookup = Lookup(self.line, self.alloc_pointer, line.fetch_addr, count, blocked,
                         self.line < self.init_until)
@@ -1035,7 +1041,7 @@ class Predictor:
     def train(self, entry, config):
         effects = {'requests': [None] * TABLES, 'base': None, 'high_half': None,
                    'accuracy': None, 'failure': None, 'rollback': None}
-        if entry.rolled and any(entry.validated):
+        if any(entry.validated) and all(entry.validated[s] for s in range(SLOTS) if entry.delivered[s]):
             effects['rollback'] = entry.signature
         if entry.provider == PROVIDER_NONE:
             return effects
@@ -1107,7 +1113,8 @@ class Predictor:
         def request(allocate):
             message = TableRequest(entry.wid, allocate)
             for s in range(SLOTS):
-                message.mapped[s] = int(bool(entry.mapped[s]) and bool(entry.validated[s] or entry.untrained[s]))
+                message.mapped[s] = entry.mapped[s]
+                message.stale[s] = int(bool(entry.mapped[s]) and not entry.validated[s] and not entry.untrained[s])
                 message.offset[s] = entry.offset[s]
                 message.update[s] = update[s]
                 message.value[s] = results[s] & MASK32 if update[s] else 0
@@ -1160,9 +1167,7 @@ class Predictor:
             row, counters = effects['accuracy']
             self.accuracy[row] = counters
         if effects['rollback'] is not None:
-            for wid, entry in enumerate(self.entries):
-                if entry.rolled and entry.signature == effects['rollback'] and wid != self.allocated:
-                    entry.rolled = 0
+            self.rollback = [None if item == effects['rollback'] else item for item in self.rollback]
         if effects['failure'] == 'mispredicted':
             self.failure.mispredicted(effects['signature'])
         elif effects['failure'] == 'confirmed':
@@ -1170,13 +1175,16 @@ class Predictor:
 
     # END OF CYCLE
     def commit_window(self, flush, selection, claims, untrained, writes, update, lookup, now):
-        self.allocated = None
         if flush is not None and flush.everything():
+            if flush.kind == FLUSH_ALL:
+                trained = (WINDOW_ENTRIES - self.occupancy if flush.all_held
+                           else (flush.start - flush.target) % WINDOW_ENTRIES)
+                for offset in range(trained):
+                    wid = (flush.target + offset) % WINDOW_ENTRIES
+                    self.rollback[wid] = self.entries[wid].signature
+                self.log('rollback list takes %d blocks from %d' % (trained, flush.target))
             for entry in self.entries:
                 entry.clear()
-            if flush.kind == FLUSH_ALL:
-                for offset in range((flush.start - flush.target) % WINDOW_ENTRIES):
-                    self.entries[(flush.target + offset) % WINDOW_ENTRIES].rolled = 1
             self.train_pointer = flush.target
             self.alloc_pointer = flush.target
             self.occupancy = 0
@@ -1234,8 +1242,6 @@ class Predictor:
             entry.clear()
             entry.state = WAITING
             entry.signature = lookup.signature
-            entry.rolled = int(lookup.rolled)
-            self.allocated = self.alloc_pointer
             entry.stamp = now
             entry.base_index = lookup.base_index
             self.alloc_pointer = (self.alloc_pointer + 1) % WINDOW_ENTRIES
