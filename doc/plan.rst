@@ -265,7 +265,7 @@ Requests
 
 The trainer sends at most one request to each table per cycle:
 
-* an update to the provider, when it is a tagged table and at least one slot has its update bit set;
+* an update to the provider, when it is a tagged table and at least one slot has its update or stale bit set;
 * an allocation to the next longer table (table 0 after the base table), when a slot mispredicted, the provider is not table 3 and the target table is enabled.
 
 Both carry the window ID, the entry's map and offsets, the stale bits, the update bits, the low 32 bits of each result, the mode and pointer of each slot, and for an update the correct and increment bits. A mapped slot is stale when it is neither validated nor untrained, so it has no result. Such a slot can be a base slot of another block that shares the base row, a position that no longer produces a value, or a result that came too late. An allocation does not start a stale slot, and an update lowers its confidence and frees it once the confidence is 0 (see the partition's training), so a slot without results cannot hold its place for good. When the provider is the base table, the base write register takes the base row with every validated slot written as offset, new confidence and r[25:0], and every other slot zero. The new base confidence is min(7, c + 1) for a correct slot that may increment, c for a correct slot that may not, max(1, miss(c)) for a slot that was delivered and wrong, and 1 for a slot that was not delivered, where c is the stored confidence.
@@ -569,7 +569,7 @@ four tables and top 115,863 (at 32)                     about 115,000        abo
 
 Each failure-list entry costs about 130 cells, so 32 entries bring the total nearest 115,000, and we set ``FAILURE_ENTRIES`` to 32, the lowest accepted value. The total matches the plan but its split does not. A partition is less than half the planned size, because its record, write buffer and four pipeline stages are all it holds besides its macros. The top is almost four times its estimate. Of its cells about 64,000 are in the window unit: the entries themselves (about 7,800 flops), the eight lanes that each read and claim an entry's map by window ID, the four validation buffers, the high-half buffer with four searches and four read ports, and the failure list. The first estimates left out the cost of the window's eight validation lanes and of the high-half buffer's searches. The limits therefore take the planned size at RTL freeze from synthesis, 11,000 cells for the partition and 74,000 for the top. The function is neither added to nor cut. Before the correction the top's count stood above its ``cells`` ceiling of 38,000, and three attempts on the window unit (trainer-only fields in two more register files, and finer clock gates on the entries) reached 64,556 cells at best and were not adopted (run ``r11``).
 
-Release 1.1 adds the request queue to the partition: eight entries of 204 bits, the selection of one of nine candidates into R1 and the S4 count. It synthesizes to 14,847 cells with 4,843 flops, 1.35 times the planned 11,000 and within the size check's 1.5 times, and its layout keeps the frozen outline at 62.5% utilization with growth, against the planned 54% (run ``r17``). Every data input of the partition keeps a buffer within 20 um of its pin, as in release 1.0, whose farthest first load lies 19.0 um away: the top's drivers are sized for the pin loads of release 1.0's views (at most 4.7 fF at SS). The layout of release 1.1 lost three such buffers in its tree stage's repairs, and an ECO stage on the routed partition puts them back (run ``r19``).
+Release 1.1 adds the request queue to the partition: eight entries of 204 bits (208 in release 1.2, with the stale bits), the selection of one of nine candidates into R1 and the S4 count. It synthesizes to 14,847 cells with 4,843 flops, 1.35 times the planned 11,000 and within the size check's 1.5 times, and its layout keeps the frozen outline at 62.5% utilization with growth, against the planned 54% (run ``r17``). Every data input of the partition keeps a buffer within 20 um of its pin, as in release 1.0, whose farthest first load lies 19.0 um away: the top's drivers are sized for the pin loads of release 1.0's views (at most 4.7 fF at SS). The layout of release 1.1 lost three such buffers in its tree stage's repairs, and an ECO stage on the routed partition puts them back (run ``r19``).
 
 Releases
 --------

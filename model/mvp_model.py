@@ -1110,11 +1110,14 @@ class Predictor:
             effects['failure'] = 'confirmed'
 
         # REQUESTS
+        stale = [int(bool(entry.mapped[s]) and not entry.validated[s] and not entry.untrained[s])
+                 for s in range(SLOTS)]
+
         def request(allocate):
             message = TableRequest(entry.wid, allocate)
             for s in range(SLOTS):
                 message.mapped[s] = entry.mapped[s]
-                message.stale[s] = int(bool(entry.mapped[s]) and not entry.validated[s] and not entry.untrained[s])
+                message.stale[s] = stale[s]
                 message.offset[s] = entry.offset[s]
                 message.update[s] = update[s]
                 message.value[s] = results[s] & MASK32 if update[s] else 0
@@ -1126,7 +1129,7 @@ class Predictor:
             return message
 
         provider = entry.provider
-        if provider < TABLES and any(update):
+        if provider < TABLES and (any(update) or any(stale)):
             effects['requests'][provider] = request(False)
         if any(mispredicted) and provider != TABLES - 1:
             target = 0 if provider == PROVIDER_BASE else provider + 1
