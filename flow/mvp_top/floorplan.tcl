@@ -86,7 +86,12 @@ set window_limit [expr {max($port_group_east, $middle + $trainer_width)}]
 if {$window_x - $macro_pin_channel < $window_limit} {
   error [format "floorplan: the window at %.2f um leaves no logic channel east of %.2f um" $window_x $window_limit]
 }
+# Eight memories do not fit the spine at the full step, so the step shrinks to what the spine holds.
 set window_top [expr {$spine_bottom + $spine - $macro_halo}]
+set tallest [tcl::mathfunc::max {*}[lmap inst $window {macro_height $inst}]]
+set drop [expr {min($window_drop, ($spine - 2 * $macro_halo - $tallest) / max(1, [llength $window] - 1))}]
+set drop [snap_down $drop $track_grid]
+puts [format "floorplan: %d window memories, each %.2f um lower than its west neighbour" [llength $window] $drop]
 foreach inst $window {
   set y [expr {$window_top - [macro_height $inst]}]
   if {$y < $spine_bottom + $macro_halo} {
@@ -101,7 +106,7 @@ foreach inst $window {
   create_blockage -soft -region [list [expr {$row_end - $window_pin_keepout}] \
     [ord::dbu_to_microns [$box yMin]] $row_end [ord::dbu_to_microns [$box yMax]]]
   set window_x [snap_up [expr {$window_x + [macro_width $inst] + $macro_pin_channel}] $track_grid]
-  set window_top [expr {$window_top - $window_drop}]
+  set window_top [expr {$window_top - $drop}]
 }
 puts [format "floorplan: port groups end at %.2f um, window memories from %.2f um" \
   $port_group_east [expr {$core_right - $macro_halo - $window_width}]]
