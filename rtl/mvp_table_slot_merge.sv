@@ -16,6 +16,7 @@ module mvp_table_slot_merge (
   input  logic        mapped,
   input  logic [2:0]  offset,
   input  logic        update,
+  input  logic        stale,
   input  logic [31:0] value,
   input  logic        mode,
   input  logic [4:0]  pointer,
@@ -34,7 +35,9 @@ module mvp_table_slot_merge (
 
   logic        same;
   logic        trained;
+  logic        lowered;
   logic        started;
+  logic        freed;
   logic [31:0] difference;
   logic        fits_short;
   logic        fits_long;
@@ -46,7 +49,9 @@ module mvp_table_slot_merge (
 
   assign same = !allocate && held_valid && held_offset == offset;
   assign trained = mapped && same && update;
-  assign started = mapped && !same;
+  assign lowered = mapped && same && !update && stale && held_confidence != 3'd0;
+  assign started = mapped && !same && !stale;
+  assign freed = mapped && stale && !trained && !lowered;
 
   // STRIDE
   assign difference = value - held_last;
@@ -79,7 +84,7 @@ module mvp_table_slot_merge (
 
   // SLOT
   always_comb begin
-    new_valid = mapped;
+    new_valid = mapped && !freed;
     new_offset = held_offset;
     new_mode = held_mode;
     new_last = held_last;
@@ -92,6 +97,8 @@ module mvp_table_slot_merge (
       new_pointer = step[12:8];
       new_stride = step[7:0];
       new_confidence = confidence;
+    end else if (lowered) begin
+      new_confidence = missed;
     end else if (started) begin
       new_offset = offset;
       new_mode = !update || mode;
@@ -99,7 +106,7 @@ module mvp_table_slot_merge (
       new_pointer = (update && !mode) ? pointer : 5'd0;
       new_stride = 8'd0;
       new_confidence = 3'd0;
-    end else if (!mapped) begin
+    end else if (!mapped || freed) begin
       // The lookup passes an invalid slot on without a mask, so its fields must read as zeros.
       new_offset = 3'd0;
       new_mode = 1'b0;

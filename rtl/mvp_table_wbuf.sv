@@ -14,6 +14,7 @@ module mvp_table_wbuf (
   input  logic [3:0]          request_map,
   input  logic [11:0]         request_offset,
   input  logic [3:0]          request_update,
+  input  logic [3:0]          request_stale,
   input  logic [127:0]        request_value,
   input  logic [3:0]          request_mode,
   input  logic [19:0]         request_pointer,
@@ -62,6 +63,7 @@ module mvp_table_wbuf (
   logic [3:0]                 r0_map;
   logic [11:0]                r0_offset;
   logic [3:0]                 r0_update;
+  logic [3:0]                 r0_stale;
   logic [127:0]               r0_value;
   logic [3:0]                 r0_mode;
   logic [19:0]                r0_pointer;
@@ -77,6 +79,7 @@ module mvp_table_wbuf (
   logic [3:0]                 r1_map;
   logic [11:0]                r1_offset;
   logic [3:0]                 r1_update;
+  logic [3:0]                 r1_stale;
   logic [127:0]               r1_value;
   logic [3:0]                 r1_mode;
   logic [19:0]                r1_pointer;
@@ -108,6 +111,7 @@ module mvp_table_wbuf (
     r0_map <= request_map;
     r0_offset <= request_offset;
     r0_update <= request_update;
+    r0_stale <= request_stale;
     r0_value <= request_value;
     r0_mode <= request_mode;
     r0_pointer <= request_pointer;
@@ -197,6 +201,7 @@ module mvp_table_wbuf (
       .mapped          (r1_map[s]),
       .offset          (r1_offset[3 * s +: 3]),
       .update          (r1_update[s]),
+      .stale           (r1_stale[s]),
       .value           (r1_value[32 * s +: 32]),
       .mode            (r1_mode[s]),
       .pointer         (r1_pointer[5 * s +: 5]),
@@ -222,6 +227,7 @@ module mvp_table_wbuf (
   logic [QUEUE_ENTRIES-1:0][3:0]                  queue_map;
   logic [QUEUE_ENTRIES-1:0][11:0]                 queue_offset;
   logic [QUEUE_ENTRIES-1:0][3:0]                  queue_update;
+  logic [QUEUE_ENTRIES-1:0][3:0]                  queue_stale;
   logic [QUEUE_ENTRIES-1:0][127:0]                queue_value;
   logic [QUEUE_ENTRIES-1:0][3:0]                  queue_mode;
   logic [QUEUE_ENTRIES-1:0][19:0]                 queue_pointer;
@@ -324,6 +330,7 @@ module mvp_table_wbuf (
   logic [3:0]                 selected_map;
   logic [11:0]                selected_offset;
   logic [3:0]                 selected_update;
+  logic [3:0]                 selected_stale;
   logic [127:0]               selected_value;
   logic [3:0]                 selected_mode;
   logic [19:0]                selected_pointer;
@@ -351,6 +358,7 @@ module mvp_table_wbuf (
     selected_map = {4{go[ARRIVING]}} & r0_map;
     selected_offset = {12{go[ARRIVING]}} & r0_offset;
     selected_update = {4{go[ARRIVING]}} & r0_update;
+    selected_stale = {4{go[ARRIVING]}} & r0_stale;
     selected_value = {128{go[ARRIVING]}} & r0_value;
     selected_mode = {4{go[ARRIVING]}} & r0_mode;
     selected_pointer = {20{go[ARRIVING]}} & r0_pointer;
@@ -361,6 +369,7 @@ module mvp_table_wbuf (
       selected_map |= {4{go[q]}} & queue_map[q];
       selected_offset |= {12{go[q]}} & queue_offset[q];
       selected_update |= {4{go[q]}} & queue_update[q];
+      selected_stale |= {4{go[q]}} & queue_stale[q];
       selected_value |= {128{go[q]}} & queue_value[q];
       selected_mode |= {4{go[q]}} & queue_mode[q];
       selected_pointer |= {20{go[q]}} & queue_pointer[q];
@@ -405,6 +414,7 @@ module mvp_table_wbuf (
     logic [3:0]   map;
     logic [11:0]  offset;
     logic [3:0]   update;
+    logic [3:0]   stale;
     logic [127:0] value;
     logic [3:0]   mode;
     logic [19:0]  pointer;
@@ -443,6 +453,7 @@ module mvp_table_wbuf (
       map <= r0_map;
       offset <= r0_offset;
       update <= r0_update;
+      stale <= r0_stale;
       value <= r0_value;
       mode <= r0_mode;
       pointer <= r0_pointer;
@@ -456,6 +467,7 @@ module mvp_table_wbuf (
     assign queue_map[q] = map;
     assign queue_offset[q] = offset;
     assign queue_update[q] = update;
+    assign queue_stale[q] = stale;
     assign queue_value[q] = value;
     assign queue_mode[q] = mode;
     assign queue_pointer[q] = pointer;
@@ -486,6 +498,7 @@ module mvp_table_wbuf (
     r1_map <= selected_map;
     r1_offset <= selected_offset;
     r1_update <= selected_update;
+    r1_stale <= selected_stale;
     r1_value <= selected_value;
     r1_mode <= selected_mode;
     r1_pointer <= selected_pointer;
