@@ -26,6 +26,18 @@ module mvp_table_tb;
   localparam logic [4:0]   ALLOC_POINTER = 5'd5;
   localparam logic [4:0]   UPDATE_POINTER = 5'd7;
 
+  localparam logic [5:0]   STALE_WID = 6'd33;
+  localparam logic [8:0]   STALE_INDEX = 9'h13c;
+  localparam logic [8:0]   BUSY_INDEX = 9'h03c;      // another row of the same bank
+  localparam logic [11:0]  STALE_TAG = 12'h2e7;
+  localparam logic [3:0]   STALE_MAP = 4'b0111;
+  localparam logic [31:0]  KEPT_VALUE = 32'h0000_7a10;
+  localparam logic [31:0]  LOWERED_VALUE = 32'h8000_0040;
+  localparam logic [31:0]  LOWERED_STRIDE = 32'd3;
+  localparam logic [4:0]   KEPT_POINTER = 5'd11;
+  localparam logic [4:0]   LOWERED_POINTER = 5'd19;
+  localparam int           RAISES = 5;
+
   // TYPES
   typedef struct packed {
     logic         hit;
@@ -62,6 +74,7 @@ module mvp_table_tb;
   logic [3:0]   tr_map = '0;
   logic [11:0]  tr_offset = '0;
   logic [3:0]   tr_update = '0;
+  logic [3:0]   tr_stale = '0;
   logic [127:0] tr_value = '0;
   logic [3:0]   tr_mode = '0;
   logic [19:0]  tr_pointer = '0;
@@ -95,6 +108,7 @@ module mvp_table_tb;
     .tr_map        (tr_map),
     .tr_offset     (tr_offset),
     .tr_update     (tr_update),
+    .tr_stale      (tr_stale),
     .tr_value      (tr_value),
     .tr_mode       (tr_mode),
     .tr_pointer    (tr_pointer),
@@ -231,10 +245,28 @@ module mvp_table_tb;
     tr_map = ROW_MAP;
     tr_offset = ROW_OFFSET;
     tr_update = update;
+    tr_stale = '0;
     tr_value = {32'hdead_beef, slot2_value, 32'h0bad_f00d, slot0_value};
     tr_mode = ROW_MODE;
     tr_pointer = {15'd0, slot0_pointer};
     tr_correct = correct;
+    tr_increment = increment;
+  endtask
+
+  // Slot 0 of the stale row trains on a constant, slot 1 on a stride, and slot 2 never has a result.
+  task automatic drive_stale_request(logic alloc, logic [3:0] update, logic [3:0] stale, logic [31:0] lowered_value,
+                                     logic [3:0] increment);
+    tr_valid = 1'b1;
+    tr_alloc = alloc;
+    tr_wid = STALE_WID;
+    tr_map = STALE_MAP;
+    tr_offset = ROW_OFFSET;
+    tr_update = update;
+    tr_stale = stale;
+    tr_value = {64'd0, lowered_value, KEPT_VALUE};
+    tr_mode = 4'b0000;
+    tr_pointer = {10'd0, LOWERED_POINTER, KEPT_POINTER};
+    tr_correct = alloc ? 4'b0000 : update;
     tr_increment = increment;
   endtask
 
@@ -256,6 +288,30 @@ module mvp_table_tb;
     else begin
       row.value[31:0] = FIRST_VALUE;
       row.pointer[4:0] = ALLOC_POINTER;
+    end
+    return row;
+  endfunction
+
+  function automatic prediction_t stale_row(int raises, logic [2:0] lowered_confidence, bit lowered_valid,
+                                            logic [6:0] count);
+    prediction_t row;
+    logic [31:0] last;
+    logic [31:0] stride;
+    row = '0;
+    row.hit = 1'b1;
+    row.map[0] = 1'b1;
+    row.offset[2:0] = ROW_OFFSET[2:0];
+    row.value[31:0] = KEPT_VALUE;
+    row.pointer[4:0] = KEPT_POINTER;
+    row.confidence[2:0] = 3'(raises);
+    if (lowered_valid) begin
+      last = LOWERED_VALUE + 32'(raises) * LOWERED_STRIDE;
+      stride = (raises > 0) ? LOWERED_STRIDE : 32'd0;
+      row.map[1] = 1'b1;
+      row.offset[5:3] = ROW_OFFSET[5:3];
+      row.value[63:32] = last + 32'(count) * stride;
+      row.pointer[9:5] = LOWERED_POINTER;
+      row.confidence[5:3] = lowered_confidence;
     end
     return row;
   endfunction
@@ -424,6 +480,60 @@ module mvp_table_tb;
     end
   endtask
 
+  // STALE SLOTS
+  // The allocation leaves stale slot 2 invalid. Five updates raise slots 0 and 1 to confidence 5, and
+  // then slot 1 is stale in every update: threshold 4 takes it to 3, then 2, 1 and 0, and the next
+  // update frees it. Slot 2 stays invalid, because an update starts no stale slot. The second stale
+  // update waits in the request queue while lookups of another row hold the bank.
+  task automatic check_stale_slots();
+    logic [2:0] lowered [5];
+    lowered = '{3'd3, 3'd2, 3'd1, 3'd0, 3'd0};
+
+    drive_lookup(STALE_WID, STALE_INDEX, STALE_TAG, 7'd1, NO_HIT);
+    next_line();
+    drive_stale_request(1'b1, 4'b0011, 4'b0100, LOWERED_VALUE, 4'b0000);
+    next_line();
+    next_line();
+    next_line();
+    drive_lookup(STALE_WID, STALE_INDEX, STALE_TAG, 7'd1, stale_row(0, 3'd0, 1'b1, 7'd1));
+    next_line();
+
+    for (int raise = 1; raise <= RAISES; raise++) begin
+      drive_stale_request(1'b0, 4'b0011, 4'b0100, LOWERED_VALUE + 32'(raise) * LOWERED_STRIDE, 4'b0011);
+      next_line();
+    end
+    next_line();
+    next_line();
+    drive_lookup(STALE_WID, STALE_INDEX, STALE_TAG, 7'd2, stale_row(RAISES, 3'd5, 1'b1, 7'd2));
+    next_line();
+
+    for (int step = 0; step < 5; step++) begin
+      for (int line = 0; line < 4; line++) begin
+        next_line();
+      end
+      if (step == 1) begin
+        for (int line = 0; line < 6; line++) begin
+          drive_lookup(6'(34 + line), BUSY_INDEX, STALE_TAG, 7'd1, NO_HIT);
+          if (line == 1) begin
+            drive_stale_request(1'b0, 4'b0001, 4'b0110, 32'd0, 4'b0000);
+          end
+          next_line();
+        end
+      end
+      else begin
+        drive_stale_request(1'b0, 4'b0001, 4'b0110, 32'd0, 4'b0000);
+        next_line();
+      end
+      next_line();
+      next_line();
+      drive_lookup(STALE_WID, STALE_INDEX, STALE_TAG, 7'd1, stale_row(RAISES, lowered[step], step < 4, 7'd1));
+      next_line();
+    end
+    for (int line = 0; line < LOOKUP_LATENCY + 1; line++) begin
+      next_line();
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -448,6 +558,7 @@ module mvp_table_tb;
     check_misses();
     pulse_after_hit();
     check_cleared();
+    check_stale_slots();
     while (scan_tag < TAGS) begin
       reset_and_sweep(PULSE_RESET_LINES, 1'b1);
     end
