@@ -27,6 +27,7 @@ module mvp_top #(
   // FLUSH
   input  logic         flush_valid,
   input  logic [5:0]   flush_wid,
+  input  logic         flush_all,
 
   // CONFIGURATION RING
   input  logic         ring_si,
@@ -128,6 +129,7 @@ module mvp_top #(
   logic [15:0]  fetch_signature;
   logic         flush_valid_q;
   logic [5:0]   flush_wid_q;
+  logic         flush_all_q;
   logic [7:0]   exe_valid_q;
   logic [47:0]  exe_wid_q;
   logic [23:0]  exe_slot_q;
@@ -148,6 +150,7 @@ module mvp_top #(
 
   always_ff @(posedge core_clk) begin
     flush_wid_q <= flush_wid;
+    flush_all_q <= flush_all;
   end
 
   mvp_clock_gate u_fetch_gate (
@@ -274,6 +277,7 @@ module mvp_top #(
     .s1_blocked             (s1_blocked),
     .flush_valid            (flush_valid_q),
     .flush_wid              (flush_wid_q),
+    .flush_all              (flush_all_q),
     .discard                (discard),
     .s8_valid               (s8_valid),
     .s8_wid                 (lookup_wid[8]),

@@ -24,6 +24,7 @@ module mvp_window #(
   // FLUSH
   input  logic          flush_valid,
   input  logic [5:0]    flush_wid,
+  input  logic          flush_all,            // W is the oldest of 64 held blocks
   output logic [63:0]   discard,              // IDs killed by this cycle's flush
 
   // S8 WINDOW UPDATE
@@ -93,15 +94,19 @@ module mvp_window #(
 
   // FLUSH
   logic [5:0]         flush_distance;
+  logic               flush_nothing;
   logic               flush_inside;
   logic               flush_everything;
   logic [63:0]        from_flush;
   logic [63:0]        below_train;
   logic [63:0]        flush_range;
 
+  // A flush to the allocation pointer with flush_all clear discards nothing, even with 64 entries waiting.
   assign flush_distance = flush_wid - train_pointer;
-  assign flush_inside = flush_valid & synchronized & ({1'b0, flush_distance} <= occupancy);
-  assign flush_everything = flush_valid & ~flush_inside;
+  assign flush_nothing = flush_valid & synchronized & ~flush_all & (flush_wid == allocate_pointer);
+  assign flush_inside = flush_valid & synchronized & ~flush_all & (flush_wid != allocate_pointer)
+                      & ({1'b0, flush_distance} <= occupancy);
+  assign flush_everything = flush_valid & ~flush_nothing & ~flush_inside;
 
   assign from_flush = ~((64'd1 << flush_wid) - 64'd1);
   assign below_train = (64'd1 << train_pointer) - 64'd1;
@@ -183,7 +188,7 @@ module mvp_window #(
       allocate_pointer <= '0;
       occupancy <= '0;
       synchronized <= 1'b0;
-    end else if (flush_valid) begin
+    end else if (flush_inside | flush_everything) begin
       allocate_pointer <= flush_wid;
       synchronized <= 1'b1;
       if (flush_everything) begin
