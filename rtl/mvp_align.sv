@@ -26,7 +26,7 @@ module mvp_align (
   output logic [3:0]    window_map,
   output logic [11:0]   window_offset,
   output logic [3:0]    window_delivered,
-  output logic [31:0]   window_code,
+  output logic [255:0]  window_value,       // slot s at 64s+63:64s, zero when not delivered
   output logic [11:0]   window_confidence,
   output logic [3:0]    window_confident
 );
@@ -123,22 +123,11 @@ module mvp_align (
   end
 
   // WINDOW ENTRY UPDATE
-  logic [31:0] code;
-
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      code[8*slot +: 8] = '0;
-      for (int byte_index = 0; byte_index < 8; byte_index++) begin
-        code[8*slot +: 8] = code[8*slot +: 8] ^ expand_value[64*slot+8*byte_index +: 8];
-      end
-    end
-  end
-
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       window_offset[3*slot +: 3]     = {3{window_map[slot]}} & expand_offset[3*slot +: 3];
       window_confidence[3*slot +: 3] = {3{window_map[slot]}} & expand_confidence[3*slot +: 3];
-      window_code[8*slot +: 8]       = {8{window_delivered[slot]}} & code[8*slot +: 8];
+      window_value[64*slot +: 64]    = {64{window_delivered[slot]}} & expand_value[64*slot +: 64];
     end
   end
 

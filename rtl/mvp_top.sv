@@ -238,7 +238,7 @@ module mvp_top #(
   logic [3:0]   s8_map;
   logic [11:0]  s8_offset;
   logic [3:0]   s8_delivered;
-  logic [31:0]  s8_code;
+  logic [255:0] s8_value;
   logic [11:0]  s8_confidence;
   logic [3:0]   s8_confident;
   logic [19:0]  hh_pointer;
@@ -285,7 +285,7 @@ module mvp_top #(
     .s8_map                 (s8_map),
     .s8_offset              (s8_offset),
     .s8_delivered           (s8_delivered),
-    .s8_code                (s8_code),
+    .s8_value               (s8_value),
     .s8_confidence          (s8_confidence),
     .s8_confident           (s8_confident),
     .exe_valid              (exe_valid_q),
@@ -610,7 +610,7 @@ module mvp_top #(
     .window_map        (s8_map),
     .window_offset     (s8_offset),
     .window_delivered  (s8_delivered),
-    .window_code       (s8_code),
+    .window_value      (s8_value),
     .window_confidence (s8_confidence),
     .window_confident  (s8_confident)
   );

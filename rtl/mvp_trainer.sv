@@ -19,7 +19,6 @@ module mvp_trainer (
   input  logic [3:0]    select_map,
   input  logic [11:0]   select_offset,
   input  logic [3:0]    select_delivered,
-  input  logic [31:0]   select_code,
   input  logic [11:0]   select_confidence,
   input  logic [3:0]    select_confident,
   input  logic [3:0]    select_validated,
@@ -30,6 +29,7 @@ module mvp_trainer (
   output logic          busy,
   output logic [5:0]    busy_wid,
   input  logic [255:0]  slot_result,
+  input  logic [255:0]  delivered_value,
 
   // HIGH-HALF BUFFER
   output logic [127:0]  high_query,
@@ -80,7 +80,6 @@ module mvp_trainer (
   logic [3:0]    t1_map;
   logic [11:0]   t1_offset;
   logic [3:0]    t1_delivered;
-  logic [31:0]   t1_code;
   logic [11:0]   t1_confidence;
   logic [3:0]    t1_confident;
   logic [3:0]    t1_validated;
@@ -109,7 +108,6 @@ module mvp_trainer (
     t1_map <= select_map;
     t1_offset <= select_offset;
     t1_delivered <= select_delivered;
-    t1_code <= select_code;
     t1_confidence <= select_confidence;
     t1_confident <= select_confident;
     t1_validated <= select_validated;
@@ -130,7 +128,6 @@ module mvp_trainer (
 
   // CORRECTNESS
   logic [3:0][63:0]  result;
-  logic [3:0][7:0]   result_code;
   logic [3:0]        correct;
   logic [3:0]        delivered_wrong;
   logic [3:0]        mispredicted;
@@ -139,9 +136,7 @@ module mvp_trainer (
 
   for (genvar slot = 0; slot < 4; slot++) begin : gen_correct
     assign result[slot] = slot_result[64*slot +: 64];
-    assign result_code[slot] = result[slot][7:0] ^ result[slot][15:8] ^ result[slot][23:16] ^ result[slot][31:24]
-                             ^ result[slot][39:32] ^ result[slot][47:40] ^ result[slot][55:48] ^ result[slot][63:56];
-    assign correct[slot] = t1_validated[slot] & t1_delivered[slot] & (result_code[slot] == t1_code[8*slot +: 8]);
+    assign correct[slot] = t1_validated[slot] & t1_delivered[slot] & (result[slot] == delivered_value[64*slot +: 64]);
   end
 
   assign delivered_wrong = t1_validated & t1_delivered & ~correct;

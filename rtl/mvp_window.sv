@@ -34,7 +34,7 @@ module mvp_window #(
   input  logic [3:0]    s8_map,
   input  logic [11:0]   s8_offset,
   input  logic [3:0]    s8_delivered,
-  input  logic [31:0]   s8_code,
+  input  logic [255:0]  s8_value,             // delivered value of slot s, or zero
   input  logic [11:0]   s8_confidence,
   input  logic [3:0]    s8_confident,
 
@@ -78,7 +78,6 @@ module mvp_window #(
   logic [63:0][3:0]   entry_map;
   logic [63:0][11:0]  entry_offset;
   logic [63:0][3:0]   entry_delivered;
-  logic [63:0][31:0]  entry_code;
   logic [63:0][11:0]  entry_confidence;
   logic [63:0][3:0]   entry_confident;
   logic [63:0][3:0]   entry_validated;
@@ -257,7 +256,6 @@ module mvp_window #(
     logic [9:0]  base_index;
     logic [2:0]  provider;
     logic [3:0]  delivered;
-    logic [31:0] code;
     logic [11:0] confidence;
     logic [3:0]  confident;
     logic        predicted_bit;
@@ -302,7 +300,6 @@ module mvp_window #(
     always_ff @(posedge predict_clock) begin
       provider <= s8_provider;
       delivered <= s8_delivered;
-      code <= s8_code;
       confidence <= s8_confidence;
       confident <= s8_confident;
     end
@@ -339,7 +336,6 @@ module mvp_window #(
     assign entry_base_index[entry] = base_index;
     assign entry_provider[entry] = provider;
     assign entry_delivered[entry] = delivered;
-    assign entry_code[entry] = code;
     assign entry_confidence[entry] = confidence;
     assign entry_confident[entry] = confident;
     assign predicted[entry] = predicted_bit;
@@ -387,6 +383,51 @@ module mvp_window #(
     .read_result    (slot_result)
   );
 
+  // DELIVERED-VALUE MEMORIES
+  // T0 never reads the ID that S8 writes, whose read would return X: an entry is not ready
+  // before its prediction has left S8, and its time-out comes 41 cycles after that.
+  logic [255:0]       delivered_value;
+
+  mvp_regfile_64x64 u_delivered_mem0 (
+    .clk   (core_clk),
+    .ren   (select),
+    .raddr (train_pointer),
+    .rdata (delivered_value[63:0]),
+    .wen   (s8_valid),
+    .waddr (s8_wid),
+    .wdata (s8_value[63:0])
+  );
+
+  mvp_regfile_64x64 u_delivered_mem1 (
+    .clk   (core_clk),
+    .ren   (select),
+    .raddr (train_pointer),
+    .rdata (delivered_value[127:64]),
+    .wen   (s8_valid),
+    .waddr (s8_wid),
+    .wdata (s8_value[127:64])
+  );
+
+  mvp_regfile_64x64 u_delivered_mem2 (
+    .clk   (core_clk),
+    .ren   (select),
+    .raddr (train_pointer),
+    .rdata (delivered_value[191:128]),
+    .wen   (s8_valid),
+    .waddr (s8_wid),
+    .wdata (s8_value[191:128])
+  );
+
+  mvp_regfile_64x64 u_delivered_mem3 (
+    .clk   (core_clk),
+    .ren   (select),
+    .raddr (train_pointer),
+    .rdata (delivered_value[255:192]),
+    .wen   (s8_valid),
+    .waddr (s8_wid),
+    .wdata (s8_value[255:192])
+  );
+
   // TRAINER
   logic [127:0]       high_query;
   logic [3:0]         high_found;
@@ -421,7 +462,6 @@ module mvp_window #(
     .select_map             (entry_map[train_pointer]),
     .select_offset          (entry_offset[train_pointer]),
     .select_delivered       (entry_delivered[train_pointer]),
-    .select_code            (entry_code[train_pointer]),
     .select_confidence      (entry_confidence[train_pointer]),
     .select_confident       (entry_confident[train_pointer]),
     .select_validated       (entry_validated[train_pointer]),
@@ -430,6 +470,7 @@ module mvp_window #(
     .busy                   (train_busy),
     .busy_wid               (train_wid),
     .slot_result            (slot_result),
+    .delivered_value        (delivered_value),
     .high_query             (high_query),
     .high_found             (high_found),
     .high_index             (high_index),
