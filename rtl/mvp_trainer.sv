@@ -22,6 +22,7 @@ module mvp_trainer (
   input  logic [11:0]   select_confidence,
   input  logic [3:0]    select_confident,
   input  logic [3:0]    select_validated,
+  input  logic [3:0]    select_untrained,
   input  logic [7:0]    select_class,
 
   // T1
@@ -83,6 +84,7 @@ module mvp_trainer (
   logic [11:0]   t1_confidence;
   logic [3:0]    t1_confident;
   logic [3:0]    t1_validated;
+  logic [3:0]    t1_untrained;
   logic [7:0]    t1_class;
 
   always_ff @(posedge core_clk) begin
@@ -111,6 +113,7 @@ module mvp_trainer (
     t1_confidence <= select_confidence;
     t1_confident <= select_confident;
     t1_validated <= select_validated;
+    t1_untrained <= select_untrained;
     t1_class <= select_class;
   end
 
@@ -293,7 +296,7 @@ module mvp_trainer (
 
   always_ff @(posedge request_clock) begin
     tr_wid <= busy_wid;
-    tr_map <= t1_map;
+    tr_map <= t1_map & (t1_validated | t1_untrained);
     tr_offset <= t1_offset;
     tr_update <= update;
     tr_correct <= correct;

@@ -465,6 +465,7 @@ module mvp_window #(
     .select_confidence      (entry_confidence[train_pointer]),
     .select_confident       (entry_confident[train_pointer]),
     .select_validated       (entry_validated[train_pointer]),
+    .select_untrained       (entry_untrained[train_pointer]),
     .select_class           (entry_class[train_pointer]),
     .kill                   (flush_everything),
     .busy                   (train_busy),
