@@ -1,16 +1,23 @@
-// Accuracy counters of the four latency classes and the increment LFSR.
+// Accuracy table of four latency-class counters per block row, and the increment LFSR.
 module mvp_accuracy (
   input  logic          core_clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          update,
+  input  logic [4:0]    row,                  // signature bits 4:0 of the trained block
   input  logic [3:0]    correct,              // per slot
   input  logic [3:0]    wrong,                // per slot, delivered and not correct
   input  logic [7:0]    slot_class,           // class of slot s at 2s+1:2s
-  output logic [15:0]   accuracy,             // counter of class c at 4c+3:4c
+  output logic [15:0]   accuracy,             // counter of class c in the row at 4c+3:4c
   output logic [15:0]   lfsr
 );
 
-  // COUNTERS
+  // ROW UPDATE
+  logic [31:0][15:0] counters;
+  logic [15:0]       next_row;
+
+  assign accuracy = counters[row];
+
   for (genvar latency_class = 0; latency_class < 4; latency_class++) begin : gen_counter
     logic [2:0]        right_count;
     logic [2:0]        wrong_count;
@@ -29,19 +36,41 @@ module mvp_accuracy (
 
     assign sum = $signed({3'b0, accuracy[4*latency_class +: 4]}) + $signed({4'b0, right_count}) - $signed({2'b0, wrong_count, 2'b0});
 
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        accuracy[4*latency_class +: 4] <= 4'd8;
-      end else if (update) begin
-        if (sum < 0) begin
-          accuracy[4*latency_class +: 4] <= 4'd0;
-        end else if (sum > 15) begin
-          accuracy[4*latency_class +: 4] <= 4'd15;
-        end else begin
-          accuracy[4*latency_class +: 4] <= sum[3:0];
-        end
+    always_comb begin
+      if (sum < 0) begin
+        next_row[4*latency_class +: 4] = 4'd0;
+      end else if (sum > 15) begin
+        next_row[4*latency_class +: 4] = 4'd15;
+      end else begin
+        next_row[4*latency_class +: 4] = sum[3:0];
       end
     end
+  end
+
+  // ROWS
+  for (genvar index = 0; index < 32; index++) begin : gen_row
+    logic        row_clock;
+    logic        write;
+    logic [15:0] row_bits;
+
+    assign write = update & (row == 5'(index));
+
+    mvp_clock_gate u_row_gate (
+      .clk         (core_clk),
+      .enable      (rst | write),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      if (rst) begin
+        row_bits <= {4{4'd8}};
+      end else begin
+        row_bits <= next_row;
+      end
+    end
+
+    assign counters[index] = row_bits;
   end
 
   // LFSR

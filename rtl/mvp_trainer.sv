@@ -44,6 +44,7 @@ module mvp_trainer (
   input  logic [15:0]   accuracy,
   input  logic [15:0]   lfsr,
   output logic          accuracy_update,
+  output logic [4:0]    accuracy_row,
   output logic [3:0]    accuracy_correct,
   output logic [3:0]    accuracy_wrong,
   output logic [7:0]    accuracy_class,
@@ -221,6 +222,7 @@ module mvp_trainer (
 
   // ACCURACY AND FAILURE LIST
   assign accuracy_update = active;
+  assign accuracy_row = t1_signature[4:0];
   assign accuracy_correct = correct;
   assign accuracy_wrong = delivered_wrong;
   assign accuracy_class = t1_class;

@@ -438,6 +438,7 @@ module mvp_window #(
   logic [15:0]        accuracy;
   logic [15:0]        lfsr;
   logic               accuracy_update;
+  logic [4:0]         accuracy_row;
   logic [3:0]         accuracy_correct;
   logic [3:0]         accuracy_wrong;
   logic [7:0]         accuracy_class;
@@ -481,6 +482,7 @@ module mvp_window #(
     .accuracy               (accuracy),
     .lfsr                   (lfsr),
     .accuracy_update        (accuracy_update),
+    .accuracy_row           (accuracy_row),
     .accuracy_correct       (accuracy_correct),
     .accuracy_wrong         (accuracy_wrong),
     .accuracy_class         (accuracy_class),
@@ -521,7 +523,9 @@ module mvp_window #(
   mvp_accuracy u_accuracy (
     .core_clk   (core_clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .update     (accuracy_update),
+    .row        (accuracy_row),
     .correct    (accuracy_correct),
     .wrong      (accuracy_wrong),
     .slot_class (accuracy_class),
