@@ -23,6 +23,7 @@ module mvp_trainer (
   input  logic [3:0]    select_confident,
   input  logic [3:0]    select_validated,
   input  logic [3:0]    select_untrained,
+  input  logic          select_rolled_back,
   input  logic [7:0]    select_class,
 
   // T1
@@ -55,6 +56,10 @@ module mvp_trainer (
   output logic          failure_insert,
   output logic          failure_count_down,
 
+  // ROLLBACK
+  output logic          rollback_release,     // clear the marks of the trained block
+  output logic [15:0]   rollback_signature,
+
   // T2 REQUESTS
   output logic [3:0]    tr_valid,
   output logic [3:0]    tr_alloc,
@@ -86,6 +91,7 @@ module mvp_trainer (
   logic [3:0]    t1_confident;
   logic [3:0]    t1_validated;
   logic [3:0]    t1_untrained;
+  logic          t1_rolled_back;
   logic [7:0]    t1_class;
 
   always_ff @(posedge core_clk) begin
@@ -115,6 +121,7 @@ module mvp_trainer (
     t1_confident <= select_confident;
     t1_validated <= select_validated;
     t1_untrained <= select_untrained;
+    t1_rolled_back <= select_rolled_back;
     t1_class <= select_class;
   end
 
@@ -231,6 +238,11 @@ module mvp_trainer (
   assign failure_signature = t1_signature;
   assign failure_insert = |confident_wrong;
   assign failure_count_down = |confident_validated;
+
+  // ROLLBACK RELEASE
+  // A block looked up during initialization releases its marks too, so this ignores the provider.
+  assign rollback_release = busy & ~kill & t1_rolled_back & (|t1_validated);
+  assign rollback_signature = t1_signature;
 
   // BASE WRITE
   for (genvar slot = 0; slot < 4; slot++) begin : gen_base

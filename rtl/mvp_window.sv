@@ -220,12 +220,17 @@ module mvp_window #(
     end
   end
 
-  // IN-FLIGHT COUNT
+  // IN-FLIGHT COUNT AND ROLLBACK MATCH
+  logic [63:0]        signature_equal;
   logic [63:0]        same_block;
   logic [6:0]         matches_total;
+  logic [63:0]        rolled_back;
+  logic               s1_rolled_back;
+  logic               failure_blocked;
 
   for (genvar entry = 0; entry < 64; entry++) begin : gen_match
-    assign same_block[entry] = (waiting[entry] | training[entry]) & (entry_signature[entry] == s1_signature);
+    assign signature_equal[entry] = entry_signature[entry] == s1_signature;
+    assign same_block[entry] = (waiting[entry] | training[entry]) & signature_equal[entry];
   end
 
   always_comb begin
@@ -236,6 +241,32 @@ module mvp_window #(
   end
 
   assign s1_count = matches_total;
+
+  // A rolled-back lookup is blocked like a failure-list match, from its outputs only.
+  assign s1_rolled_back = |(rolled_back & signature_equal);
+  assign s1_blocked = failure_blocked | s1_rolled_back;
+
+  // ROLLBACK MARKS
+  logic [63:0]        rollback_set;
+  logic [63:0]        rollback_clear;
+  logic               rollback_release;
+  logic [15:0]        rollback_signature;
+
+  // A synchronized flush that discards every block marks W to P - 1, which is none when W is P.
+  assign rollback_set = (flush_everything & synchronized & (flush_wid != train_pointer)) ? flush_range : 64'd0;
+
+  for (genvar entry = 0; entry < 64; entry++) begin : gen_release
+    assign rollback_clear[entry] = rollback_release & (entry_signature[entry] == rollback_signature);
+  end
+
+  // The flush that sets marks kills T1, so a mark is never set and cleared in one cycle.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      rolled_back <= '0;
+    end else begin
+      rolled_back <= (allocate & {64{s1_rolled_back}}) | (~allocate & (rollback_set | (rolled_back & ~rollback_clear)));
+    end
+  end
 
   // ENTRY UPDATES
   logic [63:0]        predict_write;
@@ -271,7 +302,7 @@ module mvp_window #(
 
     mvp_clock_gate u_allocate_gate (
       .clk         (core_clk),
-      .enable      (allocate[entry]),
+      .enable      (allocate[entry] | rst),
       .test_enable (scan_en),
       .gated_clk   (allocate_clock)
     );
@@ -290,8 +321,13 @@ module mvp_window #(
       .gated_clk   (status_clock)
     );
 
+    // The signature is cleared by reset, so a mark on an entry that was never allocated matches a known value.
     always_ff @(posedge allocate_clock) begin
-      signature <= s1_signature;
+      if (rst) begin
+        signature <= '0;
+      end else begin
+        signature <= s1_signature;
+      end
       stamp <= cycle_count;
       base_index <= s1_base_index;
     end
@@ -467,6 +503,7 @@ module mvp_window #(
     .select_confident       (entry_confident[train_pointer]),
     .select_validated       (entry_validated[train_pointer]),
     .select_untrained       (entry_untrained[train_pointer]),
+    .select_rolled_back     (rolled_back[train_pointer]),
     .select_class           (entry_class[train_pointer]),
     .kill                   (flush_everything),
     .busy                   (train_busy),
@@ -490,6 +527,8 @@ module mvp_window #(
     .failure_signature      (failure_signature),
     .failure_insert         (failure_insert),
     .failure_count_down     (failure_count_down),
+    .rollback_release       (rollback_release),
+    .rollback_signature     (rollback_signature),
     .tr_valid               (tr_valid),
     .tr_alloc               (tr_alloc),
     .tr_wid                 (tr_wid),
@@ -540,7 +579,7 @@ module mvp_window #(
     .rst              (rst),
     .scan_en          (scan_en),
     .lookup_signature (s1_signature),
-    .lookup_blocked   (s1_blocked),
+    .lookup_blocked   (failure_blocked),
     .update           (failure_update),
     .update_signature (failure_signature),
     .insert           (failure_insert),
