@@ -6,7 +6,7 @@ module mvp_align (
   input  logic          lookup_valid,       // a lookup in S8 that no flush kills
   input  logic          initializing,       // the lookup is among the first 260 lines
   input  logic          predict_enable,
-  input  logic          blocked,            // the signature matched the failure list in S1
+  input  logic          blocked,            // failure-list match or rollback in S1
 
   // S7 FLOPS
   input  logic [2:0]    expand_provider,

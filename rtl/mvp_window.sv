@@ -1,4 +1,4 @@
-// Speculative window of the 64 blocks in flight, with its flush, in-flight count and training selection.
+// Speculative window of the 64 blocks in flight, with its flush, in-flight count, rollback marks and training selection.
 module mvp_window #(
   parameter int FAILURE_ENTRIES = 32
 ) (
@@ -19,7 +19,7 @@ module mvp_window #(
   output logic          s1_accept,
   output logic [5:0]    s1_wid,
   output logic [6:0]    s1_count,             // 1 to 65
-  output logic          s1_blocked,
+  output logic          s1_blocked,           // failure-list match or rollback
 
   // FLUSH
   input  logic          flush_valid,
@@ -242,7 +242,7 @@ module mvp_window #(
 
   assign s1_count = matches_total;
 
-  // A rolled-back lookup is blocked like a failure-list match, from its outputs only.
+  // A rolled-back lookup is blocked like a failure-list match, on the outputs only.
   assign s1_rolled_back = |(rolled_back & signature_equal);
   assign s1_blocked = failure_blocked | s1_rolled_back;
 
