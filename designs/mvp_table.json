@@ -38,6 +38,7 @@
       "rtl/mvp_high_buffer.sv",
       "rtl/mvp_regfile_64x64.sv",
       "rtl/mvp_reset_sync.sv",
+      "rtl/mvp_rollback_list.sv",
       "rtl/mvp_select.sv",
       "rtl/mvp_sync.sv",
       "rtl/mvp_top.sv",

@@ -23,7 +23,6 @@ module mvp_trainer (
   input  logic [3:0]    select_confident,
   input  logic [3:0]    select_validated,
   input  logic [3:0]    select_untrained,
-  input  logic          select_rolled_back,
   input  logic [7:0]    select_class,
 
   // T1
@@ -56,8 +55,8 @@ module mvp_trainer (
   output logic          failure_insert,
   output logic          failure_count_down,
 
-  // ROLLBACK
-  output logic          rollback_release,     // clear the marks of the trained block
+  // ROLLBACK LIST
+  output logic          rollback_clear,       // release the trained block's signature
   output logic [15:0]   rollback_signature,
 
   // T2 REQUESTS
@@ -91,7 +90,6 @@ module mvp_trainer (
   logic [3:0]    t1_confident;
   logic [3:0]    t1_validated;
   logic [3:0]    t1_untrained;
-  logic          t1_rolled_back;
   logic [7:0]    t1_class;
 
   always_ff @(posedge core_clk) begin
@@ -121,7 +119,6 @@ module mvp_trainer (
     t1_confident <= select_confident;
     t1_validated <= select_validated;
     t1_untrained <= select_untrained;
-    t1_rolled_back <= select_rolled_back;
     t1_class <= select_class;
   end
 
@@ -240,8 +237,8 @@ module mvp_trainer (
   assign failure_count_down = |confident_validated;
 
   // ROLLBACK RELEASE
-  // A block looked up during initialization releases its marks too, so this ignores the provider.
-  assign rollback_release = busy & ~kill & t1_rolled_back & (|t1_validated);
+  // A block looked up during initialization releases its signature too, so this ignores the provider.
+  assign rollback_clear = busy & ~kill & (|t1_validated) & ~(|(t1_delivered & ~t1_validated));
   assign rollback_signature = t1_signature;
 
   // BASE WRITE

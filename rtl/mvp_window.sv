@@ -1,4 +1,4 @@
-// Speculative window of the 64 blocks in flight, with its flush, in-flight count, rollback marks and training selection.
+// Speculative window of the 64 blocks in flight, with its flush, in-flight count, rollback list and training selection.
 module mvp_window #(
   parameter int FAILURE_ENTRIES = 32
 ) (
@@ -220,17 +220,12 @@ module mvp_window #(
     end
   end
 
-  // IN-FLIGHT COUNT AND ROLLBACK MATCH
-  logic [63:0]        signature_equal;
+  // IN-FLIGHT COUNT
   logic [63:0]        same_block;
   logic [6:0]         matches_total;
-  logic [63:0]        rolled_back;
-  logic               s1_rolled_back;
-  logic               failure_blocked;
 
   for (genvar entry = 0; entry < 64; entry++) begin : gen_match
-    assign signature_equal[entry] = entry_signature[entry] == s1_signature;
-    assign same_block[entry] = (waiting[entry] | training[entry]) & signature_equal[entry];
+    assign same_block[entry] = (waiting[entry] | training[entry]) & (entry_signature[entry] == s1_signature);
   end
 
   always_comb begin
@@ -242,31 +237,47 @@ module mvp_window #(
 
   assign s1_count = matches_total;
 
-  // A rolled-back lookup is blocked like a failure-list match, on the outputs only.
-  assign s1_rolled_back = |(rolled_back & signature_equal);
-  assign s1_blocked = failure_blocked | s1_rolled_back;
-
-  // ROLLBACK MARKS
-  logic [63:0]        rollback_set;
-  logic [63:0]        rollback_clear;
-  logic               rollback_release;
+  // ROLLBACK LIST
+  // A synchronized flush that discards every block writes the IDs of the discarded blocks that had
+  // been selected for training: W to P - 1, or with flush_all the 64 - n IDs from W on.
+  logic [5:0]         rollback_end;
+  logic [63:0]        below_end;
+  logic [63:0]        rollback_range;
+  logic [63:0]        rollback_write;
+  logic               rollback_clear;
   logic [15:0]        rollback_signature;
+  logic               s1_rolled_back;
+  logic               failure_blocked;
 
-  // A synchronized flush that discards every block marks W to P - 1, which is none when W is P.
-  assign rollback_set = (flush_everything & synchronized & (flush_wid != train_pointer)) ? flush_range : 64'd0;
+  assign rollback_end = flush_all ? flush_wid - occupancy[5:0] : train_pointer;
+  assign below_end = (64'd1 << rollback_end) - 64'd1;
 
-  for (genvar entry = 0; entry < 64; entry++) begin : gen_release
-    assign rollback_clear[entry] = rollback_release & (entry_signature[entry] == rollback_signature);
-  end
-
-  // The flush that sets marks kills T1, so a mark is never set and cleared in one cycle.
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      rolled_back <= '0;
+  always_comb begin
+    if (rollback_end == flush_wid) begin
+      rollback_range = (flush_all && occupancy == 7'd0) ? '1 : '0;
+    end else if (flush_wid < rollback_end) begin
+      rollback_range = from_flush & below_end;
     end else begin
-      rolled_back <= (allocate & {64{s1_rolled_back}}) | (~allocate & (rollback_set | (rolled_back & ~rollback_clear)));
+      rollback_range = from_flush | below_end;
     end
   end
+
+  assign rollback_write = (flush_everything & synchronized) ? rollback_range : 64'd0;
+
+  mvp_rollback_list u_rollback_list (
+    .core_clk           (core_clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .lookup_signature   (s1_signature),
+    .lookup_rolled_back (s1_rolled_back),
+    .write              (rollback_write),
+    .entry_signature    (entry_signature),
+    .clear              (rollback_clear),
+    .clear_signature    (rollback_signature)
+  );
+
+  // A rolled-back lookup is blocked like a failure-list match, on the outputs only.
+  assign s1_blocked = failure_blocked | s1_rolled_back;
 
   // ENTRY UPDATES
   logic [63:0]        predict_write;
@@ -321,7 +332,7 @@ module mvp_window #(
       .gated_clk   (status_clock)
     );
 
-    // The signature is cleared by reset, so a mark on an entry that was never allocated matches a known value.
+    // Reset clears the signature, so a flush that lists an entry never allocated lists a known value.
     always_ff @(posedge allocate_clock) begin
       if (rst) begin
         signature <= '0;
@@ -503,7 +514,6 @@ module mvp_window #(
     .select_confident       (entry_confident[train_pointer]),
     .select_validated       (entry_validated[train_pointer]),
     .select_untrained       (entry_untrained[train_pointer]),
-    .select_rolled_back     (rolled_back[train_pointer]),
     .select_class           (entry_class[train_pointer]),
     .kill                   (flush_everything),
     .busy                   (train_busy),
@@ -527,7 +537,7 @@ module mvp_window #(
     .failure_signature      (failure_signature),
     .failure_insert         (failure_insert),
     .failure_count_down     (failure_count_down),
-    .rollback_release       (rollback_release),
+    .rollback_clear         (rollback_clear),
     .rollback_signature     (rollback_signature),
     .tr_valid               (tr_valid),
     .tr_alloc               (tr_alloc),
