@@ -249,6 +249,7 @@ module mvp_top #(
   logic [3:0]   tr_map;
   logic [11:0]  tr_offset;
   logic [3:0]   tr_update;
+  logic [3:0]   tr_stale;
   logic [127:0] tr_value;
   logic [3:0]   tr_mode;
   logic [19:0]  tr_pointer;
@@ -300,6 +301,7 @@ module mvp_top #(
     .tr_map                 (tr_map),
     .tr_offset              (tr_offset),
     .tr_update              (tr_update),
+    .tr_stale               (tr_stale),
     .tr_value               (tr_value),
     .tr_mode                (tr_mode),
     .tr_pointer             (tr_pointer),

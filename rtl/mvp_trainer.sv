@@ -66,6 +66,7 @@ module mvp_trainer (
   output logic [3:0]    tr_map,
   output logic [11:0]   tr_offset,
   output logic [3:0]    tr_update,
+  output logic [3:0]    tr_stale,
   output logic [127:0]  tr_value,
   output logic [3:0]    tr_mode,
   output logic [19:0]   tr_pointer,
@@ -307,9 +308,10 @@ module mvp_trainer (
 
   always_ff @(posedge request_clock) begin
     tr_wid <= busy_wid;
-    tr_map <= t1_map & (t1_validated | t1_untrained);
+    tr_map <= t1_map;
     tr_offset <= t1_offset;
     tr_update <= update;
+    tr_stale <= t1_map & ~(t1_validated | t1_untrained);
     tr_correct <= correct;
     tr_increment <= increment & correct;
     tr_mode <= sign_high & update;
