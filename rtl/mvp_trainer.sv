@@ -281,9 +281,11 @@ module mvp_trainer (
   logic [3:0]    next_valid;
   logic [3:0]    next_alloc;
   logic          request_clock;
+  logic [3:0]    stale;
 
+  assign stale = t1_map & ~(t1_validated | t1_untrained);
   assign allocate_target = base_provider ? 2'd0 : t1_provider[1:0] + 2'd1;
-  assign update_request = active & tagged_provider & (|update);
+  assign update_request = active & tagged_provider & (|(update | stale));
   assign allocate_request = active & (base_provider | (tagged_provider & t1_provider[1:0] != 2'd3))
                           & (|mispredicted) & cfg_table_enable[allocate_target];
   assign next_alloc = allocate_request ? 4'd1 << allocate_target : 4'd0;
@@ -311,7 +313,7 @@ module mvp_trainer (
     tr_map <= t1_map;
     tr_offset <= t1_offset;
     tr_update <= update;
-    tr_stale <= t1_map & ~(t1_validated | t1_untrained);
+    tr_stale <= stale;
     tr_correct <= correct;
     tr_increment <= increment & correct;
     tr_mode <= sign_high & update;
