@@ -33,7 +33,7 @@ First round
    * - DR4
      - A result 89 cycles after its lookup, a flush with 70 blocks in flight and results waiting in the buffer all hit reused window IDs.
      - high
-     - At most 64 blocks in flight by interface rule. A 7-bit occupancy count tells a flush to the oldest of 64 blocks from a flush to the next ID. A flush discards the lookups in S2 to S8 and the buffered results of the discarded IDs.
+     - At most 64 blocks in flight by interface rule. A flush discards the lookups in S2 to S8 and the buffered results of the discarded IDs. The 7-bit occupancy told a flush to the oldest of 64 blocks from a flush to the next ID only while the oldest still waited, and ``flush_all`` now does (E5).
      - ``flush`` (each stage, waiting results, next ID), ``window`` (64 blocks in flight)
    * - DR5
      - A predictor reset alone restarts the numbering while rename continues, so old results train new entries.
@@ -85,8 +85,8 @@ Second round
      - ``loops``, ``window``
    * - R2-2
      - A flush back past blocks that have already trained leaves the window pointers behind, and the tables keep the discarded blocks' training.
-     - high, partly open
-     - A flush to a block already selected for training discards every entry and sets both pointers to W. The rows trained by discarded blocks keep their values and confidence, which stays open.
+     - high
+     - A flush to a block already selected for training discards every entry and sets both pointers to W. The rows trained by discarded blocks keep their values and confidence, and release 1.2 keeps their lookups from being confident until a checked training (E9, E12, E13).
      - ``flush``
    * - R2-3
      - Full-rate training of one table needs a lookup, a read and a write each cycle against two single-port banks.
@@ -143,6 +143,86 @@ The request queue (R2-3) was reviewed in the same way, from the requirements, th
      - low
      - The specification names the option for each release, and ``make cases`` writes both sets of streams.
      - ``make check-cases``
+
+Release 1.2
+-----------
+
+Five legal input sequences at the top's ports broke what the requirements ask (E5 to E9), and the validation lanes' pins were out of the field order (E10). The mends were then reviewed from the requirements, the specification and the change alone, by working concrete cases through them cycle by cycle (E11 to E17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E5
+     - With 64 blocks held and the oldest 16 trained, the oldest block's ID equals A. A flush to it took the branch of a flush that discards nothing, so 48 flushed blocks stayed and the next lookup counted them.
+     - high
+     - A ``flush_all`` input, set by the core with a flush to the oldest of 64 held blocks, discards every block. A flush to A with ``flush_all`` clear discards nothing.
+     - ``flush_all``
+   * - E6
+     - The trainer took a slot as correct when the result's 8-bit byte XOR equalled that of the delivered value, so a value alternating between two words of equal code was confidently wrong forever.
+     - high
+     - A delivered-value memory of four 64x64 register files, written at S8 and read at T0, and correctness on the whole 64-bit value. The top then holds 16 macros, 48 in all.
+     - ``exact``
+   * - E7
+     - A block that shares its base row with another took the other block's base slots into its map, its allocations started them, and no update ever freed them, so two of its positions were never predicted.
+     - high
+     - Stale bits mark the mapped slots without a result. An allocation does not start them, and an update lowers them by the miss rule and frees them at confidence 0.
+     - ``shared_row``, partition bench (stale slots)
+   * - E8
+     - One accuracy counter per latency class for all blocks, so one unpredictable block kept every block of its class from gaining confidence.
+     - high
+     - An accuracy table of 32 rows indexed by the block signature, each with the four class counters, as the RH-VTAGE reference indexes its accuracy by the instruction's address (section 2).
+     - ``accuracy``
+   * - E9
+     - After a flush back past trained blocks, the re-fetched block was predicted confidently from the discarded training (R2-2).
+     - high
+     - The flush enters the trained discarded blocks' signatures in a rollback list, and a lookup that matches the list is not confident until a checked training of the block.
+     - ``rollback``
+   * - E10
+     - The pin file put each lane's ``exe_valid`` first, against the hand-off sheet's order of result, window ID, slot and valid.
+     - low
+     - Each lane's pins follow the field order, and ``flush_all`` follows ``flush_wid``.
+     - ``make check-placed-final`` on the routed top (pin file)
+   * - E11
+     - A ``flush_all`` flush with every held block trained (occupancy 0, P equal to W) marked nothing, so the re-fetched blocks were confident from the discarded training.
+     - high
+     - With ``flush_all`` the list takes the 64 - n IDs from W, where n is the occupancy.
+     - ``rollback``
+   * - E12
+     - The marks were released by a training of the block with one validated slot, even when another delivered slot had no result and kept its discarded training.
+     - medium
+     - A training releases the block only when every delivered slot is validated. Lookups that hit another table or row of the block, signature aliases and requests that wait or drop can still release it early, which the plan lists as a limitation.
+     - ``rollback``
+   * - E13
+     - The marks sat on the window entries, so the first lookups after the flush, of other blocks, took those IDs and cleared them.
+     - medium
+     - A rollback list of 64 signatures by window ID, which allocation leaves alone.
+     - ``rollback``
+   * - E14
+     - Leaving a slot without a result out of the request map cleared a confident slot at once when one result came too late, against the requirements' drop below threshold instead of a clear.
+     - high
+     - Stale bits (E7): a slot without a result takes miss(c) and is freed only at confidence 0.
+     - ``shared_row``, partition bench (stale slots)
+   * - E15
+     - The mends add four macros (48 of the requirements' 48, where the plan had 44), about 16 mW near the window memories where the top's drop is worst, and rollback, accuracy and compare logic against the check code's removal. Eight register files do not fit the spine in the stepped row of four.
+     - medium, open
+     - The floorplan steps the eight memories by what the spine holds, and both outlines are sized again at 54%. Area, timing and drop are judged by the layout of release 1.2.
+     - layout of release 1.2 (open)
+   * - E16
+     - The plan still said that the RTL was frozen and that a function change is an ECO.
+     - medium
+     - The plan's releases section says which release carries which change.
+     - none needed
+   * - E17
+     - Figures from run r15 (44 macros, 1,240 north pins, the flush group of 7 pins) read as if they held for the new design.
+     - low
+     - Figures name their run and release, and are measured again on the layout of release 1.2.
+     - layout of release 1.2 (open)
 
 Not a fault
 -----------

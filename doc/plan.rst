@@ -574,7 +574,7 @@ Release 1.1 adds the request queue to the partition: eight entries of 204 bits (
 Releases
 --------
 
-Release 1.0's RTL was frozen at commit ``e4756fe``. Release 1.1 added the request queue to the partition as an ECO on that design (``eco/`` and ``flow/eco/``, run at commit ``d3e7046``), inside release 1.0's outlines. Release 1.2 holds the request queue in ``rtl/`` and adds the mends of review rows E5 to E12, with the delivered-value memory, the rollback list and a port at each level (``flush_all`` at the top, ``tr_stale`` at the partition), so both levels are laid out again from ``rtl/`` and their outlines are sized again at 54%. Coverage runs in CI.
+Release 1.0's RTL was frozen at commit ``e4756fe``. Release 1.1 added the request queue to the partition as an ECO on that design (``eco/`` and ``flow/eco/``, run at commit ``d3e7046``), inside release 1.0's outlines. Release 1.2 holds the request queue in ``rtl/`` and adds the mends of review rows E5 to E14, with the delivered-value memory, the rollback list and a port at each level (``flush_all`` at the top, ``tr_stale`` at the partition), so both levels are laid out again from ``rtl/`` and their outlines are sized again at 54%. Coverage runs in CI.
 
 Release 1.0's outlines at 54% utilization were these:
 
