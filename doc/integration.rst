@@ -3,6 +3,11 @@ Integration notes
 
 ``mvp_top`` is a hard block of 471.798 x 205.200 um that holds the four ``mvp_table`` partitions, the spine logic and 44 SRAM macros in all. Its signals use M1 to M7, and M8 and M9 carry only its supply. The final routed database is run r15 (flow commit ``3f120cd``), and every figure below names the run that produced it (``runs/README.rst``). What the block does at its ports, cycle by cycle, is in ``interface.rst``. These notes cover what the core needs around it.
 
+Release 1.2
+-----------
+
+Release 1.2 mends five functional defects (``design_review.rst``, E5 to E17). At the ports it adds the ``flush_all`` input after ``flush_wid``, and each validation lane's pins are in the order result, window ID, slot and valid. Each partition gains the ``tr_stale`` input, and the top holds four more 64x64 register files (``u_window.u_delivered_mem0`` to ``3``), 48 macros in all. Both levels are laid out again with new outlines. Release 1.2 is not yet signed off, so every figure in these notes is release 1.0's or 1.1's, from the run it names.
+
 Release 1.1
 -----------
 
@@ -83,7 +88,8 @@ The predictor numbers blocks itself and no ID leaves it on the fetch side, so re
 * The n-th accepted lookup after a flush to W gets ID W + n - 1 mod 64. A lookup sampled in the same cycle as a flush is discarded and takes no ID, so fetch must not present the first lookup of the new path with the flush.
 * The core must hold at most 64 blocks between a block's lookup and its last result or its flush, because a 6-bit ID cannot tell older blocks apart. With more in flight the oldest block's entry is reused and its training is lost without any signal.
 * A result counts only if it is sampled at most 46 lines after its block's lookup, because the block trains at the latest 48 cycles after its lookup. Later results, and results at a fifth or later position of one block, are ignored.
-* A flush to the next ID to be allocated discards nothing, unless 64 blocks are waiting, in which case it discards all of them. A flush to a block whose training has begun discards every block in the window.
+* With 64 blocks held, the oldest one's ID is also the next ID to be allocated. The core must set ``flush_all`` with a flush to that oldest block, which then discards all 64, and clear it with every other flush. A flush to the next ID with ``flush_all`` clear discards nothing. A flush to a block whose training has begun discards every block in the window.
+* After a flush back past blocks that have trained, a lookup of such a block is not confident until a training of the block after the flush has checked all of its delivered values (``plan.rst``, "Rollback list").
 
 After every core reset, the first at power-on included, the predictor numbers its lookups from 0 but ignores every result until the first flush. That flush discards every block and every lookup in the pipeline and sets the numbering, so that the next lookup gets the flushed ID. The core must therefore send a flush after each core reset, to the ID that rename will give its next block, and present no lookup in that cycle. Without this rule a reset of the predictor alone would let rename's older blocks train new entries (findings DR5 and R2-5 in ``design_review.rst``, covered by the ``reset_core`` test).
 
