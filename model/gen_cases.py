@@ -179,7 +179,7 @@ class Core:
         return len(self.lines) + 1
 
     def step(self, block=None, flush=None, ring=None, results=True, discarded_results=False,
-             latencies=None):
+             latencies=None, flush_all=False):
         now = self.now
         line = model.StimLine(core_rst_n=0 if now in self.core_low else 1,
                               ring_rst_n=0 if now in self.ring_low else 1)
@@ -189,7 +189,8 @@ class Core:
         flushed = []
         if flush is not None:
             line.flush_valid = 1
-            line.flush_wid, flushed = self.apply_flush(flush)
+            line.flush_all = int(flush_all)
+            line.flush_wid, flushed = self.apply_flush(flush, flush_all)
 
         # LOOKUP
         if block is not None:
@@ -268,13 +269,22 @@ class Core:
         instance.pending += 1
         heapq.heappush(self.pending, (due, self.sequence, instance, position, value))
 
-    def apply_flush(self, target):
+    def apply_flush(self, target, flush_all=False):
         if isinstance(target, Instance):
             wid = target.wid
             flushed = [i for i in self.instances if i.line >= target.line]
         else:
             wid = target % model.WINDOW_ENTRIES
             flushed = [] if wid == self.next_id else list(self.instances)
+
+        # flush_all names the oldest of 64 held blocks, whose ID is also the next one
+        if flush_all:
+            held = [self.owner.get(number) for number in range(model.WINDOW_ENTRIES)]
+            require(wid == self.next_id and all(i is not None and not i.discarded for i in held)
+                    and min(held, key=lambda i: i.line) is held[wid],
+                    'line %d: flush_all while the core does not hold 64 blocks from id %d' % (self.now, wid))
+            flushed = list(self.instances)
+
         for instance in flushed:
             instance.discarded = True
         self.instances = [i for i in self.instances if not i.discarded]
@@ -282,8 +292,8 @@ class Core:
         return wid, flushed
 
     # SEQUENCES OF LINES
-    def flush(self, target, discarded_results=False):
-        self.step(flush=target, discarded_results=discarded_results)
+    def flush(self, target, discarded_results=False, flush_all=False):
+        self.step(flush=target, discarded_results=discarded_results, flush_all=flush_all)
 
     def idle(self, count=1):
         for _ in range(count):
