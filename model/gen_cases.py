@@ -1589,6 +1589,264 @@ def case_memory():
     return case
 
 
+# WINDOW TRACE
+def trace_lookups_of(case, address):
+    # (line, window ID, in-flight count) of each lookup of the address, from the model's trace
+    found = []
+    for text in case.trace.getvalue().splitlines():
+        words = text.split()
+        if words[1] == 'lookup' and int(words[2], 16) == address:
+            found.append((int(words[0]), int(words[4]), int(words[6])))
+    return found
+
+
+def strides_past(value, start, step):
+    # how many strides of the low half lie between start and value
+    distance = (value - start) & model.MASK32
+    for count in range(-256, 257):
+        if (count * step) & model.MASK32 == distance:
+            return count
+    return None
+
+
+def check_code(value):
+    # exclusive OR of the value's eight bytes
+    code = 0
+    for shift in range(0, 64, 8):
+        code ^= (value >> shift) & 0xFF
+    return code
+
+
+# FLUSH OF 64 HELD BLOCKS
+# The block keeps a free slot, so each instance trains at the time-out, 48 lines after its lookup.
+# After 64 lookups on consecutive lines the first 16 have trained and 48 still wait, and the core
+# holds all 64, so the oldest ID is also the next one. With flush_all set the flush to it discards
+# all 64 and the next lookup counts only itself. With flush_all clear it discards nothing and the
+# next lookup counts 48 older instances.
+def case_flush_all():
+    core = Core(seed=13)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    first, second = Stride(0x3000, 6), Stride(0x7FF0_0000, -2)
+    held = Block(0x0000_BC10_0040, [(1, first, 22), (4, second, 22), (6, Constant(0x66), None)], None, 'held')
+    rounds = []
+    for flush_all in (True, False):
+        for _ in range(120):
+            core.step(held)
+            core.idle(3)
+        core.drain()
+        core.idle(model.TRAINING_TIMEOUT + 4)
+        issued = [core.step(held) for _ in range(model.WINDOW_ENTRIES)]
+        oldest = issued[0]
+        if flush_all:
+            core.flush(oldest, flush_all=True)
+            held.instances = oldest.serial
+        else:
+            core.flush(core.next_id)
+        after = core.step(held)
+        core.idle(3)
+        for _ in range(40):
+            core.step(held)
+            core.idle(3)
+        core.drain()
+        core.idle(model.TRAINING_TIMEOUT + 4)
+        rounds.append((flush_all, issued, after))
+
+    case = Case('flush_all', core, 'A flush with flush_all set to the oldest of 64 held blocks, and a flush '
+                'with flush_all clear to the next ID while 64 blocks are held.')
+    counts = {line: count for line, _wid, count in trace_lookups_of(case, held.address)}
+    for flush_all, issued, after in rounds:
+        oldest = issued[0]
+        label = 'flush_all: flush with flush_all %d' % flush_all
+        # By the next lookup the time-out has freed the 16 oldest, and the 17th is in training.
+        freed = after.line - oldest.line - model.TRAINING_TIMEOUT - 1
+        require(after.wid == oldest.wid, '%s: the next lookup does not take the oldest ID' % label)
+        # the held lookups in S2 to S8 die with the flush when it discards them
+        shown = issued[-PIPELINE]
+        for position in (1, 4):
+            valid, confident, predicted = case.prediction(shown, position)
+            require(valid and confident and predicted == shown.values[position],
+                    '%s: the held lookups are not confident and correct' % label)
+        killed = [instance for instance in issued[-(PIPELINE - 1):] if case.output(instance) != (0, 0, 0)]
+        require(bool(killed) != flush_all, '%s: %d of the held lookups in S2 to S8 predict' % (label, len(killed)))
+        valid, confident, predicted = case.output(after)
+        require(valid == 0x12, '%s: the next lookup predicts positions %x' % (label, valid))
+        for position, source in ((1, first), (4, second)):
+            value = (predicted >> (64 * position)) & MASK64
+            past = strides_past(value, source.value(oldest.serial), source.step)
+            if flush_all:
+                require(counts.get(after.line) == 1 and past is not None and 14 <= past <= 17 and not confident,
+                        '%s: the next lookup counts %s and predicts %s strides past the oldest (confident %x)'
+                        % (label, counts.get(after.line), past, confident))
+            else:
+                require(counts.get(after.line) == 1 + model.WINDOW_ENTRIES - freed and past == model.WINDOW_ENTRIES
+                        and value == after.values[position],
+                        '%s: the next lookup counts %s and predicts %s strides past the oldest'
+                        % (label, counts.get(after.line), past))
+    case.figures = case.standard_figures()
+    return case
+
+
+# EXACT CORRECTNESS
+# The two values differ in two bytes whose exclusive OR is the same, so a check code cannot tell them
+# apart. Every prediction repeats the value before, so every one is wrong.
+def case_exact():
+    core = Core(seed=14)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    values = (0x5BE8_4313_25E5_0044, 0x5BE8_4313_25E4_0144)
+    alternating = Sequence([values[n % 2] for n in range(4096)])
+    block = Block(0x0000_BC20_0000, [(7, alternating, 28)], None, 'alternating')
+    issued = []
+    for _ in range(40):
+        issued.append(core.step(block))
+        core.idle(68)
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
+    case = Case('exact', core, 'A long load whose value alternates between two values with the same '
+                'exclusive OR of their bytes.')
+    require(check_code(values[0]) == check_code(values[1]) and values[0] != values[1],
+            'exact: the two values do not share a check code')
+    alike = 0
+    for instance in issued:
+        valid, confident, predicted = case.prediction(instance, 7)
+        require(not confident, 'exact: lookup of line %d is confident' % instance.line)
+        if valid and predicted != instance.values[7] and check_code(predicted) == check_code(instance.values[7]):
+            alike += 1
+    require(alike >= 30, 'exact: only %d wrong predictions share the check code of their result' % alike)
+    case.figures = case.standard_figures()
+    case.figures['wrong_with_same_code'] = alike
+    return case
+
+
+# SHARED BASE ROW
+# The second block's number differs from the first one's in bits 0 and 10, so both have one base row
+# but their own signatures, rows and tags. Its first lookups take the first block's base slots.
+def case_shared_row():
+    core = Core(seed=15)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    first = Block(0x0000_BC30_0000, [(0, Constant(0x1_1111), 22), (1, Constant(0x2_2222), 22)], None, 'owner')
+    other = Block(first.address ^ (1 << 5) ^ (1 << 15),
+                  [(4 + k, Stride(0x1000 * (k + 1), k + 1), 28) for k in range(4)], None, 'sharer')
+    owner = core.step(first)
+    core.until(owner.line + 80)
+    issued = []
+    for _ in range(300):
+        issued.append(core.step(other))
+        core.idle(3)
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
+    case = Case('shared_row', core, 'A block trained from the base table, then a block with the same base row '
+                'and four values at other positions.')
+    require(model.base_index_of(first.address) == model.base_index_of(other.address)
+            and model.signature_of(first.address) != model.signature_of(other.address)
+            and all(a != b for a, b in zip(table_rows(first.address, 0), table_rows(other.address, 0))),
+            'shared_row: the blocks do not share the base row alone')
+    require(case.output(issued[0])[0] == 0x03, 'shared_row: the first lookup does not take the base slots '
+            'of the other block (positions %x)' % case.output(issued[0])[0])
+    for instance in issued[-100:]:
+        valid, _confident, _values = case.output(instance)
+        require(valid == 0xF0, 'shared_row: lookup of line %d predicts positions %x' % (instance.line, valid))
+    check_steady(case, 'shared_row', issued[-100:])
+    case.figures = case.standard_figures()
+    return case
+
+
+# ACCURACY BY BLOCK
+# A stride block and a block of random values alternate, so their trainings alternate too. Each
+# training of the random block counts four misses against its accuracy row.
+def case_accuracy():
+    core = Core(seed=16)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    addresses = choose_loop(0x0000_BC40_0000, [None, None], lambda block, rows, chosen: True)
+    while model.signature_of(addresses[0]) & 0x1F == model.signature_of(addresses[1]) & 0x1F:
+        addresses = choose_loop(addresses[1] + 32, [None, None], lambda block, rows, chosen: True)
+    stride = Block(addresses[0], [(2 * k, Stride(0x4000 * (k + 1), 4 * k + 4), 28) for k in range(4)], None,
+                   'stride')
+    noise = Block(addresses[1], [(2 * k + 1, Noise(61 + k), 28) for k in range(4)], None, 'noise')
+    issued = []
+    noisy = []
+    for _ in range(500):
+        issued.append(core.step(stride))
+        core.idle(1)
+        noisy.append(core.step(noise))
+        core.idle(1)
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
+    case = Case('accuracy', core, 'A stride block and a block of random values looked up in turn, with '
+                'long loads in both.')
+    require(model.signature_of(stride.address) & 0x1F != model.signature_of(noise.address) & 0x1F,
+            'accuracy: the blocks share an accuracy row')
+    check_steady(case, 'accuracy', issued[-200:])
+    wrong = 0
+    for instance in noisy[-200:]:
+        for position, value in instance.values.items():
+            valid, _confident, predicted = case.prediction(instance, position)
+            wrong += bool(valid) and predicted != value
+    require(wrong >= 760, 'accuracy: only %d of the random block\'s last 800 values are predicted wrong' % wrong)
+    case.figures = case.standard_figures()
+    case.figures.update(case.accuracy_figures(issued[-200:]))
+    return case
+
+
+# ROLLBACK
+# Each round looks the block up k times, each instance training as soon as its results are in, then
+# flushes to the j-th of them (counted from 1) once all have trained, and fetches the block again
+# from there. The tables then hold k - j + 1 trainings that the flush discarded.
+def case_rollback():
+    core = Core(seed=17)
+    core.start()
+    core.until(FIRST_PREDICTED)
+    sources = [Stride(0x10_0000 * (p + 1), p + 3) for p in range(4)]
+    block = Block(0x0000_BC50_0000, [(p, sources[p], 28) for p in range(4)], None, 'rollback')
+    for _ in range(80):
+        core.step(block)
+        core.idle(2)
+    core.drain()
+    core.idle(20)
+    rounds = []
+    for trained, back in ((6, 1), (9, 5), (12, 10), (8, 2), (11, 2), (10, 7)):
+        before = []
+        for _ in range(trained):
+            before.append(core.step(block))
+            core.idle(2)
+        core.idle(47)
+        require(all(item[2].discarded for item in core.pending), 'rollback: results outstanding at the flush')
+        target = before[back - 1]
+        core.flush(target)
+        block.instances = target.serial
+        again = []
+        for _ in range(90):
+            again.append(core.step(block))
+            core.idle(2)
+        core.drain()
+        core.idle(20)
+        rounds.append((trained, back, before, again))
+
+    case = Case('rollback', core, 'Flushes back past instances of a stride block that have already trained, '
+                'then the block fetched again from the flushed instance.')
+    for trained, back, before, again in rounds:
+        label = 'rollback: round k %d j %d' % (trained, back)
+        check_steady(case, label + ' before the flush', before)
+        for instance in again:
+            for position in range(4):
+                valid, confident, predicted = case.prediction(instance, position)
+                require(not confident or predicted == instance.values[position],
+                        '%s: lookup of line %d confident with %x for %x' % (label, instance.line, predicted,
+                                                                           instance.values[position]))
+        valid, _confident, predicted = case.prediction(again[0], 0)
+        past = strides_past(predicted, sources[0].value(again[0].serial), sources[0].step)
+        require(valid and past == trained - back + 1,
+                '%s: the first lookup after the flush predicts %s strides past its value' % (label, past))
+    case.figures = case.standard_figures()
+    return case
+
+
 # RANDOM
 def case_random():
     core = Core(seed=12)
@@ -1662,6 +1920,11 @@ CASES = {
     'window': case_window,
     'memory': case_memory,
     'random': case_random,
+    'flush_all': case_flush_all,
+    'exact': case_exact,
+    'shared_row': case_shared_row,
+    'accuracy': case_accuracy,
+    'rollback': case_rollback,
 }
 
 

@@ -3,7 +3,8 @@ set -eu
 cd "$(dirname "$0")/.."
 
 build=build/tb/verilator
-tests="workload reset_core reset_ring flush ring loops slots collide classes window memory random"
+tests="workload reset_core reset_ring flush ring loops slots collide classes window memory random
+    flush_all exact shared_row accuracy rollback"
 
 compile() {
     mkdir -p "$build"
