@@ -1739,8 +1739,25 @@ def case_shared_row():
     core.drain()
     core.idle(model.TRAINING_TIMEOUT)
 
+    # A LATE RESULT
+    # One result of a confident slot comes after the time-out, so the slot is stale in that training.
+    # It drops below the threshold and stays valid.
+    late = Block(0x0000_BC30_4000, [(2, Stride(0x9000, 7), 28), (5, Stride(0x50_0000, -5), 28)], None, 'late')
+    timely = []
+    for _ in range(120):
+        timely.append(core.step(late))
+        core.idle(3)
+    lost = core.step(late, latencies={2: 28, 5: 60})
+    core.idle(3)
+    after = []
+    for _ in range(40):
+        after.append(core.step(late))
+        core.idle(3)
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
     case = Case('shared_row', core, 'A block trained from the base table, then a block with the same base row '
-                'and four values at other positions.')
+                'and four values at other positions, then a confident slot whose result comes too late once.')
     require(model.base_index_of(first.address) == model.base_index_of(other.address)
             and model.signature_of(first.address) != model.signature_of(other.address)
             and all(a != b for a, b in zip(table_rows(first.address, 0), table_rows(other.address, 0))),
@@ -1751,6 +1768,17 @@ def case_shared_row():
         valid, _confident, _values = case.output(instance)
         require(valid == 0xF0, 'shared_row: lookup of line %d predicts positions %x' % (instance.line, valid))
     check_steady(case, 'shared_row', issued[-100:])
+
+    require(all(case.prediction(instance, 5)[:2] == (1, 1) for instance in timely[-20:] + [lost]),
+            'shared_row: the late slot is not confident before its late result')
+    require(all(case.prediction(instance, 5)[0] for instance in after),
+            'shared_row: the slot with a late result stops predicting')
+    trained = [int(words[0]) for words in map(str.split, case.trace.getvalue().splitlines())
+               if words[1] == 'train' and int(words[3]) == lost.wid and int(words[0]) > lost.line]
+    seen = next(instance for instance in after if instance.line > trained[0])
+    require(case.prediction(seen, 5)[:2] == (1, 0),
+            'shared_row: the slot with a late result is not below the threshold at line %d' % seen.line)
+    check_steady(case, 'shared_row after the late result', after[-10:])
     case.figures = case.standard_figures()
     return case
 
@@ -1804,45 +1832,88 @@ def case_rollback():
     core.until(FIRST_PREDICTED)
     sources = [Stride(0x10_0000 * (p + 1), p + 3) for p in range(4)]
     block = Block(0x0000_BC50_0000, [(p, sources[p], 28) for p in range(4)], None, 'rollback')
-    for _ in range(80):
-        core.step(block)
-        core.idle(2)
-    core.drain()
-    core.idle(20)
-    rounds = []
-    for trained, back in ((6, 1), (9, 5), (12, 10), (8, 2), (11, 2), (10, 7)):
-        before = []
-        for _ in range(trained):
-            before.append(core.step(block))
+    other = Block(0x0000_BC50_0400, [(5, Constant(0x5555), 28)], None, 'other')
+    mixed = Block(0x0000_BC50_0800, [(0, sources[0], 28)] + [(p, Constant(0x1000 * p), 28) for p in (1, 2, 3)],
+                  None, 'mixed')
+
+    def fetch(target, count, latencies=None):
+        issued = []
+        for _ in range(count):
+            issued.append(core.step(target, latencies=latencies))
             core.idle(2)
-        core.idle(47)
-        require(all(item[2].discarded for item in core.pending), 'rollback: results outstanding at the flush')
-        target = before[back - 1]
-        core.flush(target)
-        block.instances = target.serial
-        again = []
-        for _ in range(90):
-            again.append(core.step(block))
-            core.idle(2)
+        return issued
+
+    def settle():
         core.drain()
         core.idle(20)
-        rounds.append((trained, back, before, again))
+
+    def flush_back(target, trained, back, flush_all=False):
+        before = fetch(target, trained)
+        core.idle(47)
+        require(all(item[2].discarded for item in core.pending), 'rollback: results outstanding at the flush')
+        flushed = before[back - 1]
+        core.flush(flushed, flush_all=flush_all)
+        target.instances = flushed.serial
+        return before
+
+    fetch(block, 80)
+    settle()
+    rounds = []
+    for trained, back in ((6, 1), (9, 5), (12, 10), (8, 2), (11, 2), (10, 7)):
+        before = flush_back(block, trained, back)
+        rounds.append(('k %d j %d' % (trained, back), before, back, fetch(block, 90)))
+        settle()
+
+    # Another block takes the flushed IDs first, which must leave the block rolled back.
+    passed = flush_back(block, 8, 3)
+    taken = fetch(other, 10)
+    rounds.append(('k 8 j 3 after another block', passed, 3, fetch(block, 90)))
+    settle()
+
+    # All 64 held blocks have trained, so P is W when flush_all discards them.
+    before = flush_back(block, model.WINDOW_ENTRIES, 1, flush_all=True)
+    rounds.append(('flush_all with every held block trained', before, 1, fetch(block, 90)))
+    settle()
+
+    # The first re-fetched instances of the mixed block get no result at position 0, so their
+    # trainings check nothing and the block stays rolled back until the first one with every result.
+    fetch(mixed, 80)
+    settle()
+    before = flush_back(mixed, 7, 2)
+    unchecked = fetch(mixed, 4, latencies={0: None, 1: 28, 2: 28, 3: 28})
+    checked = fetch(mixed, 86)
+    rounds.append(('k 7 j 2 with unchecked trainings', before, 2, unchecked + checked))
+    settle()
 
     case = Case('rollback', core, 'Flushes back past instances of a stride block that have already trained, '
                 'then the block fetched again from the flushed instance.')
-    for trained, back, before, again in rounds:
-        label = 'rollback: round k %d j %d' % (trained, back)
+    for label, before, back, again in rounds:
+        label = 'rollback: round %s' % label
         check_steady(case, label + ' before the flush', before)
         for instance in again:
-            for position in range(4):
+            for position, value in instance.values.items():
                 valid, confident, predicted = case.prediction(instance, position)
-                require(not confident or predicted == instance.values[position],
-                        '%s: lookup of line %d confident with %x for %x' % (label, instance.line, predicted,
-                                                                           instance.values[position]))
-        valid, _confident, predicted = case.prediction(again[0], 0)
+                require(not confident or predicted == value,
+                        '%s: lookup of line %d confident with %x for %x' % (label, instance.line, predicted, value))
+        valid, confident, predicted = case.prediction(again[0], 0)
         past = strides_past(predicted, sources[0].value(again[0].serial), sources[0].step)
-        require(valid and past == trained - back + 1,
+        require(valid and not confident and past == len(before) - back + 1,
                 '%s: the first lookup after the flush predicts %s strides past its value' % (label, past))
+
+    require(set(instance.wid for instance in passed[2:]) <= set(instance.wid for instance in taken),
+            'rollback: the other block does not take every flushed ID')
+
+    # lookups between the first unchecked training and the first checked one
+    trainings = {}
+    for text in case.trace.getvalue().splitlines():
+        words = text.split()
+        if words[1] == 'train':
+            trainings.setdefault(int(words[3]), []).append(int(words[0]))
+    first_line = lambda instance: min(line for line in trainings[instance.wid] if line > instance.line)
+    between = [instance for instance in unchecked + checked
+               if first_line(unchecked[0]) < instance.line <= first_line(checked[0])]
+    require(between and all(case.output(instance)[0] == 0xF and not case.output(instance)[1] for instance in between),
+            'rollback: the mixed block is confident before a checked training, or no lookup comes before it')
     case.figures = case.standard_figures()
     return case
 
