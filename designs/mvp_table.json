@@ -66,7 +66,12 @@
       "+test=classes",
       "+test=window",
       "+test=memory",
-      "+test=random"
+      "+test=random",
+      "+test=flush_all",
+      "+test=exact",
+      "+test=shared_row",
+      "+test=accuracy",
+      "+test=rollback"
     ]
   },
   "spec": "doc/plan.rst",
