@@ -44,6 +44,14 @@ foreach {name corner orient} $partition_places {
   $inst setPlacementStatus FIRM
 }
 
+# CHANNELS
+# The channels between the partitions above and below the spine carry the wires of the north pins
+# over them, so global placement keeps logic out of them. Flops placed there turn their pin nets
+# inside the 12 um channel, which overflowed on 925 edges at global route (run r21).
+set west_edge [expr {$core_margin_x + $partition_width}]
+create_blockage -soft -region [list $west_edge $north $east $core_top]
+create_blockage -soft -region [list $west_edge $core_margin_y $east [expr {$core_margin_y + $partition_height}]]
+
 # SPINE MACROS
 # The base table fills the spine's west end after the ring logic, the window memories stand at its
 # east end, and nothing stands between the middle and the trainer.
