@@ -108,8 +108,7 @@ bench:
 	tb/run.sh all
 
 BENCH_FILES := $(filter-out rtl/models/%,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv) tb/models/icg_cell.sv tb/mvp_tb.sv
-TESTS := workload reset_core reset_ring flush ring loops slots collide classes window memory random \
-         flush_all exact shared_row accuracy rollback
+TESTS := workload reset_core reset_ring flush ring loops slots collide classes window memory random
 
 bench-4state:
 	mkdir -p build/tb/four_state

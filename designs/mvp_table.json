@@ -66,12 +66,7 @@
       "+test=classes",
       "+test=window",
       "+test=memory",
-      "+test=random",
-      "+test=flush_all",
-      "+test=exact",
-      "+test=shared_row",
-      "+test=accuracy",
-      "+test=rollback"
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",

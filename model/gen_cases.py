@@ -333,6 +333,18 @@ class Core:
         self.core_low.update(range(start, start + count))
         return start + count + model.ACCEPT_DELAY
 
+    def restart(self):
+        # A core reset alone once every result is in, then the first flush and the initialization, as
+        # at the start of a case. The history starts again from zero, and the reset restores the
+        # default configuration, so the next segment runs as it would from power-up.
+        self.drain()
+        accepted = self.core_reset(RESET_LINES)
+        self.history = 0
+        self.until(accepted)
+        self.step(flush=0)
+        self.until(accepted + model.INIT_LINES)
+        return accepted
+
 
 def run_blocks(core, blocks, lines, offset=0):
     return [core.step(blocks[(offset + n) % len(blocks)]) for n in range(lines)]
@@ -1078,11 +1090,18 @@ def case_flush():
         burst = waiting_round(core, stride, busy, busy_lines=48)
         waiting_flushes.append((line, burst))
     waiting_round(core, stride, busy)
-    core.drain()
+
+    # FLUSH_ALL AND ROLLBACK, EACH FROM A CORE RESET
+    core.restart()
+    check_flush_all = flush_all_segment(core)
+    core.restart()
+    check_rollback = rollback_segment(core)
 
     case = Case('flush', core, 'Flushes of lookups in S1 to S8, of waiting results, also behind the head of '
                 'slot memory 2, to the next ID, past a block selected for training, and the first flush '
-                'after reset, then flushes while updates wait in a request queue.')
+                'after reset, then flushes while updates wait in a request queue. Then, each after a core '
+                'reset, a flush with flush_all set to the oldest of 64 held blocks and one with it clear '
+                'to the next ID, and flushes back past trained instances of a stride block.')
     for instance in zeros:
         require(case.output(instance) == (0, 0, 0), 'flush: killed lookup of line %d predicts' % instance.line)
     for instance in shown:
@@ -1117,6 +1136,8 @@ def case_flush():
         require(reused.wid in [item[0] for item in case.queues[reused.line - 1][counted[0][1]]],
                 'flush: the ID of a waiting request is not taken again while it waits')
     case.figures = case.standard_figures()
+    check_flush_all(case)
+    check_rollback(case)
     return case
 
 
@@ -1220,11 +1241,18 @@ def case_slots():
                 latencies = {1: 6, 2: 7}
             issued.append(core.step(block, latencies=latencies))
             core.idle(1)
-    core.drain()
+
+    # SHARED BASE ROW, FROM A CORE RESET
+    core.restart()
+    check_shared_row = shared_row_segment(core)
+
     case = Case('slots', core, 'Blocks with 2, 4 and 6 values, a block that ends early and a late load '
-                'that claims a free slot.')
+                'that claims a free slot. Then, after a core reset, a block trained from the base table, '
+                'a block with the same base row and four values at other positions, and a confident slot '
+                'whose result comes too late once.')
     case.figures = case.standard_figures()
     case.figures.update(case.accuracy_figures(issued[-500:]))
+    check_shared_row(case)
     return case
 
 
@@ -1345,11 +1373,18 @@ def case_classes():
         for block in jumps:
             core.step(block)
             core.idle(3)
-    core.drain()
+
+    # EXACT VALUES AND ACCURACY BY BLOCK, EACH FROM A CORE RESET
+    core.restart()
+    check_exact = exact_segment(core)
+    core.restart()
+    check_accuracy = accuracy_segment(core)
 
     case = Case('classes', core, 'A load, an independent ALU op and a dependent ALU op one line after the '
                 'load, with the load at 12, 20, 32 and 38 lines after the lookup, then loads that jump '
-                'while confident.')
+                'while confident. Then, each after a core reset, a long load whose value alternates '
+                'between two values with the same exclusive OR of their bytes, and a stride block and a '
+                'block of random values looked up in turn, with long loads in both.')
     case.figures = case.standard_figures()
     for klass in range(4):
         case.figures['validated_class%d' % klass] = case.predictor.classes_validated[klass]
@@ -1370,6 +1405,8 @@ def case_classes():
         require(not lookups[-1][1], 'classes: %s still blocked at the end' % block.name)
     require(releases > model.FAILURE_ENTRIES, 'classes: %d releases from the failure list' % releases)
     case.figures['failure_list_releases'] = releases
+    check_exact(case)
+    check_accuracy(case)
     return case
 
 
@@ -1623,10 +1660,7 @@ def check_code(value):
 # holds all 64, so the oldest ID is also the next one. With flush_all set the flush to it discards
 # all 64 and the next lookup counts only itself. With flush_all clear it discards nothing and the
 # next lookup counts 48 older instances.
-def case_flush_all():
-    core = Core(seed=13)
-    core.start()
-    core.until(FIRST_PREDICTED)
+def flush_all_segment(core):
     first, second = Stride(0x3000, 6), Stride(0x7FF0_0000, -2)
     held = Block(0x0000_BC10_0040, [(1, first, 22), (4, second, 22), (6, Constant(0x66), None)], None, 'held')
     rounds = []
@@ -1652,48 +1686,44 @@ def case_flush_all():
         core.idle(model.TRAINING_TIMEOUT + 4)
         rounds.append((flush_all, issued, after))
 
-    case = Case('flush_all', core, 'A flush with flush_all set to the oldest of 64 held blocks, and a flush '
-                'with flush_all clear to the next ID while 64 blocks are held.')
-    counts = {line: count for line, _wid, count in trace_lookups_of(case, held.address)}
-    for flush_all, issued, after in rounds:
-        oldest = issued[0]
-        label = 'flush_all: flush with flush_all %d' % flush_all
-        # By the next lookup the time-out has freed the 16 oldest, and the 17th is in training.
-        freed = after.line - oldest.line - model.TRAINING_TIMEOUT - 1
-        require(after.wid == oldest.wid, '%s: the next lookup does not take the oldest ID' % label)
-        # the held lookups in S2 to S8 die with the flush when it discards them
-        shown = issued[-PIPELINE]
-        for position in (1, 4):
-            valid, confident, predicted = case.prediction(shown, position)
-            require(valid and confident and predicted == shown.values[position],
-                    '%s: the held lookups are not confident and correct' % label)
-        killed = [instance for instance in issued[-(PIPELINE - 1):] if case.output(instance) != (0, 0, 0)]
-        require(bool(killed) != flush_all, '%s: %d of the held lookups in S2 to S8 predict' % (label, len(killed)))
-        valid, confident, predicted = case.output(after)
-        require(valid == 0x12, '%s: the next lookup predicts positions %x' % (label, valid))
-        for position, source in ((1, first), (4, second)):
-            value = (predicted >> (64 * position)) & MASK64
-            past = strides_past(value, source.value(oldest.serial), source.step)
-            if flush_all:
-                require(counts.get(after.line) == 1 and past is not None and 14 <= past <= 17 and not confident,
-                        '%s: the next lookup counts %s and predicts %s strides past the oldest (confident %x)'
-                        % (label, counts.get(after.line), past, confident))
-            else:
-                require(counts.get(after.line) == 1 + model.WINDOW_ENTRIES - freed and past == model.WINDOW_ENTRIES
-                        and value == after.values[position],
-                        '%s: the next lookup counts %s and predicts %s strides past the oldest'
-                        % (label, counts.get(after.line), past))
-    case.figures = case.standard_figures()
-    return case
+    def check(case):
+        counts = {line: count for line, _wid, count in trace_lookups_of(case, held.address)}
+        for flush_all, issued, after in rounds:
+            oldest = issued[0]
+            label = 'flush_all: flush with flush_all %d' % flush_all
+            # By the next lookup the time-out has freed the 16 oldest, and the 17th is in training.
+            freed = after.line - oldest.line - model.TRAINING_TIMEOUT - 1
+            require(after.wid == oldest.wid, '%s: the next lookup does not take the oldest ID' % label)
+            # the held lookups in S2 to S8 die with the flush when it discards them
+            shown = issued[-PIPELINE]
+            for position in (1, 4):
+                valid, confident, predicted = case.prediction(shown, position)
+                require(valid and confident and predicted == shown.values[position],
+                        '%s: the held lookups are not confident and correct' % label)
+            killed = [instance for instance in issued[-(PIPELINE - 1):] if case.output(instance) != (0, 0, 0)]
+            require(bool(killed) != flush_all, '%s: %d of the held lookups in S2 to S8 predict' % (label, len(killed)))
+            valid, confident, predicted = case.output(after)
+            require(valid == 0x12, '%s: the next lookup predicts positions %x' % (label, valid))
+            for position, source in ((1, first), (4, second)):
+                value = (predicted >> (64 * position)) & MASK64
+                past = strides_past(value, source.value(oldest.serial), source.step)
+                if flush_all:
+                    require(counts.get(after.line) == 1 and past is not None and 14 <= past <= 17 and not confident,
+                            '%s: the next lookup counts %s and predicts %s strides past the oldest (confident %x)'
+                            % (label, counts.get(after.line), past, confident))
+                else:
+                    require(counts.get(after.line) == 1 + model.WINDOW_ENTRIES - freed and past == model.WINDOW_ENTRIES
+                            and value == after.values[position],
+                            '%s: the next lookup counts %s and predicts %s strides past the oldest'
+                            % (label, counts.get(after.line), past))
+
+    return check
 
 
 # EXACT CORRECTNESS
 # The two values differ in two bytes whose exclusive OR is the same, so a check code cannot tell them
 # apart. Every prediction repeats the value before, so every one is wrong.
-def case_exact():
-    core = Core(seed=14)
-    core.start()
-    core.until(FIRST_PREDICTED)
+def exact_segment(core):
     values = (0x5BE8_4313_25E5_0044, 0x5BE8_4313_25E4_0144)
     alternating = Sequence([values[n % 2] for n in range(4096)])
     block = Block(0x0000_BC20_0000, [(7, alternating, 28)], None, 'alternating')
@@ -1704,29 +1734,25 @@ def case_exact():
     core.drain()
     core.idle(model.TRAINING_TIMEOUT)
 
-    case = Case('exact', core, 'A long load whose value alternates between two values with the same '
-                'exclusive OR of their bytes.')
-    require(check_code(values[0]) == check_code(values[1]) and values[0] != values[1],
-            'exact: the two values do not share a check code')
-    alike = 0
-    for instance in issued:
-        valid, confident, predicted = case.prediction(instance, 7)
-        require(not confident, 'exact: lookup of line %d is confident' % instance.line)
-        if valid and predicted != instance.values[7] and check_code(predicted) == check_code(instance.values[7]):
-            alike += 1
-    require(alike >= 30, 'exact: only %d wrong predictions share the check code of their result' % alike)
-    case.figures = case.standard_figures()
-    case.figures['wrong_with_same_code'] = alike
-    return case
+    def check(case):
+        require(check_code(values[0]) == check_code(values[1]) and values[0] != values[1],
+                'exact: the two values do not share a check code')
+        alike = 0
+        for instance in issued:
+            valid, confident, predicted = case.prediction(instance, 7)
+            require(not confident, 'exact: lookup of line %d is confident' % instance.line)
+            if valid and predicted != instance.values[7] and check_code(predicted) == check_code(instance.values[7]):
+                alike += 1
+        require(alike >= 30, 'exact: only %d wrong predictions share the check code of their result' % alike)
+        case.figures['wrong_with_same_code'] = alike
+
+    return check
 
 
 # SHARED BASE ROW
 # The second block's number differs from the first one's in bits 0 and 10, so both have one base row
 # but their own signatures, rows and tags. Its first lookups take the first block's base slots.
-def case_shared_row():
-    core = Core(seed=15)
-    core.start()
-    core.until(FIRST_PREDICTED)
+def shared_row_segment(core):
     first = Block(0x0000_BC30_0000, [(0, Constant(0x1_1111), 22), (1, Constant(0x2_2222), 22)], None, 'owner')
     other = Block(first.address ^ (1 << 5) ^ (1 << 15),
                   [(4 + k, Stride(0x1000 * (k + 1), k + 1), 28) for k in range(4)], None, 'sharer')
@@ -1756,40 +1782,36 @@ def case_shared_row():
     core.drain()
     core.idle(model.TRAINING_TIMEOUT)
 
-    case = Case('shared_row', core, 'A block trained from the base table, then a block with the same base row '
-                'and four values at other positions, then a confident slot whose result comes too late once.')
-    require(model.base_index_of(first.address) == model.base_index_of(other.address)
-            and model.signature_of(first.address) != model.signature_of(other.address)
-            and all(a != b for a, b in zip(table_rows(first.address, 0), table_rows(other.address, 0))),
-            'shared_row: the blocks do not share the base row alone')
-    require(case.output(issued[0])[0] == 0x03, 'shared_row: the first lookup does not take the base slots '
-            'of the other block (positions %x)' % case.output(issued[0])[0])
-    for instance in issued[-100:]:
-        valid, _confident, _values = case.output(instance)
-        require(valid == 0xF0, 'shared_row: lookup of line %d predicts positions %x' % (instance.line, valid))
-    check_steady(case, 'shared_row', issued[-100:])
+    def check(case):
+        require(model.base_index_of(first.address) == model.base_index_of(other.address)
+                and model.signature_of(first.address) != model.signature_of(other.address)
+                and all(a != b for a, b in zip(table_rows(first.address, 0), table_rows(other.address, 0))),
+                'shared_row: the blocks do not share the base row alone')
+        require(case.output(issued[0])[0] == 0x03, 'shared_row: the first lookup does not take the base slots '
+                'of the other block (positions %x)' % case.output(issued[0])[0])
+        for instance in issued[-100:]:
+            valid, _confident, _values = case.output(instance)
+            require(valid == 0xF0, 'shared_row: lookup of line %d predicts positions %x' % (instance.line, valid))
+        check_steady(case, 'shared_row', issued[-100:])
 
-    require(all(case.prediction(instance, 5)[:2] == (1, 1) for instance in timely[-20:] + [lost]),
-            'shared_row: the late slot is not confident before its late result')
-    require(all(case.prediction(instance, 5)[0] for instance in after),
-            'shared_row: the slot with a late result stops predicting')
-    trained = [int(words[0]) for words in map(str.split, case.trace.getvalue().splitlines())
-               if words[1] == 'train' and int(words[3]) == lost.wid and int(words[0]) > lost.line]
-    seen = next(instance for instance in after if instance.line > trained[0])
-    require(case.prediction(seen, 5)[:2] == (1, 0),
-            'shared_row: the slot with a late result is not below the threshold at line %d' % seen.line)
-    check_steady(case, 'shared_row after the late result', after[-10:])
-    case.figures = case.standard_figures()
-    return case
+        require(all(case.prediction(instance, 5)[:2] == (1, 1) for instance in timely[-20:] + [lost]),
+                'shared_row: the late slot is not confident before its late result')
+        require(all(case.prediction(instance, 5)[0] for instance in after),
+                'shared_row: the slot with a late result stops predicting')
+        trained = [int(words[0]) for words in map(str.split, case.trace.getvalue().splitlines())
+                   if words[1] == 'train' and int(words[3]) == lost.wid and int(words[0]) > lost.line]
+        seen = next(instance for instance in after if instance.line > trained[0])
+        require(case.prediction(seen, 5)[:2] == (1, 0),
+                'shared_row: the slot with a late result is not below the threshold at line %d' % seen.line)
+        check_steady(case, 'shared_row after the late result', after[-10:])
+
+    return check
 
 
 # ACCURACY BY BLOCK
 # A stride block and a block of random values alternate, so their trainings alternate too. Each
 # training of the random block counts four misses against its accuracy row.
-def case_accuracy():
-    core = Core(seed=16)
-    core.start()
-    core.until(FIRST_PREDICTED)
+def accuracy_segment(core):
     addresses = choose_loop(0x0000_BC40_0000, [None, None], lambda block, rows, chosen: True)
     while model.signature_of(addresses[0]) & 0x1F == model.signature_of(addresses[1]) & 0x1F:
         addresses = choose_loop(addresses[1] + 32, [None, None], lambda block, rows, chosen: True)
@@ -1806,30 +1828,27 @@ def case_accuracy():
     core.drain()
     core.idle(model.TRAINING_TIMEOUT)
 
-    case = Case('accuracy', core, 'A stride block and a block of random values looked up in turn, with '
-                'long loads in both.')
-    require(model.signature_of(stride.address) & 0x1F != model.signature_of(noise.address) & 0x1F,
-            'accuracy: the blocks share an accuracy row')
-    check_steady(case, 'accuracy', issued[-200:])
-    wrong = 0
-    for instance in noisy[-200:]:
-        for position, value in instance.values.items():
-            valid, _confident, predicted = case.prediction(instance, position)
-            wrong += bool(valid) and predicted != value
-    require(wrong >= 760, 'accuracy: only %d of the random block\'s last 800 values are predicted wrong' % wrong)
-    case.figures = case.standard_figures()
-    case.figures.update(case.accuracy_figures(issued[-200:]))
-    return case
+    def check(case):
+        require(model.signature_of(stride.address) & 0x1F != model.signature_of(noise.address) & 0x1F,
+                'accuracy: the blocks share an accuracy row')
+        check_steady(case, 'accuracy', issued[-200:])
+        wrong = 0
+        for instance in noisy[-200:]:
+            for position, value in instance.values.items():
+                valid, _confident, predicted = case.prediction(instance, position)
+                wrong += bool(valid) and predicted != value
+        require(wrong >= 760, 'accuracy: only %d of the random block\'s last 800 values are predicted wrong' % wrong)
+        for name, value in case.accuracy_figures(issued[-200:]).items():
+            case.figures['stride_block_' + name] = value
+
+    return check
 
 
 # ROLLBACK
 # Each round looks the block up k times, each instance training as soon as its results are in, then
 # flushes to the j-th of them (counted from 1) once all have trained, and fetches the block again
 # from there. The tables then hold k - j + 1 trainings that the flush discarded.
-def case_rollback():
-    core = Core(seed=17)
-    core.start()
-    core.until(FIRST_PREDICTED)
+def rollback_segment(core):
     sources = [Stride(0x10_0000 * (p + 1), p + 3) for p in range(4)]
     block = Block(0x0000_BC50_0000, [(p, sources[p], 28) for p in range(4)], None, 'rollback')
     other = Block(0x0000_BC50_0400, [(5, Constant(0x5555), 28)], None, 'other')
@@ -1885,37 +1904,37 @@ def case_rollback():
     rounds.append(('k 7 j 2 with unchecked trainings', before, 2, unchecked + checked))
     settle()
 
-    case = Case('rollback', core, 'Flushes back past instances of a stride block that have already trained, '
-                'then the block fetched again from the flushed instance.')
-    for label, before, back, again in rounds:
-        label = 'rollback: round %s' % label
-        check_steady(case, label + ' before the flush', before)
-        for instance in again:
-            for position, value in instance.values.items():
-                valid, confident, predicted = case.prediction(instance, position)
-                require(not confident or predicted == value,
-                        '%s: lookup of line %d confident with %x for %x' % (label, instance.line, predicted, value))
-        valid, confident, predicted = case.prediction(again[0], 0)
-        past = strides_past(predicted, sources[0].value(again[0].serial), sources[0].step)
-        require(valid and not confident and past == len(before) - back + 1,
-                '%s: the first lookup after the flush predicts %s strides past its value' % (label, past))
+    def check(case):
+        for label, before, back, again in rounds:
+            label = 'rollback: round %s' % label
+            check_steady(case, label + ' before the flush', before)
+            for instance in again:
+                for position, value in instance.values.items():
+                    valid, confident, predicted = case.prediction(instance, position)
+                    require(not confident or predicted == value,
+                            '%s: lookup of line %d confident with %x for %x' % (label, instance.line, predicted, value))
+            valid, confident, predicted = case.prediction(again[0], 0)
+            past = strides_past(predicted, sources[0].value(again[0].serial), sources[0].step)
+            require(valid and not confident and past == len(before) - back + 1,
+                    '%s: the first lookup after the flush predicts %s strides past its value' % (label, past))
 
-    require(set(instance.wid for instance in passed[2:]) <= set(instance.wid for instance in taken),
-            'rollback: the other block does not take every flushed ID')
+        require(set(instance.wid for instance in passed[2:]) <= set(instance.wid for instance in taken),
+                'rollback: the other block does not take every flushed ID')
 
-    # lookups between the first unchecked training and the first checked one
-    trainings = {}
-    for text in case.trace.getvalue().splitlines():
-        words = text.split()
-        if words[1] == 'train':
-            trainings.setdefault(int(words[3]), []).append(int(words[0]))
-    first_line = lambda instance: min(line for line in trainings[instance.wid] if line > instance.line)
-    between = [instance for instance in unchecked + checked
-               if first_line(unchecked[0]) < instance.line <= first_line(checked[0])]
-    require(between and all(case.output(instance)[0] == 0xF and not case.output(instance)[1] for instance in between),
-            'rollback: the mixed block is confident before a checked training, or no lookup comes before it')
-    case.figures = case.standard_figures()
-    return case
+        # lookups between the first unchecked training and the first checked one
+        trainings = {}
+        for text in case.trace.getvalue().splitlines():
+            words = text.split()
+            if words[1] == 'train':
+                trainings.setdefault(int(words[3]), []).append(int(words[0]))
+        first_line = lambda instance: min(line for line in trainings[instance.wid] if line > instance.line)
+        between = [instance for instance in unchecked + checked
+                   if first_line(unchecked[0]) < instance.line <= first_line(checked[0])]
+        require(between and all(case.output(instance)[0] == 0xF and not case.output(instance)[1]
+                                for instance in between),
+                'rollback: the mixed block is confident before a checked training, or no lookup comes before it')
+
+    return check
 
 
 # RANDOM
@@ -1991,11 +2010,6 @@ CASES = {
     'window': case_window,
     'memory': case_memory,
     'random': case_random,
-    'flush_all': case_flush_all,
-    'exact': case_exact,
-    'shared_row': case_shared_row,
-    'accuracy': case_accuracy,
-    'rollback': case_rollback,
 }
 
 

@@ -3,8 +3,7 @@ set -eu
 cd "$(dirname "$0")/.."
 
 build=build/tb/verilator
-tests="workload reset_core reset_ring flush ring loops slots collide classes window memory random
-    flush_all exact shared_row accuracy rollback"
+tests="workload reset_core reset_ring flush ring loops slots collide classes window memory random"
 
 compile() {
     mkdir -p "$build"
