@@ -162,27 +162,27 @@ Five legal input sequences at the top's ports broke what the requirements ask (E
      - With 64 blocks held and the oldest 16 trained, the oldest block's ID equals A. A flush to it took the branch of a flush that discards nothing, so 48 flushed blocks stayed and the next lookup counted them.
      - high
      - A ``flush_all`` input, set by the core with a flush to the oldest of 64 held blocks, discards every block. A flush to A with ``flush_all`` clear discards nothing.
-     - ``flush_all``
+     - ``flush`` (``flush_all`` segment)
    * - E6
      - The trainer took a slot as correct when the result's 8-bit byte XOR equalled that of the delivered value, so a value alternating between two words of equal code was confidently wrong forever.
      - high
      - A delivered-value memory of four 64x64 register files, written at S8 and read at T0, and correctness on the whole 64-bit value. The top then holds 16 macros, 48 in all.
-     - ``exact``
+     - ``classes`` (exact-value segment)
    * - E7
      - A block that shares its base row with another took the other block's base slots into its map, its allocations started them, and no update ever freed them, so two of its positions were never predicted.
      - high
      - Stale bits mark the mapped slots without a result. An allocation does not start them, and an update lowers them by the miss rule and frees them at confidence 0.
-     - ``shared_row``, partition bench (stale slots)
+     - ``slots`` (shared base row segment), partition bench (stale slots)
    * - E8
      - One accuracy counter per latency class for all blocks, so one unpredictable block kept every block of its class from gaining confidence.
      - high
      - An accuracy table of 32 rows indexed by the block signature, each with the four class counters, as the RH-VTAGE reference indexes its accuracy by the instruction's address (section 2).
-     - ``accuracy``
+     - ``classes`` (accuracy-by-block segment)
    * - E9
      - After a flush back past trained blocks, the re-fetched block was predicted confidently from the discarded training (R2-2).
      - high
      - The flush enters the trained discarded blocks' signatures in a rollback list, and a lookup that matches the list is not confident until a checked training of the block.
-     - ``rollback``
+     - ``flush`` (rollback segment)
    * - E10
      - The pin file put each lane's ``exe_valid`` first, against the hand-off sheet's order of result, window ID, slot and valid.
      - low
@@ -192,22 +192,22 @@ Five legal input sequences at the top's ports broke what the requirements ask (E
      - A ``flush_all`` flush with every held block trained (occupancy 0, P equal to W) marked nothing, so the re-fetched blocks were confident from the discarded training.
      - high
      - With ``flush_all`` the list takes the 64 - n IDs from W, where n is the occupancy.
-     - ``rollback``
+     - ``flush`` (rollback segment, ``flush_all`` round)
    * - E12
      - The marks were released by a training of the block with one validated slot, even when another delivered slot had no result and kept its discarded training.
      - medium
      - A training releases the block only when every delivered slot is validated. Lookups that hit another table or row of the block, signature aliases and requests that wait or drop can still release it early, which the plan lists as a limitation.
-     - ``rollback``
+     - ``flush`` (rollback segment, round with unchecked trainings)
    * - E13
      - The marks sat on the window entries, so the first lookups after the flush, of other blocks, took those IDs and cleared them.
      - medium
      - A rollback list of 64 signatures by window ID, which allocation leaves alone.
-     - ``rollback``
+     - ``flush`` (rollback segment, round after another block)
    * - E14
      - Leaving a slot without a result out of the request map cleared a confident slot at once when one result came too late, against the requirements' drop below threshold instead of a clear.
      - high
      - Stale bits (E7): a slot without a result takes miss(c) and is freed only at confidence 0.
-     - ``shared_row``, partition bench (stale slots)
+     - ``slots`` (shared base row segment, late result), partition bench (stale slots)
    * - E15
      - The mends add four macros (48 of the requirements' 48, where the plan had 44), about 16 mW near the window memories where the top's drop is worst, and rollback, accuracy and compare logic against the check code's removal. Eight register files do not fit the spine in the stepped row of four.
      - medium, open

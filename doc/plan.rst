@@ -453,7 +453,7 @@ The kit folder that ``make kit`` builds has no view of the 256x128 macro, and ``
 Same entries in the same read cycles
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The test is the testbench's seventeen runs (``make bench``, ``tb/README.rst``). Each compares ``pred_valid``, ``pred_confident`` and ``pred_value`` after every edge with the stream of the reference model, line by line. The model (``model/mvp_model.py``) keeps the original banking. Each partition has two banks of a 256x32 tag-and-map word, a 256x128 value word and a 256x64 stride word, chosen by index bit 0 and addressed by bits 8:1, and the base table has four 256x128 banks, chosen by bits 1:0 and addressed by bits 9:2. The model reads a whole entry from its bank in S3 of a lookup and writes whole entries. Release 1.0's twelve runs passed on its RTL (run r04, and again on the frozen RTL for this map), and the sign-off's gate-level check passed them on each level's synthesized and routed netlist, from three random start states and from all ones (24 of 24 items at each level, run r15). Release 1.2's seventeen runs pass on its RTL, and its netlists are not yet signed off.
+The test is the testbench's twelve runs (``make bench``, ``tb/README.rst``). Each compares ``pred_valid``, ``pred_confident`` and ``pred_value`` after every edge with the stream of the reference model, line by line. The model (``model/mvp_model.py``) keeps the original banking. Each partition has two banks of a 256x32 tag-and-map word, a 256x128 value word and a 256x64 stride word, chosen by index bit 0 and addressed by bits 8:1, and the base table has four 256x128 banks, chosen by bits 1:0 and addressed by bits 9:2. The model reads a whole entry from its bank in S3 of a lookup and writes whole entries. Release 1.0's twelve runs passed on its RTL (run r04, and again on the frozen RTL for this map), and the sign-off's gate-level check passed them on each level's synthesized and routed netlist, from three random start states and from all ones (24 of 24 items at each level, run r15). Release 1.2's twelve runs pass on its RTL, and its netlists are not yet signed off.
 
 The comparison shows that every lookup of the runs gives the same values and flags on the same output line as the original banking. Both halves of a bank therefore deliver the row that the lookup addressed in its own S4, and every training reaches the tables in the cycle in which the model writes it, as far as the later predictions show.
 
