@@ -141,7 +141,7 @@ The request queue (R2-3) was reviewed in the same way, from the requirements, th
    * - E4
      - The model's default queue depth is 0, release 1.0's, while the specification describes release 1.1.
      - low
-     - The specification names the option for each release, and ``make cases`` writes both sets of streams.
+     - The specification names the option for each release. Since release 1.2 the queue is in the RTL, the model's default is 8 and ``make cases`` writes one set of streams.
      - ``make check-cases``
 
 Release 1.2
