@@ -74,8 +74,9 @@ if {$base_end > $middle} {
 # WINDOW MEMORIES
 # The memories stand at the east end, where the fewest nets cross the spine, because each takes
 # M2 and M4 from a third of the spine's height. Their read data runs west to the trainer, and only
-# M6 crosses a macro, so each memory faces west (R0) a step lower than its west neighbour, and the
-# read-data pins in its bottom rows look along open rows.
+# M6 crosses a macro, so each memory faces west (R0). Eight memories in one row stepping down the
+# spine took 136 um of its length, and the logic pushed west crowded global routing into a 567 ps
+# miss; in columns of two the window takes half that length (run r21).
 set port_group_east 0
 foreach name {u_table2 u_table3} {
   foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
@@ -85,8 +86,12 @@ foreach name {u_table2 u_table3} {
   }
 }
 set window [find_macros fakeregfile_64x64]
+
+# Two memories a column, one against each edge of the spine: the delivered values above and the
+# results below, for the same slot.
+set columns [expr {([llength $window] + 1) / 2}]
 set window_width [expr {-$macro_pin_channel}]
-foreach inst $window {
+foreach inst [lrange $window 0 [expr {$columns - 1}]] {
   set window_width [expr {$window_width + [snap_up [expr {[macro_width $inst] + $macro_pin_channel}] $track_grid]}]
 }
 set window_x [snap_down [expr {$core_right - $macro_halo - $window_width}] $track_grid]
@@ -94,27 +99,22 @@ set window_limit [expr {max($port_group_east, $middle + $trainer_width)}]
 if {$window_x - $macro_pin_channel < $window_limit} {
   error [format "floorplan: the window at %.2f um leaves no logic channel east of %.2f um" $window_x $window_limit]
 }
-# Eight memories do not fit the spine at the full step, so the step shrinks to what the spine holds.
 set window_top [expr {$spine_bottom + $spine - $macro_halo}]
-set tallest [tcl::mathfunc::max {*}[lmap inst $window {macro_height $inst}]]
-set drop [expr {min($window_drop, ($spine - 2 * $macro_halo - $tallest) / max(1, [llength $window] - 1))}]
-set drop [snap_down $drop $track_grid]
-puts [format "floorplan: %d window memories, each %.2f um lower than its west neighbour" [llength $window] $drop]
-foreach inst $window {
-  set y [expr {$window_top - [macro_height $inst]}]
-  if {$y < $spine_bottom + $macro_halo} {
-    error [format "floorplan: window memory [$inst getName] at %.2f um, below the spine" $y]
+for {set column 0} {$column < $columns} {incr column} {
+  set upper [lindex $window $column]
+  set lower [lindex $window [expr {$column + $columns}]]
+  set places [list $upper [expr {$window_top - [macro_height $upper]}]]
+  if {$lower ne ""} {
+    lappend places $lower [expr {$spine_bottom + $macro_halo}]
   }
-  place_fixed $inst $window_x $y R0
-
-  # Global placement keeps the rows in front of the pins free, so that the pin wires have room to
-  # turn. The blockage is soft because it covers fixed taps, which a partial one refuses.
-  set box [$inst getBBox]
-  set row_end [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
-  create_blockage -soft -region [list [expr {$row_end - $window_pin_keepout}] \
-    [ord::dbu_to_microns [$box yMin]] $row_end [ord::dbu_to_microns [$box yMax]]]
-  set window_x [snap_up [expr {$window_x + [macro_width $inst] + $macro_pin_channel}] $track_grid]
-  set window_top [expr {$window_top - $drop}]
+  foreach {inst y} $places {
+    place_fixed $inst $window_x $y R0
+    set box [$inst getBBox]
+    set row_end [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+    create_blockage -soft -region [list [expr {$row_end - $window_pin_keepout}] \
+      [ord::dbu_to_microns [$box yMin]] $row_end [ord::dbu_to_microns [$box yMax]]]
+  }
+  set window_x [snap_up [expr {$window_x + [macro_width $upper] + $macro_pin_channel}] $track_grid]
 }
 puts [format "floorplan: port groups end at %.2f um, window memories from %.2f um" \
   $port_group_east [expr {$core_right - $macro_halo - $window_width}]]

@@ -5,7 +5,6 @@ set partition_places      {u_table0 NW R0 u_table1 SW MX u_table2 NE MY u_table3
 set west_logic_width      5.4       ;# ring registers and scan ports ahead of the base table
 set macro_pin_channel     8.64      ;# narrower than the partition's, so that the base table ends west of the port groups
 set trainer_width         32.4      ;# kept free of macros east of the middle
-set window_drop           13.5      ;# each window memory this much lower than its west neighbour
 set window_pin_keepout    3.24      ;# rows kept free of logic in front of a window memory's pins
 
 # POWER GRID
