@@ -34,6 +34,12 @@ r19 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9       
 r20 make signoff (release 1.0)   ``mvp_table`` +68.2       n/a      +14.3        0                0             14,945      2,357           d3e7046
 r20 make signoff (release 1.1)   ``mvp_table`` +51.0       n/a      +14.2        0                0             22,273      3,543           d3e7046
 r20 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9        0                0             111,628     14,947          d3e7046
+r21 synthesis (release 1.2)      ``mvp_table`` +9 (est.)   n/a      not run      not run          n/a           15,057      n/a             d8de496
+r21 synthesis (release 1.2)      ``mvp_top``   -95 (est.)  n/a      not run      not run          n/a           78,088      n/a             d8de496
+r21 final (routed, extracted)    ``mvp_table`` +52.2       n/a      +14.0        0                0             n/a         n/a             d8de496
+r21 global route, stepped row    ``mvp_top``   -307.5      n/a      n/a          925              n/a           n/a         n/a             d8de496
+r21 global route, channels free  ``mvp_top``   -566.9      n/a      n/a          1                n/a           n/a         n/a             faa9ef2
+r21 global route, two a column   ``mvp_top``   -113.7      n/a      +10.1        0                n/a           n/a         n/a             6efc56e
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -58,3 +64,4 @@ Records
 * ``r18_release_1.1.rst``: one make signoff of release 1.0's partition and release 1.1's partition and top, and what stopped the two starts before it. ``r18/layout_hashes_1.0.txt`` holds the hashes of this session's release 1.0 build against r16's.
 * ``r19_release_1.1.rst``: the ECO stage that buffers release 1.1's far partition inputs at their pins, and one make signoff of both releases' partitions and release 1.1's top, which is open only on 'tool:' rows. ``r19/signoff_excerpt.txt`` holds each check's line from the run's log.
 * ``r20_release_1.1.rst``: one make signoff of release 1.1's commit from an empty build folder: both releases' partitions pass and release 1.1's top is open only on 'tool:' rows, with one surviving mutant; the hand-off check and release 1.0's hashes on that build. ``r20/signoff_excerpt.txt`` holds each check's line from the run's log.
+* ``r21_release_1.2_layout.rst``: the first layout of release 1.2, from new outlines: the partition routes, and three floorplans of the top's eight register files up to global route, where the top still misses by 113.7 ps. ``r21/layout_excerpt.txt`` holds the lines of the logs that the record cites.

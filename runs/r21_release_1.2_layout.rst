@@ -1,0 +1,71 @@
+Run r21: first layout of release 1.2
+=====================================
+
+Release 1.2 mends the five defects of review rows E5 to E14 (``doc/design_review.rst``). It holds
+the request queue in ``rtl/``, adds a ``tr_stale`` input to the partition and a ``flush_all``
+input, a rollback list, a 32-row accuracy table and four more 64x64 register files (the
+delivered values) to the top. Both levels were therefore laid out again from ``rtl/`` with
+their outlines sized at 54%, in scratch checkouts with four to six threads, while the timing
+audits of run r21's audit trial ran beside them. Nothing here is signed off.
+
+Synthesis
+---------
+
+================ ======== ========= ========================================
+level            cells    registers synthesis estimate of the 1,250 ps clock
+================ ======== ========= ========================================
+``mvp_table``    15,057   4,883     met with 9 ps to spare
+``mvp_top``      78,088   13,039    missed by 95 ps (lane window ID into a
+                                    validation buffer's result register)
+================ ======== ========= ========================================
+
+Release 1.1 had 14,847 and 73,859 cells. The top's planned size is 74,000, so release 1.2 is 5.5%
+over it and within the size check's 1.5 times.
+
+Partition
+---------
+
+The floorplan gives 240.648 x 65.070 um (release 1.0: 229.320 x 59.670 um), 53.6% placed. The
+routed partition has +52.2 ps of setup at SS, +14.0 ps of hold at FF and no routing marker
+(commit ``d8de496``). It was not signed off, and its input buffers were not checked against the
+20 um reach that the top's drivers assume (release 1.1 needed an ECO stage for that).
+
+Top
+---
+
+The top's core is 493.290 x 213.570 um (die 495.882 x 215.730 um, 2.30 to 1) with an 83.43 um spine
+and 11.98 um channels, 55.0% placed. Three floorplans were tried up to global route:
+
+========================================== ============ ============== ================ ==============
+floorplan                                  after tree   global route   overflow (edges) die over 100%
+========================================== ============ ============== ================ ==============
+eight memories in one stepped row          n/a          -307.5 ps      925              n/a
+(``d8de496``)
+the same, channels kept free of logic      +42.3 ps     -566.9 ps      1                17.7%, 144% at
+(``faa9ef2``)                                                                           (236, 149) um
+four columns of two memories, channels     +24.4 ps     -113.7 ps      0                17.0%, 145% at
+free (``6efc56e``)                                                                      (260, 149) um
+========================================== ============ ============== ================ ==============
+
+* The first floorplan steps the eight register files down the spine by 7.58 um each, half the
+  13.5 um of release 1.0, because eight do not fit at the full step. The placer drew flops into
+  the 12 um channel between the north partitions, under the middle of the north pin row, and
+  their pin nets turned inside it: every overflowing edge lay there (pred_value and exe_result).
+* Soft blockages over both channels cleared the overflow, but the stepped row takes 136 um of the
+  spine's length, and the logic pushed west left 17.7% of the die over what detailed routing can
+  fill. Detours cost 400 ps between the tree and global route.
+* Four columns of two, each slot's delivered-value memory against the north edge of the spine and
+  its result memory against the south edge, take 68 um, as release 1.0's four did. Global routing
+  then has no overflow, and the worst path is -178.8 ps before repair and -113.7 ps after it,
+  below the stage's floor, so the flow stopped before detailed routing.
+
+The worst paths of the last floorplan are execute inputs into the validation lanes' result
+registers (``runs/r21/layout_excerpt.txt``). ``exe_result[135]`` reaches ``g_lane[2].result[7]``
+565 ps after its external delay, and that register's clock arrives 104 ps before the reference
+register's (``g_lane[7].result[42]``), against the plan's 30 ps for port registers. Both the route
+under the crowded north edge and the early gated clock of the lane registers need work before the
+top can be routed. The picture is ``runs/r21_top_place.png`` (placement of the last floorplan).
+
+Not done in this run: detailed routing of the top, the sign-off of either level, the hand-off
+views, the IR drop with the four new register files (about 16 mW more near the window), and the
+check of the partition's input buffers.
