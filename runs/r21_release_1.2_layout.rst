@@ -62,7 +62,10 @@ free (``6efc56e``)                                                              
 The worst paths of the last floorplan are execute inputs into the validation lanes' result
 registers (``runs/r21/layout_excerpt.txt``). ``exe_result[135]`` reaches ``g_lane[2].result[7]``
 565 ps after its external delay, and that register's clock arrives 104 ps before the reference
-register's (``g_lane[7].result[42]``), against the plan's 30 ps for port registers. Both the route
+register's (``g_lane[7].result[42]``), against the plan's 30 ps for port registers. The tree's latest register arrival at SS is
+654 ps, at a row of the new accuracy table, against 581 ps in release 1.0, and the 64 clock gates
+of the rollback list and the 32 of the accuracy table are new gated branches for the tree builder
+to balance. Both the route
 under the crowded north edge and the early gated clock of the lane registers need work before the
 top can be routed. The picture is ``runs/r21_top_place.png`` (placement of the last floorplan).
 
