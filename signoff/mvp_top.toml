@@ -1,9 +1,9 @@
 include = "signoff/mvp_top.limits.toml"
 design = "designs/mvp_top.json"
-# Twice every tool's time-out, which the top's slowest other tools need (the SS timing and the power
-# activity, about 40 minutes each at four jobs). The timing audits at SS search paths from each port in
-# turn, need 9 to 10 hours on the routed top, end at this time-out and are listed in signoff/pending.
-patience = 2
+# Eight times every tool's time-out. The timing audits at SS search paths from each port in turn, in
+# two passes; on the routed top the first pass over 1,255 ports took 100 to 113 minutes (runs r18 to
+# r20), and at twice the time-out both audits ended in their second pass.
+patience = 8
 
 # -D pnr=FOLDER judges a layout built with make's PNR_DIR=FOLDER
 [vars]

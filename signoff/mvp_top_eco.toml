@@ -1,10 +1,9 @@
 include = "signoff/mvp_top.limits.toml"
 name = "mvp_top-eco"
 design = "designs/mvp_top_eco.json"
-# Twice every tool's time-out, which the top's slowest other tools need (the SS timing and the power
-# activity, about 40 minutes each at four jobs). The timing audits at SS search paths from each port in
-# turn, need 3 to 4 hours on the routed top (runs r18 to r20), end at this time-out and are listed
-# in signoff/pending.
+# Eight times every tool's time-out. The timing audits at SS search paths from each port in turn, in
+# two passes; on the routed top the first pass over 1,255 ports took 100 to 113 minutes (runs r18 to
+# r20), and at twice the time-out both audits ended in their second pass.
 patience = 8
 
 # The top's netlist and routed database are release 1.0's, and its DEF a copy of the release's. Its
