@@ -203,19 +203,19 @@ The SRAM and register file cells in the GDS are empty, because the kit has no la
 Sign-off status
 ---------------
 
-Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r19, a ``make signoff`` of commit 2af5d84 (``runs/r19_release_1.1.rst``): both partitions SIGNOFF PASS, and the top is SIGNOFF OPEN, 25 passed, open only on 'tool:' rows (``frozen`` and the four timing audits). Its first run, r18, had failed the top's ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs, which the partition's ECO stage for input buffers has since mended.
+Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r19, a ``make signoff`` of commit 2af5d84 (``runs/r19_release_1.1.rst``): both partitions SIGNOFF PASS, and the top is SIGNOFF OPEN, 25 passed, open only on ``frozen`` (a 'tool:' row) and the four timing audits. Its first run, r18, had failed the top's ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs, which the partition's ECO stage for input buffers has since mended.
 
 ===================== =================================================================== ========================================
 level                 r15                                                                 r16
 ===================== =================================================================== ========================================
 ``mvp_table``         SIGNOFF PASS, 28 checks (``runs/r15/signoff_mvp_table.txt``)        SIGNOFF PASS, 28 checks
-``mvp_top``           SIGNOFF FAIL, 22 checks passed (``runs/r15/signoff_mvp_top.txt``)   SIGNOFF OPEN, 25 passed, 4 'tool:' rows
+``mvp_top``           SIGNOFF FAIL, 22 checks passed (``runs/r15/signoff_mvp_top.txt``)   SIGNOFF OPEN, 25 passed, 4 audit rows
 design as a whole     not signed off                                                      not signed off
 ===================== =================================================================== ========================================
 
 What the top's r15 run left unsigned, and why:
 
-* ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` ended in ERROR. Their shared audit searches paths from each of the 1,267 ports in turn on the routed top, which takes 9 to 10 hours, past the command's time-out and a working session. They stand in ``signoff/pending`` as a limit of the sign-off command. In their place stand the early sign-off's audit of the same constraint files, the flat timing's count of unconstrained endpoints (0 at SS and FF) and, for the clocks, the flow's clock figures with the clock-arrivals summary above.
+* ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` ended in ERROR. Their shared audit searches paths from each of the top's ports in turn, in two passes, and ended at the 2-hour time-out that the configuration's ``patience = 2`` gave it. They stand in ``signoff/pending``, and the configurations now set ``patience = 8`` (``runs/r21_audits.rst``). In their place stand the early sign-off's audit of the same constraint files, the flat timing's count of unconstrained endpoints (0 at SS and FF) and, for the clocks, the flow's clock figures with the clock-arrivals summary above.
 * ``drc`` found no marker on the 202 windows of 10 um that it checks, a fifth of the die, and failed only on a stale row in ``signoff/pending``. DRC alone then passed (``runs/r15/signoff_mvp_top_drc.txt``). The other 806 windows are unchecked.
 * ``levels`` failed because the rebuilt partition's GDS had not yet been judged by its own run, which also left the partitions out of the power and IR figures. After the partition's run, levels, power and IR passed when run alone (the figures above).
 * ``size`` was open with 73,510 cells against a ceiling of 38,000 (57,000 accepted). The limits now hold the planned size at RTL freeze, 74,000 cells, and r16 passes size under it.
