@@ -61,8 +61,27 @@ $(TABLE_DIR)/5_1_global.odb: $(call content,flow/common/global_route.tcl $(TABLE
 $(TABLE_DIR)/5_route.odb: $(call content,flow/common/route.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_1_global.odb)
 	$(call pnr_run,$(TABLE_DIR),flow/common/route.tcl,5_route,$(call TABLE_STAGE,5_1_global))
 
-$(TABLE_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_route.odb)
-	$(call pnr_run,$(TABLE_DIR),flow/common/finish.tcl,6_final,$(call TABLE_STAGE,5_route))
+# The routed partition gets back the input buffers that the tree stage's repairs took from its pins
+# (flow/mvp_table/port_buffers.tcl).
+$(TABLE_DIR)/5_2_ports.odb: $(call content,flow/mvp_table/port_buffers.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_route.odb)
+	$(call pnr_run,$(TABLE_DIR),flow/mvp_table/port_buffers.tcl,5_2_ports,$(call TABLE_STAGE,5_route))
+
+$(TABLE_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TABLE_DEPS) $(TABLE_DIR)/5_2_ports.odb)
+	$(call pnr_run,$(TABLE_DIR),flow/common/finish.tcl,6_final,$(call TABLE_STAGE,5_2_ports))
+
+# The stage's guard alone: it must pass on the final partition, and fail on the routed one before
+# the stage wherever that has a far input.
+.PHONY: check-ports check-ports-selftest
+PORT_CHECK = KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TABLE_DIR) \
+  LAYOUT_STEPS=tools/layout_steps.tcl CHECK_ONLY=1 $(call TABLE_STAGE,$(1)) \
+  $(PNR) -threads $(PNR_THREADS) -exit flow/mvp_table/port_buffers.tcl > $(TABLE_DIR)/$(2).log 2>&1
+check-ports: $(TABLE_DIR)/6_final.odb
+	$(call PORT_CHECK,6_final,check_ports) || { tail -3 $(TABLE_DIR)/check_ports.log; exit 1; }
+	grep '^port_buffers:' $(TABLE_DIR)/check_ports.log
+check-ports-selftest: $(TABLE_DIR)/5_route.odb
+	! $(call PORT_CHECK,5_route,check_ports_selftest)
+	grep -q '^port_buffers: [1-9][0-9]* data inputs with a load more than' $(TABLE_DIR)/check_ports_selftest.log
+	grep '^Error: .*data inputs without a buffer near the pin' $(TABLE_DIR)/check_ports_selftest.log
 
 $(TABLE_DIR)/6_final.def $(TABLE_DIR)/6_final.spef $(TABLE_DIR)/6_final.v: $(TABLE_DIR)/6_final.odb
 

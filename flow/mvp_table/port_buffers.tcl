@@ -1,13 +1,13 @@
-# ECO STAGE: INPUT BUFFERS AT THE PINS (release 1.1 partition)
+# INPUT BUFFERS AT THE PINS
 # A hardened partition puts a buffer beside each input pin, so that the top's driver sees the pin
-# and a short wire whatever the logic inside needs. Release 1.1's layout lost that on three inputs:
-# the repairs of the tree stage (4_cts) took out the port buffers of cfg_threshold[2:0] and
-# buffered their nets again near the loads, 47 to 77 um from the pins. Each pin then loaded 12 to
-# 18 fF in the partition's timing view, against 0.86 fF in release 1.0, and release 1.0's top
-# drivers of those nets broke the slow corner's slew limit (run r18). This stage runs on the routed
-# partition: every data input whose farthest load lies more than port_reach from its pin gets one
-# buffer at the pin; only the new buffers are placed, and only the nets they split are routed
-# again. Clock inputs are left out, and so is scan_en, which placement gave a buffer tree.
+# and a short wire whatever the logic inside needs. The repairs of the tree stage (4_cts) can take
+# such a buffer out and buffer the net again near its loads: three inputs of release 1.1's layout
+# (run r18) and ten of release 1.2's first one (run r21) ended 40 to 104 um from their loads, and a
+# far pin loaded up to 18 fF in the partition's timing view against 0.86 fF, which broke the top's
+# slew limit at the slow corner. This stage runs on the routed partition: every data input whose
+# farthest load lies more than port_reach from its pin gets one buffer at the pin; only the new
+# buffers are placed, and only the nets they split are routed again. Clock inputs are left out, and
+# so is scan_en, which placement gave a buffer tree.
 #
 # With CHECK_ONLY=1 the stage only lists such inputs, and fails if there is one.
 set clock_tree_built 1
@@ -16,8 +16,8 @@ source flow/common/report.tcl
 set rules [platform_file rcx_patterns.rules]
 set_extraction_rules_file $rules
 
-# Release 1.0's partition has no data input whose load lies further than 19.0 um from its pin
-# (tr_value[101]), and its largest data pin load in the slow view is 4.7 fF.
+# Release 1.0's partition had no data input whose load lay further than 19.0 um from its pin
+# (tr_value[101]), and its largest data pin load in the slow view was 4.7 fF.
 set port_reach 20.0
 set port_buffer_cell BUFx3_ASAP7_75t_SL   ;# the cell that the release's port buffering chose
 set held_ports {scan_en}
