@@ -414,7 +414,7 @@ signoff-early-routed: $(TOP_DIR)/6_final.def
 # WHOLE SIGN-OFF, one level at a time, partition first
 SIGNOFF_RECORD ?= --record
 
-signoff: gds-table views-table scan-shift-table reset-4state check-placed check-macros
+signoff: gds-table views-table check-ports check-ports-selftest scan-shift-table reset-4state check-placed check-macros
 	signoff run signoff/mvp_table.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_table
 	$(MAKE) gds-top scan-shift-top check-slvt
 	signoff run signoff/mvp_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mvp_top
