@@ -27,8 +27,13 @@ Partition
 
 The floorplan gives 240.648 x 65.070 um (release 1.0: 229.320 x 59.670 um), 53.6% placed. The
 routed partition has +52.2 ps of setup at SS, +14.0 ps of hold at FF and no routing marker
-(commit ``d8de496``). It was not signed off, and its input buffers were not checked against the
-20 um reach that the top's drivers assume (release 1.1 needed an ECO stage for that).
+(commit ``d8de496``). It was not signed off. Its tree stage's repairs left ten data inputs with
+a load 40.9 to 104.0 um from the pin (``lk_index[2]``, ``lk_index[4]``, ``lk_tag[8]``,
+``lk_valid``, ``lk_wid[1]``, ``lk_wid[5]``, ``tr_wid[0]``, ``tr_wid[2]``, ``tr_wid[3]`` and
+``tr_wid[5]``), against the 20 um reach that the top's drivers assume. Release 1.1's input-buffer
+stage now runs in the partition's own flow (commit ``dd48f64``): it placed ten buffers at the pins
+with no routing marker left, the guard passes on the final partition and fails on the routed one
+before the stage, and the slack stays +52.2 ps at SS and +14.0 ps at FF.
 
 Top
 ---
@@ -70,5 +75,4 @@ under the crowded north edge and the early gated clock of the lane registers nee
 top can be routed. The picture is ``runs/r21_top_place.png`` (placement of the last floorplan).
 
 Not done in this run: detailed routing of the top, the sign-off of either level, the hand-off
-views, the IR drop with the four new register files (about 16 mW more near the window), and the
-check of the partition's input buffers.
+views, and the IR drop with the four new register files (about 16 mW more near the window).
