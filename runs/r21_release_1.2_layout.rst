@@ -39,7 +39,7 @@ Top
 ---
 
 The top's core is 493.290 x 213.570 um (die 495.882 x 215.730 um, 2.30 to 1) with an 83.43 um spine
-and 11.98 um channels, 55.0% placed. Three floorplans were tried up to global route:
+and 11.98 um channels, 55.0% placed. Four floorplans were tried up to global route:
 
 ========================================== ============ ============== ================ ==============
 floorplan                                  after tree   global route   overflow (edges) die over 100%
@@ -50,6 +50,8 @@ the same, channels kept free of logic      +42.3 ps     -566.9 ps      1        
 (``faa9ef2``)                                                                           (236, 149) um
 four columns of two memories, channels     +24.4 ps     -113.7 ps      0                17.0%, 145% at
 free (``6efc56e``)                                                                      (260, 149) um
+the same with the result memories above    +6.5 ps      -100.6 ps      1                17.2%, 147% at
+and the delivered values below                                                          (236, 149) um
 ========================================== ============ ============== ================ ==============
 
 * The first floorplan steps the eight register files down the spine by 7.58 um each, half the
@@ -64,7 +66,13 @@ free (``6efc56e``)                                                              
   then has no overflow, and the worst path is -178.8 ps before repair and -113.7 ps after it,
   below the stage's floor, so the flow stopped before detailed routing.
 
-The worst paths of the last floorplan are execute inputs into the validation lanes' result
+Swapping the rows, to keep the delivered values' 256-bit write bus away from the north edge,
+changed little, so the crowding at the north edge of the spine near the middle does not come
+from that bus. There the north partitions' port groups (423 pins each, four more than release
+1.1's) meet the north pins' wires coming down around the channel. The committed floorplan keeps
+the delivered values above.
+
+The worst paths of the four-column floorplan are execute inputs into the validation lanes' result
 registers (``runs/r21/layout_excerpt.txt``). ``exe_result[135]`` reaches ``g_lane[2].result[7]``
 565 ps after its external delay, and that register's clock arrives 104 ps before the reference
 register's (``g_lane[7].result[42]``), against the plan's 30 ps for port registers. The tree's latest register arrival at SS is

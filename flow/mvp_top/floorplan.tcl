@@ -85,10 +85,18 @@ foreach name {u_table2 u_table3} {
     }
   }
 }
-set window [find_macros fakeregfile_64x64]
 
 # Two memories a column, one against each edge of the spine: the delivered values above and the
 # results below, for the same slot.
+proc by_name {pattern instances} {
+  set found [lmap inst $instances {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set registers [find_macros fakeregfile_64x64]
+set window [concat [by_name *delivered_mem* $registers] [by_name *slot_mem* $registers]]
+if {[llength $window] != [llength $registers]} {
+  error "floorplan: [llength $registers] register files, of which [llength $window] are window memories"
+}
 set columns [expr {([llength $window] + 1) / 2}]
 set window_width [expr {-$macro_pin_channel}]
 foreach inst [lrange $window 0 [expr {$columns - 1}]] {
