@@ -361,11 +361,15 @@ class Case:
         self.outputs = []
         self.queues = []    # (window ID, row, tag, counted) of each waiting request, per table, after each line
         self.free_rows = []    # free write-buffer rows of each table after each line
-        for line in core.lines:
+        self.accuracy_rows = [[(0, [8] * 4)] for _ in range(model.ACCURACY_ROWS)]    # (line, counters) of each change
+        for number, line in enumerate(core.lines, 1):
             self.outputs.append(self.predictor.step(line))
             self.queues.append([[(item.request.wid, item.index, item.tag, item.counted) for item in partition.queue]
                                 for partition in self.predictor.partitions])
             self.free_rows.append([partition.buffer.count(None) for partition in self.predictor.partitions])
+            for row, counters in zip(self.accuracy_rows, self.predictor.accuracy):
+                if row[-1][1] != counters:
+                    row.append((number, list(counters)))
         self.figures = {}
         self.window = None
 
@@ -389,6 +393,18 @@ class Case:
 
     def output(self, instance):
         return self.outputs[instance.line + PIPELINE - 1]
+
+    def accuracy_counter(self, row, klass, line):
+        # the class counter of an accuracy row after the given line
+        return [counters for changed, counters in self.accuracy_rows[row] if changed <= line][-1][klass]
+
+    def trainings(self):
+        # lines of the trainings of each window ID, from the model's trace
+        found = {}
+        for words in map(str.split, self.trace.getvalue().splitlines()):
+            if words[1] == 'train':
+                found.setdefault(int(words[3]), []).append(int(words[0]))
+        return found
 
     def prediction(self, instance, position):
         valid, confident, values = self.output(instance)
@@ -1379,12 +1395,16 @@ def case_classes():
     check_exact = exact_segment(core)
     core.restart()
     check_accuracy = accuracy_segment(core)
+    core.restart()
+    check_rows = accuracy_rows_segment(core)
 
     case = Case('classes', core, 'A load, an independent ALU op and a dependent ALU op one line after the '
                 'load, with the load at 12, 20, 32 and 38 lines after the lookup, then loads that jump '
                 'while confident. Then, each after a core reset, a long load whose value alternates '
-                'between two values with the same exclusive OR of their bytes, and a stride block and a '
-                'block of random values looked up in turn, with long loads in both.')
+                'between two values with the same exclusive OR of their bytes, a stride block and a '
+                'block of random values looked up in turn, with long loads in both, and, with every odds '
+                'at 0, blocks on all 32 accuracy rows whose values in each class miss twice and then '
+                'stay correct.')
     case.figures = case.standard_figures()
     for klass in range(4):
         case.figures['validated_class%d' % klass] = case.predictor.classes_validated[klass]
@@ -1407,6 +1427,7 @@ def case_classes():
     case.figures['failure_list_releases'] = releases
     check_exact(case)
     check_accuracy(case)
+    check_rows(case)
     return case
 
 
@@ -1840,6 +1861,82 @@ def accuracy_segment(core):
         require(wrong >= 760, 'accuracy: only %d of the random block\'s last 800 values are predicted wrong' % wrong)
         for name, value in case.accuracy_figures(issued[-200:]).items():
             case.figures['stride_block_' + name] = value
+
+    return check
+
+
+# ACCURACY ROWS
+# 32 blocks on consecutive numbers cover every accuracy row, each with one value in each latency
+# class. Each value is predicted wrong in the block's second and third instance, which takes every
+# class counter of its row from 8 to 0, and right from the fourth on. With the odds of every class at
+# 0 a correct slot increments whenever its counter is at the threshold, so the slots stay unconfident
+# through the four trainings that bring the counters back, and become confident four trainings later.
+# Each block comes back every 64 lines, after its previous instance has trained.
+def accuracy_rows_segment(core):
+    word = model.ring_word(odds0=0, odds1=0, odds2=0, odds3=0)
+    core.drain()
+    ring_line = core.now
+    core.ring_update(word)
+    latencies = (2, 9, 18, 30)
+    blocks = []
+    for number in range(model.ACCURACY_ROWS):
+        outputs = []
+        for klass, latency in enumerate(latencies):
+            value_number = 4 * number + klass
+            wrong = [0x2000_0000 | ((0x0135_79BD * (value_number + 1) + 0x0F0F_0000 * n) & 0x1FFF_FFFF)
+                     for n in (1, 2)]
+            right = 0x1000 * value_number + 0x55
+            outputs.append(((number + 2 * klass) % 8, Sequence(wrong + [right]), latency))
+        blocks.append(Block(0x0000_BC60_0000 + 0x20 * number, outputs, None, 'row-%d' % number))
+    issued = {block: [] for block in blocks}
+    for _ in range(14):
+        for block in blocks:
+            issued[block].append(core.step(block))
+            core.idle(1)
+    core.drain()
+    core.idle(model.TRAINING_TIMEOUT)
+
+    def check(case):
+        config = model.Config(word)
+        first = issued[blocks[0]][0].line
+        applied = [int(words[2], 16) for words in map(str.split, case.trace.getvalue().splitlines())
+                   if words[1] == 'configuration' and ring_line < int(words[0]) < first]
+        require(applied == [word], 'accuracy_rows: the odds are not all 0 before the first lookup')
+        rows = set(model.signature_of(block.address) % model.ACCURACY_ROWS for block in blocks)
+        require(len(rows) == model.ACCURACY_ROWS, 'accuracy_rows: the blocks cover %d rows' % len(rows))
+        trainings = case.trainings()
+        for block in blocks:
+            row = model.signature_of(block.address) % model.ACCURACY_ROWS
+            instances = issued[block]
+            trained = [min(line for line in trainings[instance.wid] if line > instance.line) for instance in instances]
+            require(all(line < after.line for line, after in zip(trained, instances[1:])),
+                    'accuracy_rows: %s is looked up again before its training' % block.name)
+            for position, source, latency in block.outputs:
+                klass = model.latency_class(latency + PIPELINE)
+                label = 'accuracy_rows: %s, class %d' % (block.name, klass)
+                lowest = min(counters[klass] for line, counters in case.accuracy_rows[row] if line >= first)
+                require(lowest < config.accuracy_threshold,
+                        '%s: the counter of row %d stays at %d or more' % (label, row, lowest))
+
+                # trainings of a correct slot, split by the counter before them
+                starved = 0
+                increments = 0
+                for instance, line in zip(instances, trained):
+                    valid, confident, predicted = case.prediction(instance, position)
+                    correct = valid and predicted == source.value(instance.serial)
+                    require(not confident or increments >= config.threshold,
+                            '%s: lookup of line %d is confident after %d increments'
+                            % (label, instance.line, increments))
+                    if correct and case.accuracy_counter(row, klass, line - 1) < config.accuracy_threshold:
+                        starved += 1
+                    elif correct:
+                        increments += 1
+                require(starved >= config.threshold,
+                        '%s: only %d correct trainings below the accuracy threshold' % (label, starved))
+                valid, confident, predicted = case.prediction(instances[-1], position)
+                require(valid and confident and predicted == source.value(instances[-1].serial),
+                        '%s: the last lookup is not confident and correct' % label)
+        case.figures['accuracy_rows_covered'] = len(rows)
 
     return check
 
