@@ -37,6 +37,7 @@ r20 make signoff (release 1.1)   ``mvp_top``   +30.6       n/a      +11.9       
 r21 synthesis (release 1.2)      ``mvp_table`` +9 (est.)   n/a      not run      not run          n/a           15,057      n/a             d8de496
 r21 synthesis (release 1.2)      ``mvp_top``   -95 (est.)  n/a      not run      not run          n/a           78,088      n/a             d8de496
 r21 final (routed, extracted)    ``mvp_table`` +52.2       n/a      +14.0        0                0             n/a         n/a             d8de496
+r21 signoff (release 1.2)        ``mvp_table`` +59.5       n/a      +13.8        0                0             21,889      3,522           3ec7eec
 r21 global route, stepped row    ``mvp_top``   -307.5      n/a      n/a          925              n/a           n/a         n/a             d8de496
 r21 global route, channels free  ``mvp_top``   -566.9      n/a      n/a          1                n/a           n/a         n/a             faa9ef2
 r21 global route, two a column   ``mvp_top``   -113.7      n/a      +10.1        0                n/a           n/a         n/a             6efc56e

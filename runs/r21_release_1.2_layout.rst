@@ -27,13 +27,24 @@ Partition
 
 The floorplan gives 240.648 x 65.070 um (release 1.0: 229.320 x 59.670 um), 53.6% placed. The
 routed partition has +52.2 ps of setup at SS, +14.0 ps of hold at FF and no routing marker
-(commit ``d8de496``). It was not signed off. Its tree stage's repairs left ten data inputs with
+(commit ``d8de496``). Its tree stage's repairs left ten data inputs with
 a load 40.9 to 104.0 um from the pin (``lk_index[2]``, ``lk_index[4]``, ``lk_tag[8]``,
 ``lk_valid``, ``lk_wid[1]``, ``lk_wid[5]``, ``tr_wid[0]``, ``tr_wid[2]``, ``tr_wid[3]`` and
 ``tr_wid[5]``), against the 20 um reach that the top's drivers assume. Release 1.1's input-buffer
 stage now runs in the partition's own flow (commit ``dd48f64``): it placed ten buffers at the pins
 with no routing marker left, the guard passes on the final partition and fails on the routed one
 before the stage, and the slack stays +52.2 ps at SS and +14.0 ps at FF.
+
+The whole sign-off of this partition, at commit ``3ec7eec``'s RTL and bench with the layout of
+``dd48f64``'s flow (``signoff run signoff/mvp_table.toml -j 4 --record``, 11 minutes), gives
+SIGNOFF PASS with 27 checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``goals``,
+``faults`` and ``record`` not applicable (``runs/r21/signoff_mvp_table.txt``). Its figures replace
+release 1.0's in ``runs/signoff.csv``: setup +59.5 ps at SS, hold +13.8 ps at FF, static IR drop
+0.36%, 57.2 mW at the workload, coverage 100% of lines and branches, and mutants 96.7% (all) and
+100% (control). The one survivor of the ``all`` draw, mutant 2 (``rtl/mvp_table_slot_merge.sv:52``,
+``'mapped && same'`` stuck at 1 in the stale slot's lowering), has no test that catches it yet.
+The run was made in a scratch checkout whose build folder served the earlier layout runs, not
+from an empty build folder.
 
 Top
 ---
@@ -82,5 +93,5 @@ to balance. Both the route
 under the crowded north edge and the early gated clock of the lane registers need work before the
 top can be routed. The picture is ``runs/r21_top_place.png`` (placement of the last floorplan).
 
-Not done in this run: detailed routing of the top, the sign-off of either level, the hand-off
+Not done in this run: detailed routing of the top, the top's sign-off, the hand-off
 views, and the IR drop with the four new register files (about 16 mW more near the window).

@@ -1,21 +1,21 @@
 name,figure,value
 mvp_table,bench_latency_cycles,9
 mvp_table,bench_lookup_rate_pct,100
-mvp_table,bench_train_drops,706
-mvp_table,bench_train_requests,1612
-mvp_table,bench_vbuf_drops,124
-mvp_table,cell_area_um2,2356.59
-mvp_table,core_area_um2,13037.1
-mvp_table,die_area_um2,13683.5
+mvp_table,bench_train_drops,31
+mvp_table,bench_train_requests,1646
+mvp_table,bench_vbuf_drops,126
+mvp_table,cell_area_um2,3521.83
+mvp_table,core_area_um2,14974.6
+mvp_table,die_area_um2,15659
 mvp_table,excepted_endpoints,0
 mvp_table,exceptions,2
-mvp_table,hold_slack_ns,0.014262
+mvp_table,hold_slack_ns,0.013812
 mvp_table,period_ns,1.25
-mvp_table,power_mw,57.0508
-mvp_table,setup_slack_ns,0.068242
-mvp_table,synth_cells,10501
-mvp_table,timed_endpoints,14190
-mvp_table,wire_length_um,190926
+mvp_table,power_mw,57.1853
+mvp_table,setup_slack_ns,0.059471
+mvp_table,synth_cells,15049
+mvp_table,timed_endpoints,21122
+mvp_table,wire_length_um,233084
 mvp_table-eco,bench_latency_cycles,9
 mvp_table-eco,bench_lookup_rate_pct,100
 mvp_table-eco,bench_train_drops,31
