@@ -38,6 +38,15 @@ module mvp_table_tb;
   localparam logic [4:0]   LOWERED_POINTER = 5'd19;
   localparam int           RAISES = 5;
 
+  localparam logic [5:0]   MOVED_WID = 6'd45;
+  localparam logic [8:0]   MOVED_INDEX = 9'h1d7;
+  localparam logic [11:0]  MOVED_TAG = 12'h6c1;
+  localparam logic [11:0]  HELD_OFFSET = {3'd6, 3'd4, 3'd2, 3'd0};
+  localparam logic [11:0]  MOVED_OFFSET = {3'd7, 3'd5, 3'd3, 3'd1};
+  localparam logic [127:0] HELD_VALUE = {32'h4400_0d13, 32'h0300_0c12, 32'h0200_0b11, 32'h0100_0a10};
+  localparam logic [19:0]  HELD_POINTER = {5'd29, 5'd23, 5'd17, 5'd13};
+  localparam int           MOVED_RAISES = 2;
+
   // TYPES
   typedef struct packed {
     logic         hit;
@@ -270,6 +279,23 @@ module mvp_table_tb;
     tr_increment = increment;
   endtask
 
+  // All four slots of the moved row are mapped, and each has mode 0 and a constant value.
+  task automatic drive_moved_request(logic alloc, logic [11:0] offset, logic [3:0] update, logic [3:0] stale,
+                                     logic [3:0] increment);
+    tr_valid = 1'b1;
+    tr_alloc = alloc;
+    tr_wid = MOVED_WID;
+    tr_map = 4'b1111;
+    tr_offset = offset;
+    tr_update = update;
+    tr_stale = stale;
+    tr_value = HELD_VALUE;
+    tr_mode = 4'b0000;
+    tr_pointer = HELD_POINTER;
+    tr_correct = alloc ? 4'b0000 : update;
+    tr_increment = increment;
+  endtask
+
   // EXPECTED ROWS
   // Slot 2 is in mode 1 with stride 0 and is never updated, so it always predicts its allocated value.
   function automatic prediction_t trained_row(bit updated, logic [6:0] count);
@@ -312,6 +338,22 @@ module mvp_table_tb;
       row.value[63:32] = last + 32'(count) * stride;
       row.pointer[9:5] = LOWERED_POINTER;
       row.confidence[5:3] = lowered_confidence;
+    end
+    return row;
+  endfunction
+
+  function automatic prediction_t moved_row(logic [3:0] valid, logic [11:0] confidence);
+    prediction_t row;
+    row = '0;
+    row.hit = 1'b1;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (valid[slot]) begin
+        row.map[slot] = 1'b1;
+        row.offset[3 * slot +: 3] = HELD_OFFSET[3 * slot +: 3];
+        row.value[32 * slot +: 32] = HELD_VALUE[32 * slot +: 32];
+        row.pointer[5 * slot +: 5] = HELD_POINTER[5 * slot +: 5];
+        row.confidence[3 * slot +: 3] = confidence[3 * slot +: 3];
+      end
     end
     return row;
   endfunction
@@ -534,6 +576,52 @@ module mvp_table_tb;
     end
   endtask
 
+  // STALE SLOTS AT ANOTHER OFFSET
+  // A stale slot that the row holds at another offset is freed, whatever its confidence, and is not
+  // lowered as one held at the request's offset would be. Two updates raise all four slots to
+  // confidence 2. The next one moves slots 1 and 3 and keeps slots 0 and 2 at their offsets, all
+  // stale: slots 0 and 2 fall to 1 and slots 1 and 3 become invalid. The last one moves slots 0 and 2
+  // as well, which frees them, and leaves slots 1 and 3 invalid because a stale slot is never started.
+  task automatic check_moved_slots();
+    logic [11:0] partly_moved;
+    partly_moved = {MOVED_OFFSET[11:9], HELD_OFFSET[8:6], MOVED_OFFSET[5:3], HELD_OFFSET[2:0]};
+
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, NO_HIT);
+    next_line();
+    drive_moved_request(1'b1, HELD_OFFSET, 4'b1111, 4'b0000, 4'b0000);
+    next_line();
+    next_line();
+    next_line();
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, moved_row(4'b1111, {4{3'd0}}));
+    next_line();
+
+    for (int raise = 0; raise < MOVED_RAISES; raise++) begin
+      drive_moved_request(1'b0, HELD_OFFSET, 4'b1111, 4'b0000, 4'b1111);
+      next_line();
+    end
+    next_line();
+    next_line();
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, moved_row(4'b1111, {4{3'(MOVED_RAISES)}}));
+    next_line();
+
+    drive_moved_request(1'b0, partly_moved, 4'b0000, 4'b1111, 4'b0000);
+    next_line();
+    next_line();
+    next_line();
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, moved_row(4'b0101, {4{3'(MOVED_RAISES - 1)}}));
+    next_line();
+
+    drive_moved_request(1'b0, MOVED_OFFSET, 4'b0000, 4'b1111, 4'b0000);
+    next_line();
+    next_line();
+    next_line();
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, EMPTY_HIT);
+    next_line();
+    for (int line = 0; line < LOOKUP_LATENCY + 1; line++) begin
+      next_line();
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -559,6 +647,7 @@ module mvp_table_tb;
     pulse_after_hit();
     check_cleared();
     check_stale_slots();
+    check_moved_slots();
     while (scan_tag < TAGS) begin
       reset_and_sweep(PULSE_RESET_LINES, 1'b1);
     end
