@@ -47,6 +47,14 @@ module mvp_table_tb;
   localparam logic [19:0]  HELD_POINTER = {5'd29, 5'd23, 5'd17, 5'd13};
   localparam int           MOVED_RAISES = 2;
 
+  localparam logic [5:0]   REPLACED_WID = 6'd46;
+  localparam logic [5:0]   REPLACING_WID = 6'd47;
+  localparam logic [5:0]   HOLDING_WID = 6'd48;       // lookups that keep the row's bank busy
+  localparam logic [8:0]   REPLACED_INDEX = 9'h0e3;
+  localparam logic [11:0]  REPLACED_TAG = 12'h1b4;
+  localparam logic [11:0]  REPLACING_TAG = 12'h39e;
+  localparam int           HOLDING_LINES = 13;
+
   // TYPES
   typedef struct packed {
     logic         hit;
@@ -279,12 +287,12 @@ module mvp_table_tb;
     tr_increment = increment;
   endtask
 
-  // All four slots of the moved row are mapped, and each has mode 0 and a constant value.
-  task automatic drive_moved_request(logic alloc, logic [11:0] offset, logic [3:0] update, logic [3:0] stale,
-                                     logic [3:0] increment);
+  // All four slots are mapped, and each has mode 0 and a constant value.
+  task automatic drive_four_slot_request(logic [5:0] wid, logic alloc, logic [11:0] offset, logic [3:0] update,
+                                         logic [3:0] stale, logic [3:0] increment);
     tr_valid = 1'b1;
     tr_alloc = alloc;
-    tr_wid = MOVED_WID;
+    tr_wid = wid;
     tr_map = 4'b1111;
     tr_offset = offset;
     tr_update = update;
@@ -342,7 +350,7 @@ module mvp_table_tb;
     return row;
   endfunction
 
-  function automatic prediction_t moved_row(logic [3:0] valid, logic [11:0] confidence);
+  function automatic prediction_t four_slot_row(logic [3:0] valid, logic [11:0] confidence);
     prediction_t row;
     row = '0;
     row.hit = 1'b1;
@@ -588,34 +596,80 @@ module mvp_table_tb;
 
     drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, NO_HIT);
     next_line();
-    drive_moved_request(1'b1, HELD_OFFSET, 4'b1111, 4'b0000, 4'b0000);
+    drive_four_slot_request(MOVED_WID, 1'b1, HELD_OFFSET, 4'b1111, 4'b0000, 4'b0000);
     next_line();
     next_line();
     next_line();
-    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, moved_row(4'b1111, {4{3'd0}}));
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, four_slot_row(4'b1111, {4{3'd0}}));
     next_line();
 
     for (int raise = 0; raise < MOVED_RAISES; raise++) begin
-      drive_moved_request(1'b0, HELD_OFFSET, 4'b1111, 4'b0000, 4'b1111);
+      drive_four_slot_request(MOVED_WID, 1'b0, HELD_OFFSET, 4'b1111, 4'b0000, 4'b1111);
       next_line();
     end
     next_line();
     next_line();
-    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, moved_row(4'b1111, {4{3'(MOVED_RAISES)}}));
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, four_slot_row(4'b1111, {4{3'(MOVED_RAISES)}}));
     next_line();
 
-    drive_moved_request(1'b0, partly_moved, 4'b0000, 4'b1111, 4'b0000);
+    drive_four_slot_request(MOVED_WID, 1'b0, partly_moved, 4'b0000, 4'b1111, 4'b0000);
     next_line();
     next_line();
     next_line();
-    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, moved_row(4'b0101, {4{3'(MOVED_RAISES - 1)}}));
+    drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, four_slot_row(4'b0101, {4{3'(MOVED_RAISES - 1)}}));
     next_line();
 
-    drive_moved_request(1'b0, MOVED_OFFSET, 4'b0000, 4'b1111, 4'b0000);
+    drive_four_slot_request(MOVED_WID, 1'b0, MOVED_OFFSET, 4'b0000, 4'b1111, 4'b0000);
     next_line();
     next_line();
     next_line();
     drive_lookup(MOVED_WID, MOVED_INDEX, MOVED_TAG, 7'd1, EMPTY_HIT);
+    next_line();
+    for (int line = 0; line < LOOKUP_LATENCY + 1; line++) begin
+      next_line();
+    end
+  endtask
+
+  // ALLOCATION OVER A BUFFERED ROW
+  // An allocation merges into the buffered row when the write buffer still holds it, and must leave
+  // its stale slots invalid even where that row holds them at the same offset with confidence 2.
+  // Lookups of the row on every line keep its bank busy, so the last raise stays in the buffer until
+  // the allocation of another tag, whose slots 1 and 3 are stale, has merged into it.
+  task automatic check_buffered_allocation();
+    drive_lookup(REPLACED_WID, REPLACED_INDEX, REPLACED_TAG, 7'd1, NO_HIT);
+    next_line();
+    drive_four_slot_request(REPLACED_WID, 1'b1, HELD_OFFSET, 4'b1111, 4'b0000, 4'b0000);
+    next_line();
+    drive_four_slot_request(REPLACED_WID, 1'b0, HELD_OFFSET, 4'b1111, 4'b0000, 4'b1111);
+    next_line();
+    next_line();
+    next_line();
+    drive_lookup(REPLACED_WID, REPLACED_INDEX, REPLACED_TAG, 7'd1, four_slot_row(4'b1111, {4{3'd1}}));
+    next_line();
+    next_line();
+
+    for (int line = 0; line < HOLDING_LINES; line++) begin
+      case (line)
+        4: drive_lookup(HOLDING_WID, REPLACED_INDEX, REPLACED_TAG, 7'd1, four_slot_row(4'b1111, {4{3'd2}}));
+        5: drive_lookup(REPLACING_WID, REPLACED_INDEX, REPLACING_TAG, 7'd1, NO_HIT);
+        10: drive_lookup(HOLDING_WID, REPLACED_INDEX, REPLACING_TAG, 7'd1, four_slot_row(4'b0101, {4{3'd0}}));
+        default: drive_lookup(HOLDING_WID, REPLACED_INDEX, REPLACED_TAG, 7'd1, NO_HIT, '0);
+      endcase
+      if (line == 1) begin
+        drive_four_slot_request(REPLACED_WID, 1'b0, HELD_OFFSET, 4'b1111, 4'b0000, 4'b1111);
+      end
+      if (line == 6) begin
+        drive_four_slot_request(REPLACING_WID, 1'b1, HELD_OFFSET, 4'b0101, 4'b1010, 4'b0000);
+      end
+      next_line();
+    end
+
+    for (int line = 0; line < 4; line++) begin
+      next_line();
+    end
+    drive_lookup(HOLDING_WID, REPLACED_INDEX, REPLACING_TAG, 7'd1, four_slot_row(4'b0101, {4{3'd0}}));
+    next_line();
+    drive_lookup(HOLDING_WID, REPLACED_INDEX, REPLACED_TAG, 7'd1, NO_HIT);
     next_line();
     for (int line = 0; line < LOOKUP_LATENCY + 1; line++) begin
       next_line();
@@ -648,6 +702,7 @@ module mvp_table_tb;
     check_cleared();
     check_stale_slots();
     check_moved_slots();
+    check_buffered_allocation();
     while (scan_tag < TAGS) begin
       reset_and_sweep(PULSE_RESET_LINES, 1'b1);
     end
