@@ -42,7 +42,10 @@ SIGNOFF PASS with 27 checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``l
 release 1.0's in ``runs/signoff.csv``: setup +59.5 ps at SS, hold +13.8 ps at FF, static IR drop
 0.36%, 57.2 mW at the workload, coverage 100% of lines and branches, and mutants 96.7% (all) and
 100% (control). The one survivor of the ``all`` draw, mutant 2 (``rtl/mvp_table_slot_merge.sv:52``,
-``'mapped && same'`` stuck at 1 in the stale slot's lowering), has no test that catches it yet.
+``'mapped && same'`` stuck at 1 in the stale slot's lowering), is caught by two rows that the
+partition bench gained afterwards (commit ``bec38b5`` and the next), with 100% in both draws in a
+run of the mutant check alone (``signoff run signoff/mvp_table.toml --only
+lock,design,bench,mutants``); the whole sign-off was not run again.
 The run was made in a scratch checkout whose build folder served the earlier layout runs, not
 from an empty build folder.
 
