@@ -215,7 +215,7 @@ design as a whole     not signed off                                            
 
 What the top's r15 run left unsigned, and why:
 
-* ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` ended in ERROR. Their shared audit searches paths from each of the top's ports in turn, in two passes, and ended at the 2-hour time-out that the configuration's ``patience = 2`` gave it. They stand in ``signoff/pending``, and the configurations now set ``patience = 8`` (``runs/r21_audits.rst``). In their place stand the early sign-off's audit of the same constraint files, the flat timing's count of unconstrained endpoints (0 at SS and FF) and, for the clocks, the flow's clock figures with the clock-arrivals summary above.
+* ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` ended in ERROR. Their shared audit searches paths from each of the top's ports in turn, in two passes, and ended at the 2-hour time-out that the configuration's ``patience = 2`` gave it. With ``patience = 8`` all four passed on release 1.1's routed top in 4 h 3 min (``runs/r21_audits.rst``). In their place stand the early sign-off's audit of the same constraint files, the flat timing's count of unconstrained endpoints (0 at SS and FF) and, for the clocks, the flow's clock figures with the clock-arrivals summary above.
 * ``drc`` found no marker on the 202 windows of 10 um that it checks, a fifth of the die, and failed only on a stale row in ``signoff/pending``. DRC alone then passed (``runs/r15/signoff_mvp_top_drc.txt``). The other 806 windows are unchecked.
 * ``levels`` failed because the rebuilt partition's GDS had not yet been judged by its own run, which also left the partitions out of the power and IR figures. After the partition's run, levels, power and IR passed when run alone (the figures above).
 * ``size`` was open with 73,510 cells against a ceiling of 38,000 (57,000 accepted). The limits now hold the planned size at RTL freeze, 74,000 cells, and r16 passes size under it.

@@ -2,8 +2,8 @@ include = "signoff/mvp_top.limits.toml"
 name = "mvp_top-eco"
 design = "designs/mvp_top_eco.json"
 # Eight times every tool's time-out. The timing audits at SS search paths from each port in turn, in
-# two passes; on the routed top the first pass over 1,255 ports took 100 to 113 minutes (runs r18 to
-# r20), and at twice the time-out both audits ended in their second pass.
+# two passes over 1,255 ports, and on release 1.1's routed top both passes took 3 h 21 min (shift)
+# and 4 h 3 min (functional) beside other runs; at twice the time-out they ended in the second pass.
 patience = 8
 
 # The top's netlist and routed database are release 1.0's, and its DEF a copy of the release's. Its
