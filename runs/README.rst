@@ -66,3 +66,4 @@ Records
 * ``r19_release_1.1.rst``: the ECO stage that buffers release 1.1's far partition inputs at their pins, and one make signoff of both releases' partitions and release 1.1's top, which is open only on 'tool:' rows. ``r19/signoff_excerpt.txt`` holds each check's line from the run's log.
 * ``r20_release_1.1.rst``: one make signoff of release 1.1's commit from an empty build folder: both releases' partitions pass and release 1.1's top is open only on 'tool:' rows, with one surviving mutant; the hand-off check and release 1.0's hashes on that build. ``r20/signoff_excerpt.txt`` holds each check's line from the run's log.
 * ``r21_release_1.2_layout.rst``: the first layout of release 1.2, from new outlines: the partition routes, and three floorplans of the top's eight register files up to global route, where the top still misses by 113.7 ps. ``r21/layout_excerpt.txt`` holds the lines of the logs that the record cites.
+* ``r21_audits.rst``: the top's four timing audits with eight times the time-out, which pass on release 1.1's routed top in 4 h 3 min. ``r21/audits_excerpt.txt`` holds the run's verdict lines.
