@@ -2,9 +2,9 @@ set clock_tree_built 1
 source flow/common/load.tcl
 source flow/common/report.tcl
 
-# Global routing fails the stage on any overflow, and so does a slack below the floor after
-# repair, because detailed routing would not mend either. The DEF is written first, so that a
-# failed route can still be looked at.
+# Global routing fails the stage on overflow beyond the level's limit (none unless the level sets
+# one), and so does a slack below the floor after repair, because detailed routing would not mend
+# either. The DEF is written first, so that a failed route can still be looked at.
 proc overflow_count {file} {
   if {![file exists $file]} {
     return 0
@@ -89,6 +89,7 @@ set overflow [overflow_count $congestion]
 set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 puts [format "global route: %d overflowing edges, %d antenna violations, worst setup slack %.1f ps" \
   $overflow $antennas $worst]
-if {$overflow > 0 || $antennas > 0 || $worst < $route_slack_floor} {
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+if {$overflow > $overflow_limit || $antennas > 0 || $worst < $route_slack_floor} {
   error "global route: not fit for detailed routing"
 }

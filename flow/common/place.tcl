@@ -35,8 +35,14 @@ set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+if {[info procs place_port_registers] ne ""} {
+  place_port_registers
+}
 source flow/common/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+if {[info procs place_port_registers] ne ""} {
+  place_port_registers
+}
 place_clock_gates
 
 # REPAIR AND LEGALIZATION

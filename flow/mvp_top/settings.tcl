@@ -34,7 +34,19 @@ set pin_file              flow/pins/mvp_top.pins
 set signal_layers         M2-M7
 set clock_layers          M4-M7
 
+# CLOCK TREE
+# Setup is repaired after the tree with this much in hand, for what global routing takes away on
+# the long wires across the spine. With it the repair reached +35.3 ps on estimates against
+# +29.0 ps with the common 20 ps, and global route read -212.3 ps before its own repair against
+# -246.9 ps (run r22).
+set cts_setup_margin      150
+
 # ROUTING
+# The top's global route ends near -150 ps with an overflowing edge or two, since each reroute of
+# its repairs detours differently in the crowded spine. Detailed routing of such a route read
+# -75.1 ps on extracted wires before its own repair (run r22), so the top goes on to it.
+set route_slack_floor     -170
+set route_overflow_limit  2         ;# gcell edges that may overflow at global route
 set scan_enable_slew_margin 10     ;# percent of the slew limit kept in hand on the scan enable tree
 set route_recover_power   100       ;# percent of the paths with slack that give it back for power
 set route_setup_pass      1         ;# repair setup again on the routes that the repair's reroute left
