@@ -108,9 +108,10 @@ TOP_STAGE      = LEVEL=mvp_top SDC=$(TOP_SDC) PARTITION_VIEWS=$(VIEWS_DIR) INPUT
 TOP_DEPS       := flow/mvp_top/settings.tcl $(PNR_STAGE) $(TOP_SDCS) $(VIEWS_DIR)/mvp_table_SS.lib \
                   $(VIEWS_DIR)/mvp_table_FF.lib
 
-$(TOP_DIR)/4_cts.odb: $(call content,flow/common/cts.tcl tools/noise_cures.tcl $(TOP_DEPS) $(TOP_DIR)/3_place.odb)
+$(TOP_DIR)/4_cts.odb: $(call content,flow/common/cts.tcl tools/noise_cures.tcl tools/repair_prices.tcl $(TOP_DEPS) $(TOP_DIR)/3_place.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/cts.tcl,4_cts,$(call TOP_STAGE,3_place))
 	$(call pnr_run,$(TOP_DIR),tools/noise_cures.tcl,4_cts_noise,INPUT=4_cts)
+	$(call pnr_run,$(TOP_DIR),tools/repair_prices.tcl,4_cts_prices,INPUT=4_cts)
 
 $(TOP_DIR)/5_1_global.odb: $(call content,flow/common/global_route.tcl tools/setup_pass.tcl $(TOP_DEPS) $(TOP_DIR)/4_cts.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/global_route.tcl,5_1_global,$(call TOP_STAGE,4_cts) SETUP_PASS_HOOK=tools/setup_pass.tcl)
