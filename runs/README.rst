@@ -41,6 +41,9 @@ r21 signoff (release 1.2)        ``mvp_table`` +59.5       n/a      +13.8       
 r21 global route, stepped row    ``mvp_top``   -307.5      n/a      n/a          925              n/a           n/a         n/a             d8de496
 r21 global route, channels free  ``mvp_top``   -566.9      n/a      n/a          1                n/a           n/a         n/a             faa9ef2
 r21 global route, two a column   ``mvp_top``   -113.7      n/a      +10.1        0                n/a           n/a         n/a             6efc56e
+r22 global route, trial t4       ``mvp_top``   -153.3      n/a      n/a          1                n/a           n/a         n/a             646242d
+r22 global route, trial t13      ``mvp_top``   -142.9      n/a      n/a          2                n/a           n/a         n/a             646242d
+r22 detailed route, trial r1     ``mvp_top``   -29.0       -111.1   +10.9        n/a              9             131,431     16,324          646242d
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -67,3 +70,4 @@ Records
 * ``r20_release_1.1.rst``: one make signoff of release 1.1's commit from an empty build folder: both releases' partitions pass and release 1.1's top is open only on 'tool:' rows, with one surviving mutant; the hand-off check and release 1.0's hashes on that build. ``r20/signoff_excerpt.txt`` holds each check's line from the run's log.
 * ``r21_release_1.2_layout.rst``: the first layout of release 1.2, from new outlines: the partition routes, and three floorplans of the top's eight register files up to global route, where the top still misses by 113.7 ps. ``r21/layout_excerpt.txt`` holds the lines of the logs that the record cites.
 * ``r21_audits.rst``: the top's four timing audits with eight times the time-out, which pass on release 1.1's routed top in 4 h 3 min. ``r21/audits_excerpt.txt`` holds the run's verdict lines.
+* ``r22_top_closure.rst``: the failing paths of release 1.2's top, thirteen trials at global route (port registers under their pins, repair prices, memory places, tree settings, placement density), and the first detailed route of the top. ``r22/frozen_retry.txt`` holds the 'tool:' row's retry with signoff 1.6d.
