@@ -108,8 +108,9 @@ for the top) was routed in a scratch folder with seven threads (r1):
 The picture ``r22_top_routed.png`` is r1's routed top at the end of the route stage, drawn by
 ``flow/common/picture.tcl`` from its DEF at 0.6 um a pixel (cells, macros, pins and signal wires,
 without rows and supply). Over the south-west partition, between about 120 and 205 um, 63 nets run
-M7 wires down to the die's south margin and back, which suggests that the spine beside the base table had no
-horizontal track left for them; over the other partitions M7 carries only the north pins' wires.
+M7 wires down to the die's south margin and back, which suggests that the spine beside the base
+table had no horizontal track left for them; over the other partitions M7 carries only the north
+pins' wires.
 
 Not done in this run: a clean routed top, the top's sign-off, the hand-off views, the flat timing,
 the IR drop with the four new register files and the timing audits.
