@@ -607,11 +607,11 @@ The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north
 
 The base table's eight macros stand at the west end of the spine, in four pairs whose pin edges face an 8.64 um channel, after a 5.4 um strip for the ring registers and scan ports. The row ends at 175 um, west of most of the port groups. With 10.8 um for both it ended at 189 um, over the first 22 um of the north-west and south-west port groups, and the nets of both met the nets around the macro row in the 20 um channels at its east corners, where the top's detailed route stalled at about 800 markers (runs ``r09`` and ``r10``).
 
-The window memories stand at the east end, with no macro between the middle and the trainer. In mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, each 28 um memory took M2 and M4 from a third of the spine's height and the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. In release 1.0 the memories faced west, each a step of 13.5 um lower than its west neighbour, so that the read data left along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``). Release 1.2 has eight register files, the delivered values' four with the results' four. Stepped in one row they took 136 um of the spine, and the logic pushed west left 17% of the die over what detailed routing fills, with a 567 ps miss at global route. They now stand in four columns of two, each column one slot's delivered-value memory against the spine's north edge and its result memory against the south edge, which takes half that length and routes globally without overflow (run ``r21``, not yet closed). Soft blockages also keep logic out of the channels between the partitions above and below the spine, where flops placed near the middle of the north edge turned their pin nets and overflowed 925 edges (run ``r21``).
+The window memories stand at the east end, with no macro between the middle and the trainer. In mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, each 28 um memory took M2 and M4 from a third of the spine's height and the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. In release 1.0 the memories faced west, each a step of 13.5 um lower than its west neighbour, so that the read data left along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``). Release 1.2 has eight register files, the delivered values' four with the results' four. Stepped in one row they took 136 um of the spine, and the logic pushed west left 17% of the die over what detailed routing fills, with a 567 ps miss at global route. They now stand in four columns of two, each column one slot's delivered-value memory against the spine's north edge and its result memory against the south edge, which takes half that length and routes globally with no more than an overflowing edge or two (runs ``r21`` and ``r22``, not yet closed). Rows of four result memories alone just east of the port groups crowded their pins to 210% (run ``r22``). Soft blockages also keep logic out of the channels between the partitions above and below the spine, where flops placed near the middle of the north edge turned their pin nets and overflowed 925 edges (run ``r21``).
 
 The north edge carries 1,240 pins on M7 in release 1.0 and 1,241 in release 1.2 (with ``flush_all``), on every fifth free track (0.32 um). A track is free outside the corner keep-outs, the windows of the M7 straps and 1 um on either side of both inner edges of the partitions, where the gcells that take a pin's wire down straddle the partition and have no horizontal room. The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
-The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Detailed routing ends with no marker in four iterations. An ECO stage on the routed top then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``).
+The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Release 1.2's top places each execute and flush capture register under its pin, at the spine's north edge, since the pin's wire crosses the north partition on M7 and leaves about 500 ps to the register; global placement had drawn lanes 2 to 7 up to 100 um east (run ``r22``). Its global route ends near -150 ps with an overflowing edge or two, and its trial detailed route ended at -29.0 ps with 9 router markers next to the base table's east pair of memories (run ``r22``, not yet closed). Detailed routing ends with no marker in four iterations. An ECO stage on the routed top then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``).
 
 Clocks, scan and power
 ----------------------
