@@ -99,6 +99,11 @@ for the top) was routed in a scratch folder with seven threads (r1):
   +21.5 ps at SS and +10.9 ps at FF, 131,431 cells with 16,324 um2, and 9 router markers (8
   shorts, one corner spacing) on M1, M2 and M4 next to the base table's east pair of memories
   (about 145 to 171 um, just below and above them), so the stage stops as not clean.
+* On the same extracted wires, every port register group lies between -17.6 and +13.5 ps of the mean
+  clock arrival at SS (lanes -17.6 to -3.4 ps, fetch registers -18.2 to -10.3 ps, prediction
+  registers -1.5 to +13.5 ps), read in a session of the layout tool with the latency procedure of
+  the sign-off's ``sdc.tcl``, which the constraints source; ``make clock-arrivals`` has not run on
+  it.
 * The same trial with t13's placement (r2) was stopped in detailed routing: after 19 iterations it
   still had 1,186 markers, where r1 had 600 to 800.
 * The make flow at commit ``646242d`` gives the same global route byte for byte (its
