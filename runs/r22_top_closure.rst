@@ -104,6 +104,11 @@ for the top) was routed in a scratch folder with seven threads (r1):
   registers -1.5 to +13.5 ps), read in a session of the layout tool with the latency procedure of
   the sign-off's ``sdc.tcl``, which the constraints source; ``make clock-arrivals`` has not run on
   it.
+* An ECO trial on r1's routed database (e1) took the wires off the 17 nets at the 9 markers and
+  routed them again: 11 markers were left, at the same places (x = 145, 166.5, 171, 188.7 and 192.5
+  um; y = 75 to 80 and 139 to 141 um), 6 to 12 um below and above the base table's east pair, with
+  -28.8 ps setup at SS. That the markers come back at the same spots points at a fixed shape there
+  rather than at crowding; it has not been looked at yet.
 * The same trial with t13's placement (r2) was stopped in detailed routing: after 19 iterations it
   still had 1,186 markers, where r1 had 600 to 800.
 * The make flow at commit ``646242d`` gives the same global route byte for byte (its
