@@ -107,9 +107,10 @@ for the top) was routed in a scratch folder with seven threads (r1):
 * An ECO trial on r1's routed database (e1) took the wires off the 17 nets at the 9 markers and
   routed them again: 11 markers were left, at the same places (x = 145, 166.5, 171, 188.7 and 192.5
   um; y = 75 to 80 and 139 to 141 um), 6 to 12 um below and above the base table's east pair, with
-  -28.8 ps setup at SS. Each marker names two signal nets, and all but the one at 188.7 um lie on
-  the x of the spine's M5 supply straps (pairs at 144.856, 166.456, 170.776 and 192.376 um in the
-  routed DEF); why the router leaves them there has not been looked at yet.
+  -28.8 ps setup at SS. The ten shorts are each between two signal nets (the corner spacing marker
+  names one), and all but the one at 188.7 um lie on the x of the spine's M5 supply straps (pairs at
+  144.856, 166.456, 170.776 and 192.376 um in the routed DEF); why the router leaves them there has
+  not been looked at yet.
 * The same trial with t13's placement (r2) was stopped in detailed routing: after 19 iterations it
   still had 1,186 markers, where r1 had 600 to 800.
 * The make flow at commit ``646242d`` gives the same global route byte for byte (its
