@@ -110,9 +110,9 @@ for the top) was routed in a scratch folder with seven threads (r1):
   -28.8 ps setup at SS. The ten shorts are each between two signal nets (the corner spacing marker
   names one), and all but the one at 188.7 um lie on the x of the spine's M5 supply straps (pairs at
   144.856, 166.456, 170.776 and 192.376 um in the routed DEF); at each of these straps the grid
-  stacks VIA45, VIA34 and VIA23 down to the rails on every row (0.54 um apart), so M2 to M4 are
-  blocked there on every row. Why the router leaves the shorts beside them has not been looked at
-  yet.
+  stacks VIA45, VIA34 and VIA23 down to the rails on every row (0.54 um apart), so M2, M3 and M4
+  carry a supply pad there on every row. Why the router leaves the shorts beside them has not been
+  looked at yet.
 * The same trial with t13's placement (r2) was stopped in detailed routing: after 19 iterations it
   still had 1,186 markers, where r1 had 600 to 800.
 * The make flow at commit ``646242d`` gives the same global route byte for byte (its
