@@ -46,6 +46,8 @@ write_def $results/5_route.def
 extract_parasitics -ext_model_file $rules -for_timing
 report_stage 5_route
 puts "route: $violations router violations, $antennas antenna violations, $faults wiring faults"
-if {$violations > 0 || $antennas > 0 || $faults > 0} {
+# A level may hand a few markers on to its ECO stage, which must end with none.
+set marker_limit [expr {[info exists route_marker_limit] ? $route_marker_limit : 0}]
+if {$violations > $marker_limit || $antennas > 0 || $faults > 0} {
   error "route: not clean"
 }

@@ -47,6 +47,7 @@ set cts_setup_margin      150
 # -75.1 ps on extracted wires before its own repair (run r22), so the top goes on to it.
 set route_slack_floor     -170
 set route_overflow_limit  2         ;# gcell edges that may overflow at global route
+set route_marker_limit    20        ;# router markers that the route stage may leave to the ECO stage
 set scan_enable_slew_margin 10     ;# percent of the slew limit kept in hand on the scan enable tree
 set route_recover_power   100       ;# percent of the paths with slack that give it back for power
 set route_setup_pass      1         ;# repair setup again on the routes that the repair's reroute left
