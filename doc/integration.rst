@@ -66,7 +66,7 @@ group         ports                                                      dir    
 fetch lookup  ``fetch_valid``, ``fetch_addr``, ``fetch_hist``            in     core_clk   563      649 ps
 predictions   ``pred_value``, ``pred_valid``, ``pred_confident``         out    core_clk   625      587 ps
 validation    ``exe_valid``, ``exe_result``, ``exe_wid``, ``exe_slot``   in     core_clk   685      527 ps
-flush         ``flush_valid``, ``flush_wid``                             in     core_clk   500      712 ps
+flush         ``flush_valid``, ``flush_wid``, ``flush_all``              in     core_clk   500      712 ps
 ring          ``ring_si``, ``ring_se``, ``ring_upd``, ``ring_so``        in/out ring_clk   4,000
 scan          ``scan_in[6:0]``, ``scan_out[6:0]``                        in/out core_clk   500
 scan          ``scan_in[7]``, ``scan_out[7]``                            in/out ring_clk   500
@@ -89,7 +89,7 @@ The predictor numbers blocks itself and no ID leaves it on the fetch side, so re
 * The core must hold at most 64 blocks between a block's lookup and its last result or its flush, because a 6-bit ID cannot tell older blocks apart. With more in flight the oldest block's entry is reused and its training is lost without any signal.
 * A result counts only if it is sampled at most 46 lines after its block's lookup, because the block trains at the latest 48 cycles after its lookup. Later results, and results at a fifth or later position of one block, are ignored.
 * With 64 blocks held, the oldest one's ID is also the next ID to be allocated. The core must set ``flush_all`` with a flush to that oldest block, which then discards all 64, and clear it with every other flush. A flush to the next ID with ``flush_all`` clear discards nothing. A flush to a block whose training has begun discards every block in the window.
-* After a flush back past blocks that have trained, a lookup of such a block is not confident until a training of the block after the flush has checked all of its delivered values (``plan.rst``, "Rollback list").
+* After a flush back past blocks that have trained, a lookup of such a block is not confident until a training of the block after the flush has a result and has checked all of its delivered values (``plan.rst``, "Rollback list").
 
 After every core reset, the first at power-on included, the predictor numbers its lookups from 0 but ignores every result until the first flush. That flush discards every block and every lookup in the pipeline and sets the numbering, so that the next lookup gets the flushed ID. The core must therefore send a flush after each core reset, to the ID that rename will give its next block, and present no lookup in that cycle. Without this rule a reset of the predictor alone would let rename's older blocks train new entries (findings DR5 and R2-5 in ``design_review.rst``, covered by the ``reset_core`` test).
 

@@ -185,7 +185,8 @@ a flush of a block under training                     every block is discarded (
 a flush with ``flush_all`` set                        every block is discarded
 a flush to the next ID with ``flush_all`` clear       nothing is discarded, even with 64 blocks waiting
 a lookup of a block that a flush rolled back          no confident position until a training of the block after
-                                                      the flush with every delivered slot validated
+                                                      the flush with at least one slot validated and every
+                                                      delivered slot validated
 two lanes on one slot memory                          lane order, and the later one waits in the buffer
 two lanes with the same ID and position               the lower lane is taken, the other ignored
 lanes that claim free slots of one entry              in lane order, lowest free slot first
