@@ -1,4 +1,8 @@
 # ECO ON THE ROUTED DESIGN
+# Three kinds of repair, each routed at once: useful skew at clock gates and a last timing repair,
+# where the routed design misses setup; supply via stacks taken out beside the router's markers; and
+# nets routed again whose M1 patches break V0.M1.AUX.3.
+#
 # The router can enter a cell's M1 pin from two M2 tracks 36 nm apart, with a VIA12 on each and a
 # short M1 jog between them. It then widens that jog with 7 nm M1 patches, and where such a patch
 # lies beside one of the cell's own V0 cuts, the cut is no longer as wide as the M1 over it, which
@@ -8,6 +12,8 @@
 set clock_tree_built 1
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/$::env(LEVEL)/eco_settings.tcl
+source $::env(ECO_STEPS)
 
 # Nets whose M1 carries a patch narrower than a wire at a VIA12 that has another VIA12 36 nm above
 # or below it on the same column.
@@ -82,10 +88,225 @@ proc upper_pair_vias {net} {
   return $upper
 }
 
-# A net that comes back with the pattern is routed again with its upper VIA12 of each pair barred
-# by a small M2 obstruction, which is taken out once the round is routed.
 set top [lindex [split $signal_layers -] 1]
 set block [ord::get_db_block]
+set rules [platform_file rcx_patterns.rules]
+set_extraction_rules_file $rules
+
+# Routes the nets whose pins changed or that lost their wires, with fillers out of the way, and
+# the nets of every cell that the legalization moves to make room for new or moved cells.
+proc route_again {nets report} {
+  remove_fillers
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places $inst [$inst getLocation]
+  }
+  global_route -start_incremental
+  detailed_placement
+  set moved 0
+  dict for {inst place} $places {
+    if {[$inst getLocation] ne $place} {
+      incr moved
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  puts "eco_route: [llength [lsort -unique $nets]] nets routed again, of them those of $moved cells that\
+    the legalization moved"
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer $::top \
+    -droute_end_iter 64 -droute_time_limit $::route_time_limit -verbose 1
+  filler_placement $::fill_cells
+  global_connect
+}
+
+# SUPPLY VIA STACKS
+# The top's grid stacks VIA23, VIA34 and VIA45 from each M5 strap down to the rails on every row,
+# and where the spine is crowded (beside the base table's east pair) the router left shorts between
+# signal nets on the tracks next to those stacks, which routing their nets again did not clear (run
+# r22). Each stack within eco_stack_reach of a marker is taken out, and the marker's nets routed
+# again: on run r22's routed top (trial e5, run r23) the first round took out 27 stacks (81 vias)
+# and left one marker, an M1 corner spacing at a cell's pin, and the second round moved that cell.
+# Each rail stays fed by the straps' other stacks, on every row and at 4.32 um along it.
+proc marker_boxes {file} {
+  set markers {}
+  set nets {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap word $sources {expr {[string match net:* $word] ? [string range $word 4 end] : [continue]}}]
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] $nets]
+      set nets {}
+    }
+  }
+  close $stream
+  return $markers
+}
+
+proc supply_via_name {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [$via getName]
+}
+
+proc open_supply_stacks {markers reach} {
+  set centres {}
+  set supplies [lmap net [[ord::get_db_block] getNets] \
+    {expr {[$net getSigType] in {POWER GROUND} ? $net : [continue]}}]
+  foreach net $supplies {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || ![string match VIA45* [supply_via_name $box]]} {
+          continue
+        }
+        foreach marker $markers {
+          lassign $marker x0 y0 x1 y1
+          if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
+              && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+            dict set centres "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]" 1
+            break
+          }
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach net $supplies {
+    foreach swire [$net getSWires] {
+      set doomed {}
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [regexp {^VIA(23|34|45)} [supply_via_name $box]]
+            && [dict exists $centres "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"]} {
+          lappend doomed $box
+        }
+      }
+      foreach box $doomed {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "eco_route: [dict size $centres] supply via stacks ($removed vias) taken out beside the markers"
+  return [dict size $centres]
+}
+
+# A marker that no stack stands beside, or that a stack's removal left, lies on a cell's pin: the
+# cells of the marker's nets whose outline holds it move two sites east (the placement legalizes
+# them), and all their nets are routed again.
+proc shift_marker_cells {markers} {
+  set block [ord::get_db_block]
+  set step [expr {2 * [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]}]
+  set nets {}
+  set moved {}
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 names
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        if {[$inst getName] in $moved || [[$inst getMaster] isBlock] || [$inst isFixed]
+            || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        lassign [$inst getLocation] left bottom
+        $inst setLocation [expr {$left + $step}] $bottom
+        lappend moved [$inst getName]
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "eco_route: [llength $moved] cells under markers moved two sites: $moved"
+  return $nets
+}
+
+# Takes out the stacks beside the markers and routes the markers' nets again, until none is left.
+proc clear_markers {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set violations [router_violations $report]
+    puts "eco_route: round $round of supply stacks, $violations router markers"
+    if {!$violations} {
+      return
+    }
+    if {$round > 3} {
+      error "eco_route: router markers left after 3 rounds of supply stacks"
+    }
+    if {$violations > $::eco_marker_limit} {
+      error "eco_route: $violations router markers, more than the $::eco_marker_limit that supply stacks may clear"
+    }
+    set markers [marker_boxes $report]
+    set nets {}
+    if {[open_supply_stacks $markers [ord::microns_to_dbu $::eco_stack_reach]] == 0} {
+      set nets [shift_marker_cells $markers]
+    }
+    foreach marker $markers {
+      foreach name [lindex $marker 4] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+    }
+    route_again $nets $report
+  }
+}
+
+# The route comes clean first, since the timing repair's own routing does not close around
+# markers that it did not make.
+set report $results/reports/5_2_eco_drc.rpt
+clear_markers $report
+
+# TIMING
+# Clock gates that the failing ends lie behind get a buffer in front of their clock pin where the
+# paths around them have room (flow/common/skew.tcl), and a repair on the routes closes the rest.
+extract_parasitics -ext_model_file $rules -for_timing
+report_stage 5_2_eco_routed
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {[info exists clock_gate_skew_cell] && $worst < $route_setup_margin} {
+  source flow/common/skew.tcl
+  set touched [skew_clock_gates $route_setup_margin $route_hold_margin]
+  if {[llength $touched]} {
+    route_again $touched $report
+    clear_markers $report
+    extract_parasitics -ext_model_file $rules -for_timing
+    report_stage 5_2_eco_skew
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  }
+}
+if {$worst < 0 || [sta::worst_slack_cmd min] < 0} {
+  unset_case_analysis [get_ports scan_en]
+  repair_on_routes_closing $route_setup_margin $route_hold_margin $rules $eco_repair_rounds
+  set_case_analysis 0 [get_ports scan_en]
+  clear_markers $report
+}
+
+# V0.M1.AUX.3
+# A net that comes back with the pattern is routed again with its upper VIA12 of each pair barred
+# by a small M2 obstruction, which is taken out once the round is routed.
 set m2 [[ord::get_db_tech] findLayer M2]
 set eco_rounds 3
 set barred {}
@@ -128,7 +349,7 @@ set faults [wiring_faults]
 set antennas [check_antennas -report_file $results/reports/5_2_eco_antenna.rpt]
 check_placement -verbose
 write_db $results/5_2_eco.odb
-extract_parasitics -ext_model_file [platform_file rcx_patterns.rules] -for_timing
+extract_parasitics -ext_model_file $rules -for_timing
 report_stage 5_2_eco
 puts "eco_route: $violations router violations, $antennas antenna violations, $faults wiring faults"
 if {$violations > 0 || $antennas > 0 || $faults > 0} {

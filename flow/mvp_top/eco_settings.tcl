@@ -1,0 +1,11 @@
+# ECO ON THE ROUTED TOP (flow/common/eco_route.tcl, flow/common/skew.tcl)
+# Kept apart from settings.tcl so that a change here redoes the ECO stage alone.
+set clock_gate_master      ICGx*
+set clock_gate_skew_cell   BUFx4_ASAP7_75t_R
+set clock_gate_skew_step   15        ;# ps of room that a gate needs for one more buffer
+set clock_gate_skew_rounds 2
+set clock_gate_skew_hold_corner FF
+set clock_gate_skew_skip   {g_lane*} ;# the lanes' gates clock port registers
+set eco_repair_rounds      3         ;# rounds of the last repair on the routes
+set eco_stack_reach        0.4       ;# um from a router marker within which supply via stacks go
+set eco_marker_limit       30        ;# most markers that the ECO stage mends by supply stacks
