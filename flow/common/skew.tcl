@@ -109,16 +109,16 @@ proc skew_failing_gates {setup_margin} {
 }
 
 # One buffer a round in front of each failing gate that has room, for up to clock_gate_skew_rounds
-# rounds. The fillers come out first, and the legalization then moves only the new buffers, into the
-# free sites nearest their gates, since every other cell is locked for it: a legalization that may
-# move the cells around the buffers moved 39 of them in the crowded spine, and routing their nets
-# again did not converge (trial e5, run r23). Returns the nets whose pins changed.
+# rounds. The fillers come out before the first buffer (route_again puts them back), and the
+# legalization then moves only the new buffers, into the free sites nearest their gates, since
+# every other cell is locked for it: a legalization that may move the cells around the buffers
+# moved 39 of them in the crowded spine, and routing their nets again had not converged when trial
+# e5 of run r23 was cut off. Returns the nets whose pins changed, empty when no gate had room.
 proc skew_clock_gates {setup_margin hold_margin} {
   set block [ord::get_db_block]
   set touched {}
   set added 0
   set buffers {}
-  remove_fillers
   for {set round 1} {$round <= $::clock_gate_skew_rounds} {incr round} {
     set moved 0
     dict for {name slack} [skew_failing_gates $setup_margin] {
@@ -141,6 +141,9 @@ proc skew_clock_gates {setup_margin hold_margin} {
         puts [format "skew: %s at %.1f ps, no room (launch %.1f ps, hold %.1f ps)" $name $slack $launch $hold]
         continue
       }
+      if {![llength $buffers]} {
+        remove_fillers
+      }
       set clock [$gate findITerm CLK]
       lappend touched [$clock getNet]
       lassign [$gate getLocation] x y
@@ -157,6 +160,10 @@ proc skew_clock_gates {setup_margin hold_margin} {
     if {!$moved} {
       break
     }
+  }
+  if {![llength $buffers]} {
+    puts "skew: no clock gate had room"
+    return {}
   }
   set locked {}
   foreach inst [$block getInsts] {
