@@ -1,7 +1,10 @@
 # ECO ON THE ROUTED TOP (flow/common/eco_route.tcl, flow/common/skew.tcl)
 # Kept apart from settings.tcl so that a change here redoes the ECO stage alone.
 set clock_gate_master      ICGx*
-set clock_gate_skew_cell   BUFx4_ASAP7_75t_R
+# No skew cell is set, so the skew step is left out: on run r22's routed top (run r23) its 27 buffers,
+# placed in free sites with no other cell moved, left routing their 35 nets again at 829 to 6,032
+# violations an iteration (trial e6), and the stage could not end clean. With a cell named here, such
+# as BUFx4_ASAP7_75t_R, the step runs.
 set clock_gate_skew_step   15        ;# ps of room that a gate needs for one more buffer
 set clock_gate_skew_rounds 2
 set clock_gate_skew_hold_corner FF
