@@ -344,6 +344,14 @@ for {set round 1} {1} {incr round} {
   }
 }
 
+# A barred round can leave a marker beside the bar (trial e7 of run r23: an M1 short next to the
+# barred VIA12 of _062278_), so the markers are cleared once more, and no pair may come back.
+clear_markers $report
+set nets [via_pair_nets]
+if {[llength $nets]} {
+  error "eco_route: patched VIA12 pairs back after the last markers were cleared: [lmap net $nets {$net getName}]"
+}
+
 set violations [router_violations $results/reports/5_2_eco_drc.rpt]
 set faults [wiring_faults]
 set antennas [check_antennas -report_file $results/reports/5_2_eco_antenna.rpt]
