@@ -189,8 +189,14 @@ proc open_supply_stacks {markers reach} {
     foreach swire [$net getSWires] {
       set doomed {}
       foreach box [$swire getWires] {
-        if {[$box isVia] && [regexp {^VIA(23|34|45)} [supply_via_name $box]]
-            && [dict exists $centres "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"]} {
+        if {![dict exists $centres "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"]} {
+          continue
+        }
+        if {[$box isVia] && [regexp {^VIA(23|34|45)} [supply_via_name $box]]} {
+          lappend doomed $box
+        } elseif {![$box isVia] && [[$box getTechLayer] getName] in {M3 M4}
+                  && [$box xMax] - [$box xMin] < 200 && [$box yMax] - [$box yMin] < 200} {
+          # the grid's small pad (M3 under each VIA34) would be left floating
           lappend doomed $box
         }
       }
@@ -200,7 +206,7 @@ proc open_supply_stacks {markers reach} {
       }
     }
   }
-  puts "eco_route: [dict size $centres] supply via stacks ($removed vias) taken out beside the markers"
+  puts "eco_route: [dict size $centres] supply via stacks ($removed vias and pads) taken out beside the markers"
   return [dict size $centres]
 }
 
