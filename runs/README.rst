@@ -44,6 +44,9 @@ r21 global route, two a column   ``mvp_top``   -113.7      n/a      +10.1       
 r22 global route, trial t4       ``mvp_top``   -153.3      n/a      n/a          1                n/a           n/a         n/a             646242d
 r22 global route, trial t13      ``mvp_top``   -142.9      n/a      n/a          2                n/a           n/a         n/a             646242d
 r22 detailed route, trial r1     ``mvp_top``   -29.0       -111.1   +10.9        n/a              9             131,431     16,324          646242d
+r23 route stage (make)           ``mvp_top``   -29.0       -111.1   +10.9        n/a              9             131,431     16,324          cdae5f4
+r23 ECO stage, trial e9          ``mvp_top``   -28.7       -50.0    +10.9        n/a              0             131,435     16,324          87b5543
+r23 final (make)                 ``mvp_top``   -27.2       -79.0    +10.9        n/a              0             131,433     16,324          b904d09
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -71,3 +74,4 @@ Records
 * ``r21_release_1.2_layout.rst``: the first layout of release 1.2, from new outlines: the partition routes, and three floorplans of the top's eight register files up to global route, where the top still misses by 113.7 ps. ``r21/layout_excerpt.txt`` holds the lines of the logs that the record cites.
 * ``r21_audits.rst``: the top's four timing audits with eight times the time-out, which pass on release 1.1's routed top in 4 h 3 min. ``r21/audits_excerpt.txt`` holds the run's verdict lines.
 * ``r22_top_closure.rst``: the failing paths of release 1.2's top, thirteen trials at global route (port registers under their pins, repair prices, memory places, tree settings, placement density), and the first detailed route of the top. ``r22/frozen_retry.txt`` holds the 'tool:' row's retry with signoff 1.6d.
+* ``r23_top_eco.rst``: the routed top's markers (shorts beside the supply grid's via stacks) and its last setup miss: trials on the routed top (wire windows, cell moves, stacks out, useful skew at clock gates, closing repairs), the ECO stage that clears the markers, and make's first clean routed top from an empty build folder, at -27.2 ps. ``r23/frozen_retry.txt`` holds the 'tool:' row's retry on a release 1.1 build made again.
