@@ -142,3 +142,37 @@ cannot move that clock arrival, and the useful skew that would (e2: -11.1 ps bef
 not be routed in the crowded spine (e5, e6). Three different attempts at the last 29 ps have now
 missed: the repair on routes (14 rounds in the route stage, r1), useful skew at the clock gates
 (g1, e5, e6), and the closing repair with all gains and higher prices (a1, e7, e9).
+
+Checks on make's routed top
+---------------------------
+
+On the build of ``b904d09`` (``r23/signoff_slack_electrical.txt``, ``r23/clock_arrivals.txt``):
+
+* ``signoff run signoff/mvp_top.toml --only slack,electrical -j 4`` (24 minutes): SIGNOFF FAIL on
+  both. ``slack``: 47 of 48 items pass; setup in the functional mode at SS reads -32.0 ps (the
+  sign-off's own timing, from ``u_slot_mem2``'s read data into the trainer's request gate's enable),
+  with 15 of 28,616 ends missing by 101.4 ps in all, and hold +2.2 ps at worst. ``electrical``: 11 of
+  13 items pass; in both modes at SS 5 pins are over the slew limit, the worst ``_097280_/A2`` and
+  ``/A3`` at 354.7 ps against 320 ps (trial a1 and r1 already showed this cell's inputs over).
+* ``make clock-arrivals``: every port register group lies within the plan's 30 ps of the mean clock
+  arrival at SS, TT and FF (worst -18.14 ps at SS), but the check fails on a clock pin's slew at TT:
+  94.17 ps at ``u_base_table.u_s5_gate.u_icg/CLK`` against 60 ps. That pin hangs on
+  ``clknet_leaf_17_core_clk``, a BUFx24 at (147, 85) um whose eight loads include this clock gate 56
+  um west at (91, 85) um; in the layout tool the pin's slew at SS reads 99.6 ps both after the route
+  stage and after the ECO stage, so the tree made it and the ECO stage did not change it.
+
+Not done in this run: the whole sign-off of the top, its timing audits, the IR drop with the 27
+stacks taken out, and the flat timing.
+
+The picture ``r23_top_routed.png`` is make's routed top at commit ``b904d09``, drawn by ``make
+pictures-routed`` at 0.8 um a pixel: the M7 wires from the north pins over the two north partitions,
+and, as in run r22, wires that run down over the south-west partition.
+
+The 'tool:' row
+---------------
+
+The sign-off command is still version 1.6d. ``mvp_top-eco:frozen`` was tried again alone on a
+release 1.1 build made again from commit ``d3e7046`` in this run (``signoff run
+signoff/mvp_top_eco.toml --only frozen``): it stops as before with "frozen.start is the final layout
+itself" (``r23/frozen_retry.txt``), and ``make check-top-frozen-eco`` on that build passed, so the row
+stays.
