@@ -161,6 +161,17 @@ On the build of ``b904d09`` (``r23/signoff_slack_electrical.txt``, ``r23/clock_a
   um west at (91, 85) um; in the layout tool the pin's slew at SS reads 99.6 ps both after the route
   stage and after the ECO stage, so the tree made it and the ECO stage did not change it.
 
+* ``make handoff`` wrote the top's LEF and its SS, TT and FF timing models (one corner a session),
+  and ``make handoff-check`` fails (``r23/handoff_check.txt``): the fetch, execute and flush inputs
+  differ from flat timing by 10.6 to 12.2 ps at SS (tolerance 12) and 6.9 to 7.0 ps at FF (tolerance
+  6), and the predictions by up to 12.6 and 7.1 ps. Each difference is close to the gap between the
+  two reference registers that the check picks (at SS a window register at 539.8/618.5 ps early/late
+  in the views against a partition register at 527.5/607.7 ps in flat timing; at FF 304.9 against
+  297.9 ps). Why the two sides pick different registers, and whether the model or the reference is
+  off, has not been looked at. Flat timing there also shows the execute inputs' hold at -23.6 ps (SS)
+  and -8.5 ps (FF) against the top's budgets, and the fetch inputs' at -4.1 ps (FF).
+* ``make check-placed-final`` passes.
+
 Not done in this run: the whole sign-off of the top, its timing audits, the IR drop with the 27
 stacks taken out, and the flat timing.
 
