@@ -8,3 +8,17 @@ proc repair_on_routes_closing {setup_margin hold_margin rules rounds} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $rounds -all_gains \
     -extract_args [list -ext_model_file $rules]
 }
+
+# A change that the ECO stage may take back: eco_trial_end 1 keeps it, eco_trial_end 0 restores the
+# design, its wiring and parasitics as they were at eco_trial_begin.
+proc eco_trial_begin {} {
+  begin_trial
+}
+
+proc eco_trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
