@@ -287,13 +287,70 @@ set report $results/reports/5_2_eco_drc.rpt
 clear_markers $report
 
 # TIMING
-# Clock gates that the failing ends lie behind get a buffer in front of their clock pin where the
-# paths around them have room (flow/common/skew.tcl), and a repair on the routes closes the rest.
+# Macros that launch ends below the margin are clocked earlier where their tree has a run of
+# balancing buffers, clock gates that the failing ends lie behind may get a buffer in front of their
+# clock pin (flow/common/skew.tcl), the slews that the routes make are mended (flow/common/slew.tcl),
+# and a repair on the routes closes the rest. The earlier macro clocks and the slew mends are
+# trials, each taken back where its routed result loses the slack that routed_trial asks of it.
+source flow/common/skew.tcl
+source flow/common/slew.tcl
 extract_parasitics -ext_model_file $rules -for_timing
 report_stage 5_2_eco_routed
+
+# Worst setup slack, total negative setup slack and worst hold slack, in ps.
+proc slacks {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# Routes a change, clears its markers and keeps it if, against the slacks from before the change,
+# it gains worst or total setup slack without losing worst setup slack, or, where the change mends
+# slew, loses at most eco_slew_setup_cost of worst setup slack below the margin, which the closing
+# repair is there to win back; and if it leaves hold above the margin or no worse than before.
+proc routed_trial {name before nets report gain} {
+  lassign $before setup tns hold
+  if {[catch {
+    route_again $nets $report
+    clear_markers $report
+  } message]} {
+    puts "eco_route: $name: taken back, since its route did not come clean: $message"
+    return 0
+  }
+  extract_parasitics -ext_model_file $::rules -for_timing
+  lassign [slacks] new_setup new_tns new_hold
+  if {$gain} {
+    set setup_kept [expr {$new_setup >= $setup && ($new_setup > $setup + 0.1 || $new_tns > $tns + 0.1)}]
+  } else {
+    set setup_kept [expr {$new_setup >= min($setup, $::route_setup_margin) - $::eco_slew_setup_cost}]
+  }
+  set kept [expr {$setup_kept && $new_hold >= min($hold, $::route_hold_margin)}]
+  puts [format "eco_route: %s: setup %.1f to %.1f ps (total %.1f to %.1f ps), hold %.1f to %.1f ps, %s" \
+    $name $setup $new_setup $tns $new_tns $hold $new_hold [expr {$kept ? "kept" : "taken back"}]]
+  return $kept
+}
+
+for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
+  set macros [macros_behind_misses $route_setup_margin]
+  set before [slacks]
+  eco_trial_begin
+  set nets {}
+  foreach macro $macros {
+    lappend nets {*}[advance_macro_clock $macro]
+  }
+  if {![llength $nets]} {
+    eco_trial_end 0
+    break
+  }
+  set kept [routed_trial "earlier macro clocks, round $round" $before $nets $report 1]
+  eco_trial_end $kept
+  if {!$kept} {
+    break
+  }
+  report_stage 5_2_eco_macro_clocks
+}
+
 set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {[info exists clock_gate_skew_cell] && $worst < $route_setup_margin} {
-  source flow/common/skew.tcl
   set touched [skew_clock_gates $route_setup_margin $route_hold_margin]
   if {[llength $touched]} {
     route_again $touched $report
@@ -303,6 +360,25 @@ if {[info exists clock_gate_skew_cell] && $worst < $route_setup_margin} {
     set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
   }
 }
+foreach {kind step} {
+  "data slews" {upsize_slew_drivers $slew_share}
+  "clock pin slews" {buffer_slow_clock_pins $clock_slew_bound $clock_slew_cell $clock_slew_reach}
+} {
+  set before [slacks]
+  eco_trial_begin
+  set nets [eval $step]
+  if {![llength $nets]} {
+    eco_trial_end 0
+    continue
+  }
+  set kept [routed_trial $kind $before $nets $report 0]
+  eco_trial_end $kept
+  if {$kept} {
+    report_stage "5_2_eco_[string map {" " _} $kind]"
+  }
+}
+
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {$worst < 0 || [sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
   repair_on_routes_closing $route_setup_margin $route_hold_margin $rules $eco_repair_rounds

@@ -185,3 +185,99 @@ proc skew_clock_gates {setup_margin hold_margin} {
   puts "skew: $added buffers in front of clock gates"
   return [lsort -unique $touched]
 }
+
+# EARLIER MACRO CLOCKS
+# The tree builder balances each SRAM's clock pins with the registers, and where an SRAM lies near
+# the root it puts a run of small buffers, each driving the next alone, above the branch that feeds
+# the SRAM's clock pins. On run r23's routed top, u_slot_mem2's read data reached the trainer's
+# request gate and the high-half buffer's entry gates 27 ps late, and its clock came through two such
+# buffers (53 ps) after the branch that fed it and u_slot_mem3. A macro that launches an end below
+# the margin loses that run: its branch buffer is fed from the net above, so that everything below
+# the branch is clocked earlier by the run's delay. The paths into the macros, whose setup slack
+# was 190 ps or more there, and the hold of the paths out of them, 130 ps or more, pay for it; the
+# stage judges the result by timing after the route.
+
+# The buffers that drive a pin's clock, its own leaf buffer first, up to the first cell that is no
+# buffer (the clock port or a clock gate).
+proc clock_buffers_above {pin} {
+  set chain {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend chain $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $chain
+}
+
+proc clock_load_count {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  return [llength [get_pins -of_objects $net -filter "direction == input"]]
+}
+
+# Macros of macro_masters that launch a setup end with less slack than the margin.
+proc macros_behind_misses {margin} {
+  set macros {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max [expr {$margin * 1e-12}]] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne "" && [get_property $cell ref_name] in $::macro_masters} {
+      dict set macros [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $macros]
+}
+
+# Takes out the run of single-load buffers above the first branch of each clock pin of a macro, and
+# returns the nets whose pins changed; empty where the macro's clock has no such run.
+proc advance_macro_clock {name} {
+  set block [ord::get_db_block]
+  set runs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set chain [clock_buffers_above $pin]
+    set branch -1
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      if {[clock_load_count [lindex $chain $i]] > 1} {
+        set branch $i
+        break
+      }
+    }
+    if {$branch < 0} {
+      continue
+    }
+    set run {}
+    for {set i [expr {$branch + 1}]} {$i < [llength $chain] && [clock_load_count [lindex $chain $i]] == 1} {incr i} {
+      lappend run [get_full_name [lindex $chain $i]]
+    }
+    if {[llength $run]} {
+      dict set runs [get_full_name [lindex $chain $branch]] $run
+    }
+  }
+  set nets {}
+  dict for {branch run} $runs {
+    set branch_pin [[$block findInst $branch] findITerm A]
+    set feed [[[$block findInst [lindex $run end]] findITerm A] getNet]
+    puts "skew: $name is clocked earlier: $branch is fed from [$feed getName], without $run"
+    $branch_pin disconnect
+    foreach buffer $run {
+      set inst [$block findInst $buffer]
+      set out [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$out getITerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+    }
+    $branch_pin connect $feed
+    lappend nets $feed
+  }
+  return $nets
+}

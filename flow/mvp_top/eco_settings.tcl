@@ -12,3 +12,12 @@ set clock_gate_skew_skip   {g_lane*} ;# the lanes' gates clock port registers
 set eco_repair_rounds      3         ;# rounds of the last repair on the routes
 set eco_stack_reach        0.4       ;# um from a router marker within which supply via stacks go
 set eco_marker_limit       30        ;# most markers that the ECO stage mends by supply stacks
+set macro_clock_rounds     3         ;# rounds of earlier clocks for macros that launch late ends
+set slew_share             0.1       ;# share of a slew limit that a resized driver keeps in hand
+set clock_slew_bound       60        ;# ps at a register or clock gate clock pin, the bound of make clock-arrivals
+set clock_slew_cell        BUFx4f_ASAP7_75t_R
+set clock_slew_reach       20        ;# um within which slow clock pins share one buffer
+# ps of worst setup slack below the margin that a slew mend may cost: in trial t1 of run r24 the
+# data slew mend cost 0.1 ps and the clock pin buffers 0.3 ps at -12.5 ps, so both were taken back,
+# and the closing repair then took the top from -12.5 ps to +12.4 ps
+set eco_slew_setup_cost    2
