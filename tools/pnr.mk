@@ -121,7 +121,7 @@ $(TOP_DIR)/5_route.odb: $(call content,flow/common/route.tcl $(TOP_DEPS) $(TOP_D
 
 # The routed top's ECO: router markers cleared, useful skew at clock gates and a last repair where
 # setup misses, and nets whose M1 patches sit beside a cell's V0 routed again (see the script).
-$(TOP_DIR)/5_2_eco.odb: $(call content,flow/common/eco_route.tcl flow/common/skew.tcl flow/mvp_top/eco_settings.tcl \
+$(TOP_DIR)/5_2_eco.odb: $(call content,flow/common/eco_route.tcl flow/common/skew.tcl flow/common/slew.tcl flow/mvp_top/eco_settings.tcl \
     tools/eco_steps.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/eco_route.tcl,5_2_eco,$(call TOP_STAGE,5_route) ECO_STEPS=tools/eco_steps.tcl)
 
