@@ -3,9 +3,9 @@
 # make it:
 # - A data pin over its library's slew limit. On run r23's routed top, rebuffer9420 (BUFx2) drove
 #   nine loads through 33.6 fF of wire that went round the crowded spine, and four of them saw 371 ps
-#   at SS against 320 ps. The repair on routes did not mend it (RSZ-9430). Its driver takes the next
+#   at SS against 320 ps. The repair on routes did not mend it. Its driver takes the next
 #   larger size of its own cell and flavour until each load is under the limit less a share.
-# - A clock pin over the plan's 60 ps. On that top, u_base_table.u_s5_gate's clock pin lay 56 um
+# - A clock pin over the 60 ps that make clock-arrivals allows at TT. On that top, u_base_table.u_s5_gate's clock pin lay 56 um
 #   from its leaf buffer (a BUFx24) and saw 94 ps at TT. Where the wire, not the driver, makes the
 #   slew (the pin's slew exceeds its driver's by more than half the bound), a buffer goes in front of
 #   each cluster of such pins on a net, at the cluster's centre. The corner is SS, where the ECO
