@@ -362,7 +362,8 @@ if {[info exists clock_gate_skew_cell] && $worst < $route_setup_margin} {
 }
 foreach {kind step} {
   "data slews" {upsize_slew_drivers $slew_share}
-  "clock pin slews" {buffer_slow_clock_pins $clock_slew_bound $clock_slew_cell $clock_slew_reach}
+  "clock pin slews" {buffer_slow_clock_pins $clock_slew_bound $clock_slew_wire_share $clock_slew_cell \
+    $clock_slew_reach}
 } {
   set before [slacks]
   eco_trial_begin

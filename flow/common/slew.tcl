@@ -2,15 +2,15 @@
 # Two kinds of slew that the repairs before the route leave, each mended where the routed wires
 # make it:
 # - A data pin over its library's slew limit. On run r23's routed top, rebuffer9420 (BUFx2) drove
-#   nine loads through 33.6 fF of wire that went round the crowded spine, and four of them saw 371 ps
-#   at SS against 320 ps. The repair on routes did not mend it. Its driver takes the next
+#   nine loads through 33.6 fF of wire that went round the crowded spine, and four of them saw
+#   371 ps at SS against 320 ps. The repair on routes did not mend it. Its driver takes the next
 #   larger size of its own cell and flavour until each load is under the limit less a share.
-# - A clock pin over the 60 ps that make clock-arrivals allows at TT. On that top, u_base_table.u_s5_gate's clock pin lay 56 um
-#   from its leaf buffer (a BUFx24) and saw 94 ps at TT. Where the wire, not the driver, makes the
-#   slew (the pin's slew exceeds its driver's by more than half the bound), a buffer goes in front of
-#   each cluster of such pins on a net, at the cluster's centre. The corner is SS, where the ECO
-#   stage times, and the bound the same, since a wire's slew differs little between SS and TT
-#   (99.6 and 94.2 ps at that pin).
+# - A clock pin over the 60 ps that make clock-arrivals allows at TT. On that top, the clock pin of
+#   u_base_table.u_s5_gate lay 56 um from its leaf buffer (a BUFx24) and saw 94 ps at TT. Where the
+#   wire, not the driver, makes the slew (the pin's slew exceeds its driver's by more than
+#   clock_slew_wire_share of the bound), a buffer goes in front of each cluster of such pins on a
+#   net, at the cluster's centre. The corner is SS, where the ECO stage times, and the bound the
+#   same, since a wire's slew differs little between SS and TT (99.6 and 94.2 ps at that pin).
 
 # Pins over their slew limit, as {pin limit slew}, from the violator report.
 proc slew_violations {} {
@@ -87,9 +87,9 @@ proc upsize_slew_drivers {share} {
   return $nets
 }
 
-# Register and clock gate clock pins whose wire takes their slew over the bound, as a dict from
-# net to pins.
-proc slow_clock_pins {bound} {
+# Register and clock gate clock pins whose wire takes their slew over the bound, adding more than
+# share of it to their driver's slew, as a dict from net to pins.
+proc slow_clock_pins {bound share} {
   set found {}
   set pins {}
   foreach clock [all_clocks] {
@@ -105,7 +105,7 @@ proc slow_clock_pins {bound} {
     }
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {$slew - [get_property $driver slew_max] > $bound / 2.0} {
+    if {$slew - [get_property $driver slew_max] > $bound * $share} {
       dict lappend found [get_full_name $net] [get_full_name $pin]
     }
   }
@@ -114,10 +114,10 @@ proc slow_clock_pins {bound} {
 
 # A buffer in front of each cluster (pins within reach um of its first pin) of slow clock pins on a
 # net; returns the nets that changed.
-proc buffer_slow_clock_pins {bound cell reach} {
+proc buffer_slow_clock_pins {bound share cell reach} {
   set block [ord::get_db_block]
   set nets {}
-  dict for {net pins} [slow_clock_pins $bound] {
+  dict for {net pins} [slow_clock_pins $bound $share] {
     set clusters {}
     foreach name [lsort -unique $pins] {
       set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]

@@ -16,6 +16,11 @@ set macro_clock_rounds     3         ;# rounds of earlier clocks for macros that
 set slew_share             0.1       ;# share of a slew limit that a resized driver keeps in hand
 set clock_slew_bound       60        ;# ps at a register or clock gate clock pin, the bound of make clock-arrivals
 set clock_slew_cell        BUFx4f_ASAP7_75t_R
+# share of the bound that a clock pin's wire must add to its driver's slew for a buffer to go in
+# front of it: on trial t2's top, u_window.u_high_buffer.gen_entry[12].value_bits[31] saw 75.4 ps
+# at SS (64.5 ps at TT) with 25.9 ps of it from the wire, and the nine other pins over 60 ps at SS
+# took at most 3.0 ps from their wires (40.8 to 45.3 ps at TT)
+set clock_slew_wire_share  0.25
 set clock_slew_reach       20        ;# um within which slow clock pins share one buffer
 # ps of worst setup slack below the margin that a slew mend may cost: in trial t1 of run r24 the
 # data slew mend cost 0.1 ps and the clock pin buffers 0.3 ps at -12.5 ps, so both were taken back,
