@@ -611,14 +611,14 @@ The window memories stand at the east end, with no macro between the middle and 
 
 The north edge carries 1,240 pins on M7 in release 1.0 and 1,241 in release 1.2 (with ``flush_all``), on every fifth free track (0.32 um). A track is free outside the corner keep-outs, the windows of the M7 straps and 1 um on either side of both inner edges of the partitions, where the gcells that take a pin's wire down straddle the partition and have no horizontal room. The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
-The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Release 1.2's top places each execute and flush capture register under its pin, at the spine's north edge, since the pin's wire crosses the north partition on M7 and leaves about 500 ps to the register; global placement had drawn lanes 2 to 7 up to 100 um east (run ``r22``). Its global route ends near -150 ps with an overflowing edge or two, and its detailed route, with the repair on routes, at -29.0 ps with 9 router markers next to the base table's east pair of memories (runs ``r22`` and ``r23``), so the top's route stage hands up to 20 markers to the ECO stage. There the router left shorts beside the supply grid's via stacks, which reach from each M5 strap down to the rails on every row: the ECO stage takes out each stack within 0.4 um of a marker (its VIA23, VIA34, VIA45 and M3 pad; the rail stays fed by the strap's other stacks, 0.54 um apart along the strap and 4.32 um along the rail), routes the markers' nets again, and moves a cell two sites where a marker lies on its pin with no stack beside it. It then ends with a repair on the routes; the top still misses setup by 27.2 ps at SS, on clock-gate enables whose gates are clocked about 200 ps before the result memory that launches into them (run ``r23``, not yet closed). The same stage then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``).
+The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Release 1.2's top places each execute and flush capture register under its pin, at the spine's north edge, since the pin's wire crosses the north partition on M7 and leaves about 500 ps to the register; global placement had drawn lanes 2 to 7 up to 100 um east (run ``r22``). Its global route ends near -150 ps with an overflowing edge or two, and its detailed route, with the repair on routes, at -29.0 ps with 9 router markers next to the base table's east pair of memories (runs ``r22`` and ``r23``), so the top's route stage hands up to 20 markers to the ECO stage. There the router left shorts beside the supply grid's via stacks, which reach from each M5 strap down to the rails on every row: the ECO stage takes out each stack within 0.4 um of a marker (its VIA23, VIA34, VIA45 and M3 pad; the rail stays fed by the strap's other stacks, 0.54 um apart along the strap and 4.32 um along the rail), routes the markers' nets again, and moves a cell two sites where a marker lies on its pin with no stack beside it. The failing ends were clock-gate enables whose gates are clocked about 180 ps before the result memory that launches into them (runs ``r23`` and ``r24``), so the stage then clocks such a memory earlier, mends the slews that the routes made, and ends with a repair on the routes, at +10.9 ps (run ``r24``; see "Clocks, scan and power"). The same stage then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``).
 
 Clocks, scan and power
 ----------------------
 
 ``core_clk`` enters on the west edge in the spine and runs along the spine to its middle, where the four partition clock pins and the spine's clusters branch. Each partition balances its own tree, and the top's tree allows for the latency in the partition views. ``ring_clk`` serves only the ring registers at the west end. Clock gating is by ``mvp_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: 74 gates in a partition and 292 at the top.
 
-The clock tree script measures insertion delay and spread at every stage. On the routed partition the sign-off reads 285 ps of latency at SS and 26 ps of skew, with the port registers within 16 ps of the mean (run ``r06``). On the routed top the flow reads 581 ps of ``core_clk`` latency at SS with 46 ps of spread, and 133 ps and 4 ps for ``ring_clk`` (run ``r14``). The SRAM clock pins stay on the clock net, because the tree builder balances them with the registers; hung on the nearest leaf after the tree, they shared too few buffers.
+The clock tree script measures insertion delay and spread at every stage. On the routed partition the sign-off reads 285 ps of latency at SS and 26 ps of skew, with the port registers within 16 ps of the mean (run ``r06``). On the routed top the flow reads 581 ps of ``core_clk`` latency at SS with 46 ps of spread, and 133 ps and 4 ps for ``ring_clk`` (run ``r14``). The SRAM clock pins stay on the clock net, because the tree builder balances them with the registers; hung on the nearest leaf after the tree, they shared too few buffers. Where a memory launches ends that miss setup on the routed top, the ECO stage takes out the run of single-load buffers that the tree builder put above the memory's branch to balance it: on release 1.2's top, ``u_slot_mem2`` and ``u_slot_mem3`` are clocked 53 ps earlier, since the memory's read data reach clock-gate enables, while its own inputs keep 190 ps of setup slack and its outputs 130 ps of hold (run ``r24``). A change that loses hold is taken back, as it was for ``u_slot_mem0`` (hold +10.9 to +1.3 ps). The same stage puts a buffer in front of a clock pin whose wire takes its slew over 60 ps at SS.
 
 Scan is full. Flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. A partition has four chains on ``scan_in[3:0]`` (788 or 789 flops each). At the top, chains 0 to 3 run through the four partitions' chain k, chains 4 to 6 hold the top's ``core_clk`` flops and chain 7 its ``ring_clk`` flops. The eight synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. At the top each clock gate's flops stand together in one chain, because a shift path into a gated branch, whose clock comes later than its neighbour's, needs a hold buffer: stitched by place alone, 6,715 scan inputs needed one, and stitched by gate the tree's hold repair adds 1,096 to 1,450 buffers in all (run ``r10``). Chains 0 to 3 run through the partitions in the RTL's order, ``u_table0`` to ``u_table3``. ``scan_en`` is buffered as a tree. ``scripts/scan_shift.py`` shifts a pattern through every chain of a placed netlist in a gate-level simulation and checks each chain's length and inversion (chains 1 and 3 of a partition invert, because the scan flops have only an inverted output).
 
