@@ -362,7 +362,7 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 # The model in a wrapper of its own, with the top's functional budgets and no driving cells, against
 # flat timing of the same layout with the same constraints, port group by port group. The tolerance
 # (ps at SS and FF) is derived in doc/plan.rst.
-HANDOFF_TOLERANCE ?= 12 6
+HANDOFF_TOLERANCE ?= 8 4
 HANDOFF_CHECK_SDC := $(HANDOFF_CHECK)/sdc/mvp_top.func.sdc
 HANDOFF_CHECKER = $(PYTHON) scripts/handoff_check.py --kit $(KIT) --lef $(HANDOFF_DIR)/mvp_top.lef \
   --netlist $(HANDOFF_DIR)/mvp_top.v --sdc $(HANDOFF_CHECK_SDC) --tolerance $(HANDOFF_TOLERANCE) \
@@ -374,9 +374,12 @@ $(HANDOFF_CHECK)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# Flat timing counts the budgets from the register that the views session took for each clock.
 $(HANDOFF_CHECK)/flat_%.txt: scripts/port_slack.tcl $(HANDOFF_CHECK_SDC) $(HANDOFF_CHECK)/sdc/mvp_top.common.sdc \
-    $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef $(FINAL_TABLE)/6_final.v $(FINAL_TABLE)/6_final.spef
+    $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef $(FINAL_TABLE)/6_final.v $(FINAL_TABLE)/6_final.spef \
+    $(HANDOFF_DIR)/mvp_top_%.lib
 	CORNER=$* KIT_DIR=$(KIT) SDC=$(HANDOFF_CHECK_SDC) REPORT=$@ TOP_DESIGN=mvp_top \
+	  REFERENCES=$(HANDOFF_DIR)/mvp_top_$*.arrivals \
 	  TOP_NETLIST=$(FINAL_TOP)/6_final.v TOP_SPEF=$(FINAL_TOP)/6_final.spef \
 	  PARTITION_NETLIST=$(FINAL_TABLE)/6_final.v PARTITION_SPEF=$(FINAL_TABLE)/6_final.spef \
 	  sta -no_init -no_splash -threads 2 -exit scripts/port_slack.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
@@ -386,13 +389,21 @@ handoff-check: $(HANDOFF_CHECK_INPUTS) $(foreach corner,SS FF,$(HANDOFF_DIR)/mvp
 	$(HANDOFF_CHECKER) --model $(HANDOFF_DIR)/mvp_top_SS.lib $(HANDOFF_DIR)/mvp_top_FF.lib \
 	  --arrivals $(HANDOFF_DIR)/mvp_top_SS.arrivals $(HANDOFF_DIR)/mvp_top_FF.arrivals --out $(HANDOFF_CHECK)
 
-# The check must fail on models written with the ports' driving cells left in.
+# The check must fail on models written with the ports' driving cells left in, and on a flat report
+# that counts the core clock's budgets from another register than the views.
 handoff-check-selftest: $(HANDOFF_CHECK_INPUTS) $(foreach corner,SS FF,$(HANDOFF_DIR)/selftest/mvp_top_$(corner).lib)
 	! $(HANDOFF_CHECKER) --model $(HANDOFF_DIR)/selftest/mvp_top_SS.lib $(HANDOFF_DIR)/selftest/mvp_top_FF.lib \
 	  --arrivals $(HANDOFF_DIR)/selftest/mvp_top_SS.arrivals $(HANDOFF_DIR)/selftest/mvp_top_FF.arrivals \
 	  --out $(HANDOFF_DIR)/selftest/check > $(HANDOFF_DIR)/selftest/check.txt
 	grep -E '^FAIL (SS|FF) [a-z_]+ (setup|hold): model' $(HANDOFF_DIR)/selftest/check.txt
 	! grep -E '^FAIL (pins|(SS|FF): )' $(HANDOFF_DIR)/selftest/check.txt
+	sed -E 's/^reference core_clk \{[^}]*\}/reference core_clk {u_elsewhere\/CLK}/' $(HANDOFF_CHECK)/flat_SS.txt \
+	  > $(HANDOFF_DIR)/selftest/flat_SS_elsewhere.txt
+	! $(HANDOFF_CHECKER) --model $(HANDOFF_DIR)/mvp_top_SS.lib $(HANDOFF_DIR)/mvp_top_FF.lib \
+	  --arrivals $(HANDOFF_DIR)/mvp_top_SS.arrivals $(HANDOFF_DIR)/mvp_top_FF.arrivals \
+	  --flat $(HANDOFF_DIR)/selftest/flat_SS_elsewhere.txt $(HANDOFF_CHECK)/flat_FF.txt \
+	  --out $(HANDOFF_DIR)/selftest/elsewhere > $(HANDOFF_DIR)/selftest/elsewhere.txt
+	grep -E "^FAIL SS: the sessions count core_clk's budgets from different registers" $(HANDOFF_DIR)/selftest/elsewhere.txt
 
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8

@@ -640,18 +640,30 @@ and from constraints without driving cells, so that no corner's delays leak into
 port counts its driver twice. ``make handoff-check`` times every port group through the model in a
 wrapper and compares the worst setup and hold slack with flat timing of the same layout.
 
-The two sessions differ in one known way. The constraints count each budget from the register
-nearest the clock's mean arrival, and the flat session sees the partitions' registers while the
-model session sees only the top's. The chosen registers therefore differ, and so do their
-arrivals. On the r16 layout that difference is 8.1 ps at SS (549.6 against 541.5 ps) and 0.4 ps
-at FF. Every port group then moves by about that amount, in the direction that the budget takes.
-We allow 12 ps at SS and 6 ps at FF: the measured shift, plus about 4 ps for the model's table
-interpolation and the 5% derate on the remaining clock latency (about 4 ps at SS and 2 ps at FF
-on a 75 ps difference in insertion delay). The resets are not judged, since their bound ignores
-clock latency and the model's setup arc cannot.
+Both sessions count each budget from the same register. The constraints take the register nearest
+the clock's mean arrival, and the flat session, which sees the partitions' registers as well, would
+take another one than the model session, which sees only the top's, as the sign-off does. The flat
+session is therefore given the views session's register for each clock (``REFERENCES`` in
+``scripts/port_slack.tcl``), and the check fails where the two reports name different registers;
+its self-test shows that failure on a flat report with another register. What remains is the
+models' own error: about 4 ps at SS and 2 ps at FF for the table interpolation and the 5% derate on
+the remaining clock latency (on a 75 ps difference in insertion delay), once for the top's model
+and once more for the partition's view on the scan paths that run through a partition. We allow
+8 ps at SS and 4 ps at FF.
 
-Measured on r16 (build/handoff/check/handoff_check.txt): every group within 8.1 ps at SS and 2.6 ps
-at FF. With driving cells left in the model, the self-test fails at SS by up to 35.7 ps.
+The check's constraints leave out the ports' driving cells, which the sign-off's constraints hold,
+so its slacks are not the sign-off's. On the top of ``8a71944`` (run r25) the execute inputs' hold
+reads -14.0 ps at SS and -0.8 ps at FF in the check's flat timing, and +4.1 ps and +5.2 ps in flat
+timing of the same layout with the driving cells, where the BUFx4 that the constraints give every
+input delays the data.
+
+Until release 1.2 the flat session chose its own register, and the tolerance was 12 ps at SS and
+6 ps at FF: the shift between the two registers (on r16, 8.1 ps at SS, 549.6 against 541.5 ps, and
+0.4 ps at FF) plus the same 4 ps. On r16 every group lay within 8.1 ps at SS and 2.6 ps at FF, and
+with driving cells left in the model the self-test failed at SS by up to 35.7 ps. On release 1.2's
+routed top of ``8a71944`` (run r24) the registers differed by 15.5 ps late at SS, and the check
+failed by up to 15.6 ps; given one register, the same layout lay within 3.4 ps at SS and 2.9 ps at FF
+(run r25).
 
 Release 1.1's partitions hold 4,843 flops each instead of 3,154, which moves the mean arrival of the
 flat session, so its reference register at FF is a different one. Around them the shift is 0.9 ps

@@ -311,6 +311,9 @@ def main():
             if clock not in views or clock not in references:
                 failures.append(f"{corner}: no reference arrival of {clock} in {'flat' if clock in views else 'the views'}")
                 continue
+            if views[clock][0] != references[clock][0]:
+                failures.append(f"{corner}: the sessions count {clock}'s budgets from different registers, "
+                                f"views {views[clock][0]}, flat {references[clock][0]}")
             report.append(f"{corner} {clock} reference: views {views[clock][0]} {views[clock][1]:.1f}/{views[clock][2]:.1f} ps, "
                           f"flat {references[clock][0]} {references[clock][1]:.1f}/{references[clock][2]:.1f} ps "
                           f"(early/late)")

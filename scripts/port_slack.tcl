@@ -115,6 +115,48 @@ if {$model} {
   }
 }
 
+# ONE REFERENCE FOR BOTH SESSIONS
+# In the flat design the mean clock arrival counts the partitions' registers too, so the constraints
+# would pick another register than the views session, which sees the partitions as views, as the
+# sign-off does. Given that session's arrivals (REFERENCES), the flat session counts each budget from
+# the same register.
+set references {}
+if {!$model && [info exists ::env(REFERENCES)] && $::env(REFERENCES) ne ""} {
+  set stream [open $::env(REFERENCES)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[llength $line] != 4} {
+      error "port slack: unparsed reference line: $line"
+    }
+    lassign $line clock pin_name early late
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "port slack: reference pin $pin_name of $clock is not in the flat design"
+    }
+    dict set references $clock $pin
+  }
+  close $stream
+
+  proc referenced_delay {words} {
+    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      error "port slack: a port delay without a reference pin: $words"
+    }
+    if {![dict exists $::references $clock]} {
+      error "port slack: no reference pin of clock '$clock'"
+    }
+    return [lreplace $words [expr {$at + 1}] [expr {$at + 1}] [dict get $::references $clock]]
+  }
+  rename set_input_delay sdc_set_input_delay
+  rename set_output_delay sdc_set_output_delay
+  proc set_input_delay {args} {
+    sdc_set_input_delay {*}[referenced_delay $args]
+  }
+  proc set_output_delay {args} {
+    sdc_set_output_delay {*}[referenced_delay $args]
+  }
+}
+
 # CONSTRAINTS
 set clock_tree_built 1
 read_sdc $::env(SDC)
@@ -144,10 +186,20 @@ foreach port [get_ports *] {
 # arrival; the wrapper has none.
 set lines {}
 if {!$model} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set chosen {}
+  if {[dict size $references]} {
+    dict for {clock pin} $references {
+      dict set chosen $clock,[get_full_name $pin] $pin
+    }
+  } else {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      dict set chosen $key $::clock_arrival::chosen($key)
+    }
+  }
+  foreach key [lsort [dict keys $chosen]] {
     lassign [split $key ,] clock label
     sta::redirect_string_begin
-    report_arrival -digits 3 $::clock_arrival::chosen($key)
+    report_arrival -digits 3 [dict get $chosen $key]
     set text [sta::redirect_string_end]
     set head "($clock ^) r "
     set at [string first $head $text]
