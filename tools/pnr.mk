@@ -125,8 +125,12 @@ $(TOP_DIR)/5_2_eco.odb: $(call content,flow/common/eco_route.tcl flow/common/ske
     tools/eco_steps.tcl $(TOP_DEPS) $(TOP_DIR)/5_route.odb)
 	$(call pnr_run,$(TOP_DIR),flow/common/eco_route.tcl,5_2_eco,$(call TOP_STAGE,5_route) ECO_STEPS=tools/eco_steps.tcl)
 
-$(TOP_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_2_eco.odb)
-	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_2_eco))
+# The routed top's SLVT share brought within the requirements by LVT twins where setup slack allows.
+$(TOP_DIR)/5_3_vt.odb: $(call content,flow/mvp_top/vt_share.tcl $(TOP_DEPS) $(TOP_DIR)/5_2_eco.odb)
+	$(call pnr_run,$(TOP_DIR),flow/mvp_top/vt_share.tcl,5_3_vt,$(call TOP_STAGE,5_2_eco))
+
+$(TOP_DIR)/6_final.odb: $(call content,flow/common/finish.tcl $(TOP_DEPS) $(TOP_DIR)/5_3_vt.odb)
+	$(call pnr_run,$(TOP_DIR),flow/common/finish.tcl,6_final,$(call TOP_STAGE,5_3_vt))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
