@@ -611,7 +611,7 @@ The window memories stand at the east end, with no macro between the middle and 
 
 The north edge carries 1,240 pins on M7 in release 1.0 and 1,241 in release 1.2 (with ``flush_all``), on every fifth free track (0.32 um). A track is free outside the corner keep-outs, the windows of the M7 straps and 1 um on either side of both inner edges of the partitions, where the gcells that take a pin's wire down straddle the partition and have no horizontal room. The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
-The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Release 1.2's top places each execute and flush capture register under its pin, at the spine's north edge, since the pin's wire crosses the north partition on M7 and leaves about 500 ps to the register; global placement had drawn lanes 2 to 7 up to 100 um east (run ``r22``). Its global route ends near -150 ps with an overflowing edge or two, and its detailed route, with the repair on routes, at -29.0 ps with 9 router markers next to the base table's east pair of memories (runs ``r22`` and ``r23``), so the top's route stage hands up to 20 markers to the ECO stage. There the router left shorts beside the supply grid's via stacks, which reach from each M5 strap down to the rails on every row: the ECO stage takes out each stack within 0.4 um of a marker (its VIA23, VIA34, VIA45 and M3 pad; the rail stays fed by the strap's other stacks, 0.54 um apart along the strap and 4.32 um along the rail), routes the markers' nets again, and moves a cell two sites where a marker lies on its pin with no stack beside it. The failing ends were clock-gate enables whose gates are clocked about 180 ps before the result memory that launches into them (runs ``r23`` and ``r24``), so the stage then clocks such a memory earlier, mends the slews that the routes made, and ends with a repair on the routes, at +10.9 ps (run ``r24``; see "Clocks, scan and power"). The same stage then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``).
+The top's global route has no overflowing edge and its routability check predicts 0.4 first-pass violations a net, with a tightest area of 124% (run ``r10``). Release 1.2's top places each execute and flush capture register under its pin, at the spine's north edge, since the pin's wire crosses the north partition on M7 and leaves about 500 ps to the register; global placement had drawn lanes 2 to 7 up to 100 um east (run ``r22``). Its global route ends near -150 ps with an overflowing edge or two, and its detailed route, with the repair on routes, at -29.0 ps with 9 router markers next to the base table's east pair of memories (runs ``r22`` and ``r23``), so the top's route stage hands up to 20 markers to the ECO stage. There the router left shorts beside the supply grid's via stacks, which reach from each M5 strap down to the rails on every row: the ECO stage takes out each stack within 0.4 um of a marker (its VIA23, VIA34, VIA45 and M3 pad; the rail stays fed by the strap's other stacks, 0.54 um apart along the strap and 4.32 um along the rail), routes the markers' nets again, and moves a cell two sites where a marker lies on its pin with no stack beside it. The failing ends were clock-gate enables whose gates are clocked about 180 ps before the result memory that launches into them (runs ``r23`` and ``r24``), so the stage then clocks such a memory earlier, mends the slews that the routes made, and ends with a repair on the routes, at +10.9 ps (run ``r24``; see "Clocks, scan and power"). The same stage then routes again every net that enters a cell's M1 pin through two VIA12 36 nm apart with M1 patches beside them, a pattern that breaks the kit's V0.M1.AUX.3 rule at the cell's V0 (four nets in run ``r15``, ``runs/r15_top_eco.rst``). The repairs after placement take SLVT wherever a path misses and leave it where the path later gains slack, so the routed top of release 1.2 held 31.3% SLVT cells against the requirements' 25%; a last stage on the routed database (``flow/mvp_top/vt_share.tcl``, ``5_3_vt``) gives the SLVT cells with the most setup slack their LVT twin, which has the same layout and pins, until 24% remain, leaves the clock tree, clock gates and registers as they are, and takes back any swap that loses worst setup slack or takes a net over 270 ps of slew: 9,153 cells, with setup unchanged at +10.9 ps (run ``r25``).
 
 Clocks, scan and power
 ----------------------
@@ -663,7 +663,9 @@ Until release 1.2 the flat session chose its own register, and the tolerance was
 with driving cells left in the model the self-test failed at SS by up to 35.7 ps. On release 1.2's
 routed top of ``8a71944`` (run r24) the registers differed by 15.5 ps late at SS, and the check
 failed by up to 15.6 ps; given one register, the same layout lay within 3.4 ps at SS and 2.9 ps at FF
-(run r25).
+(run r25). So did the final top of run r25, where the self-test's model with driving cells differs
+by up to 12.0 ps at SS and 5.0 ps at FF and fails on 24 group checks, which 12 and 6 ps would all
+have let pass.
 
 Release 1.1's partitions hold 4,843 flops each instead of 3,154, which moves the mean arrival of the
 flat session, so its reference register at FF is a different one. Around them the shift is 0.9 ps
