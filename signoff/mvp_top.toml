@@ -3,7 +3,8 @@ design = "designs/mvp_top.json"
 # Eight times every tool's time-out. The timing audits at SS search paths from each port in turn, in
 # two passes over 1,255 ports, and on release 1.1's routed top both passes took 3 h 21 min (shift)
 # and 4 h 3 min (functional) beside other runs; at twice the time-out they ended in the second pass.
-# On release 1.2's routed top (run r24) they took 2 h 56 min (shift) and 3 h 45 min (functional).
+# On release 1.2's routed top they took 2 h 56 min (shift) and 3 h 45 min (functional) in run r24,
+# and 2 h 45 min and 3 h 10 min in run r25, within a whole run of 3 h 43 min at four jobs.
 patience = 8
 
 # -D pnr=FOLDER judges a layout built with make's PNR_DIR=FOLDER
