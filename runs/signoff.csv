@@ -36,16 +36,22 @@ mvp_table-eco,train_drop_ratio,0.0188335
 mvp_table-eco,wire_length_um,239905
 mvp_top,bench_latency_cycles,9
 mvp_top,bench_lookup_rate_pct,100
-mvp_top,bench_vbuf_drops,124
-mvp_top,cell_area_um2,14947.2
-mvp_top,core_area_um2,95267.6
-mvp_top,die_area_um2,96812.9
-mvp_top,hold_slack_ns,0.0119
+mvp_top,bench_train_drops,31
+mvp_top,bench_train_requests,1646
+mvp_top,bench_vbuf_drops,126
+mvp_top,cell_area_um2,16130.6
+mvp_top,core_area_um2,105352
+mvp_top,die_area_um2,106977
+mvp_top,excepted_endpoints,189
+mvp_top,exceptions,9
+mvp_top,hold_slack_ns,0.008214
+mvp_top,max_delays_ns,1.25
 mvp_top,period_ns,1.25
-mvp_top,power_mw,333.884
-mvp_top,setup_slack_ns,0.030551
-mvp_top,synth_cells,73859
-mvp_top,wire_length_um,1.46428e+06
+mvp_top,power_mw,370.405
+mvp_top,setup_slack_ns,0.005241
+mvp_top,synth_cells,78068
+mvp_top,timed_endpoints,58322
+mvp_top,wire_length_um,1.84692e+06
 mvp_top-eco,bench_latency_cycles,9
 mvp_top-eco,bench_lookup_rate_pct,100
 mvp_top-eco,bench_train_drops,31
