@@ -53,6 +53,8 @@ r24 final (make), trial t3       ``mvp_top``   +10.9       0        +8.5        
 r25 SLVT stage, final (make)     ``mvp_top``   +10.9       0        +10.9        n/a              0             131,432     16,324          1d94aa2
 r25 whole sign-off               ``mvp_top``   +5.2        n/a      +8.2         n/a              0             124,792     16,131          1d94aa2
 r25 whole sign-off               ``mvp_table`` +59.5       n/a      +13.8        n/a              0             21,889      3,522           92a6595
+r26 whole sign-off (PASS)        ``mvp_top``   +5.2        n/a      +8.2         n/a              0             124,792     16,131          72011cb
+r26 whole sign-off (PASS)        ``mvp_table`` +59.5       n/a      +13.8        n/a              0             21,889      3,522           72011cb
 === ============================ ============= =========== ======== ============ ================ ============= =========== =============== =======
 
 Synthesis slack marked "est." is the synthesis tool's estimate of the layout. Run r13 is commit ``e626ce5`` with ``r13/regfile_m7_straps.patch`` applied. The top's trial global route is described in ``r03_placement.rst``.
@@ -83,3 +85,4 @@ Records
 * ``r23_top_eco.rst``: the routed top's markers (shorts beside the supply grid's via stacks) and its last setup miss: trials on the routed top (wire windows, cell moves, stacks out, useful skew at clock gates, closing repairs), the ECO stage that clears the markers, and make's first clean routed top from an empty build folder, at -27.2 ps. ``r23/frozen_retry.txt`` holds the 'tool:' row's retry on a release 1.1 build made again.
 * ``r24_top_timing.rst``: the late memory's clock on the routed top, trials on r23's final database (an earlier memory clock, the router's tree repair, slew mends), the ECO stage that clocks such memories earlier and mends routed slews, three make runs of it (t1 to t3), and single-group sign-off runs on them: slack, electrical, IR drop and clocks, and the four timing audits on r23's top. ``r24/`` holds their verdict lines and the project's checks.
 * ``r25_release_1.2_signoff.rst``: the routed top's SLVT share (31.3% against 25%) and the stage that brings it to 24.0%, one reference register for both sessions of the hand-off check, the project's checks on the final top, and the whole sign-off of both levels: the partition passes, and the top fails only on a pending row that excused nothing. ``r25/`` holds the verdict lines and the checks' outputs.
+* ``r26_release_1.2_signoff.rst``: the whole sign-off of both levels again on r25's build, without the removed pending row: SIGNOFF PASS at both levels, and the project's checks on the final top. ``r26/`` holds the verdict lines and the checks' outputs.
