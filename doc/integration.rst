@@ -1,12 +1,40 @@
 Integration notes
 =================
 
-``mvp_top`` is a hard block of 471.798 x 205.200 um that holds the four ``mvp_table`` partitions, the spine logic and 44 SRAM macros in all. Its signals use M1 to M7, and M8 and M9 carry only its supply. The final routed database is run r15 (flow commit ``3f120cd``), and every figure below names the run that produced it (``runs/README.rst``). What the block does at its ports, cycle by cycle, is in ``interface.rst``. These notes cover what the core needs around it.
+``mvp_top`` is a hard block that holds the four ``mvp_table`` partitions, the spine logic and the SRAM macros. Release 1.2 is the current release; its figures are in the next section, with the run that produced each. The sections after it were written for release 1.0 (final routed database of run r15, flow commit ``3f120cd``, 471.798 x 205.200 um, 44 macros) and hold for release 1.1; each of their figures names its run (``runs/README.rst``), and where the release 1.2 section gives a figure, that figure replaces theirs. What the block does at its ports, cycle by cycle, is in ``interface.rst``. These notes cover what the core needs around it.
 
 Release 1.2
 -----------
 
-Release 1.2 mends five functional defects (``design_review.rst``, E5 to E17). At the ports it adds the ``flush_all`` input after ``flush_wid``, and each validation lane's pins are in the order result, window ID, slot and valid. Each partition gains the ``tr_stale`` input, and the top holds four more 64x64 register files (``u_window.u_delivered_mem0`` to ``3``), 48 macros in all. Both levels are laid out again with new outlines. Release 1.2 is not yet signed off, so every figure in these notes is release 1.0's or 1.1's, from the run it names.
+Release 1.2 mends five functional defects (``design_review.rst``, E5 to E17). At the ports it adds the ``flush_all`` input after ``flush_wid``, and each validation lane's pins are in the order result, window ID, slot and valid. Each partition gains the ``tr_stale`` input, and the top holds four more 64x64 register files (``u_window.u_delivered_mem0`` to ``3``), 48 macros in all. Both levels are laid out again with new outlines. Both levels are signed off (SIGNOFF PASS) in run r26 (``runs/r26_release_1.2_signoff.rst``), on make's build at commit ``1d94aa2``. Take its views from ``make handoff`` (build/handoff) and the partition's from build/pnr/mvp_table/abstract; the pin positions are in ``pins.rst``.
+
+=============================================== ============================================================ ==========
+figure                                          release 1.2                                                  run
+=============================================== ============================================================ ==========
+outline                                         495.882 x 215.730 um; partitions 240.648 x 65.070 um         r21
+signal pins                                     1,241 on M7 at the north edge, 25 on M4 at the west edge     r25
+macros                                          48: eight in each partition (six 256x64, two 256x32), and    r26
+                                                at the top eight 256x64 and eight 64x64 register files
+setup, hold (sign-off)                          +5.2 ps at SS, +8.2 ps at FF (the partition +59.5, +13.8)    r26
+flat timing across both levels                  +11.1 ps setup at SS, +3.2 ps hold at FF                     r26
+``core_clk`` at the top's port registers        mean 582.1 / 422.4 / 329.8 ps at SS / TT / FF; the           r26
+                                                sign-off's clock skew figure 74.4 ps
+top port registers from their mean              at most 18.49 ps (SS, ``make clock-arrivals``; bound 30 ps)  r26
+slowest clock pin                               43.5 ps at TT (limit 60 ps)                                  r26
+``mvp_table`` clock at its port registers       mean 308.3 / 215.3 / 163.5 ps from its pin, skew figure      r26
+                                                30.0 ps
+power on the workload at TT                     370.4 mW; each partition 57.19 mW; top cells 15.7 mW         r26
+                                                (clock 4.3, sequential 3.7, combinational 7.7)
+IR drop, static                                 top 1.324% VDD and 1.307% VSS; partition 0.361% and          r26
+                                                0.316%; both levels 1.685% and 1.623% (``make ir-budget``)
+scan chains                                     0 to 3: 4,880, 4,884, 4,884, 4,884 flops through the four    r26
+                                                partitions; 4 to 6: 4,319, 4,313, 4,286 top flops; 7: 113
+                                                ring registers (``ring_clk``); 4,884 shifts a pattern
+hand-off model against flat timing              every port group within 3.4 ps at SS and 2.9 ps at FF        r26
+                                                (``make handoff-check``, tolerance 8 and 4 ps)
+=============================================== ============================================================ ==========
+
+The IR figures hold every M9 supply shape of the top at the ideal supply, as the sections below describe for release 1.0; the core's own drop to our straps comes on top. The power and IR figures rest on typical-only macro views and are estimates.
 
 Release 1.1
 -----------
@@ -203,7 +231,7 @@ The SRAM and register file cells in the GDS are empty, because the kit has no la
 Sign-off status
 ---------------
 
-Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r19, a ``make signoff`` of commit 2af5d84 (``runs/r19_release_1.1.rst``): both partitions SIGNOFF PASS, and the top is SIGNOFF OPEN, 25 passed, open only on ``frozen`` (a 'tool:' row) and the four timing audits. Its first run, r18, had failed the top's ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs, which the partition's ECO stage for input buffers has since mended.
+Release 1.2's sign-off run is r26 (``runs/r26_release_1.2_signoff.rst``): SIGNOFF PASS at both levels, the partition with 27 checks and the top with 29, so the design as a whole is signed off. The rest of this section is about releases 1.0 and 1.1. Release 1.0's final sign-off run is r16, a clean ``make signoff`` of commit a14c2af (``runs/r16_clean.rst``). Release 1.1's is r19, a ``make signoff`` of commit 2af5d84 (``runs/r19_release_1.1.rst``): both partitions SIGNOFF PASS, and the top is SIGNOFF OPEN, 25 passed, open only on ``frozen`` (a 'tool:' row) and the four timing audits. Its first run, r18, had failed the top's ``electrical`` on the slew into the partitions' ``cfg_threshold`` inputs, which the partition's ECO stage for input buffers has since mended.
 
 ===================== =================================================================== ========================================
 level                 r15                                                                 r16
@@ -224,7 +252,7 @@ Beyond the sign-off, these stay open at r15:
 
 * Timing through the SRAMs and register files, the power and the IR drop rest on typical-only macro views and are estimates.
 * Crosstalk repair is off at the top, and no signal integrity analysis has run.
-* In release 1.0 about half of the training requests to rows that lookups do not keep busy are dropped at a lookup every cycle (R2-3); release 1.1 holds them in a queue and drops 31 of 1,646 in the workload. A flush back past trained blocks leaves their training in the tables (R2-2 in ``design_review.rst``).
+* In release 1.0 about half of the training requests to rows that lookups do not keep busy are dropped at a lookup every cycle (R2-3); release 1.1 holds them in a queue and drops 31 of 1,646 in the workload. In releases 1.0 and 1.1 a flush back past trained blocks leaves their training in the tables (R2-2 in ``design_review.rst``); release 1.2 keeps a re-fetched block from being confident from it, with the limits that ``plan.rst`` lists.
 * The op kind is inferred from latency (DR10), which the first request below would remove.
 
 Requests to the top-level owner
