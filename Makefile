@@ -166,7 +166,7 @@ check-placed-final:
 	$(CHECK_PLACED) --level mvp_top --pins-only --def $(TOP_DIR)/6_final.def --pins flow/pins/mvp_top.pins
 
 # PIN LISTING of the routed top beside doc/interface.rst, for the run that made the DEF
-PIN_LISTING_RUN ?= r15
+PIN_LISTING_RUN ?= r25
 
 pin-listing:
 	$(PYTHON) scripts/pin_listing.py --pins flow/pins/mvp_top.pins --def $(TOP_DIR)/6_final.def \

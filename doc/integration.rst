@@ -44,17 +44,17 @@ Release 1.1 changes only what each ``mvp_table`` partition holds: a request queu
 Pins
 ----
 
-Every signal pin is on the die edge. The order within each group is position-major, as ``flow/pins/mvp_top.pins`` lists it, and the positions below come from the r15 DEF.
+Every signal pin is on the die edge. The order within each group is position-major, as ``flow/pins/mvp_top.pins`` lists it, and the positions below are release 1.2's, from the DEF of run r25 that run r26 signed off (``pins.rst`` lists every pin). Release 1.0's spans were x = 2.960 to 467.216 um on the north edge, with 7 flush pins, and y = 97.836 to 107.052 um on the west edge (r15).
 
 ===================== ===== ===== ===== ==============================
 group                 edge  layer pins  span along the edge
 ===================== ===== ===== ===== ==============================
-fetch lookup          north M7    113   x = 2.960 to 45.008 um
-predictions           north M7    528   x = 45.328 to 244.496 um
-validation            north M7    592   x = 244.816 to 464.976 um
-flush                 north M7    7     x = 465.296 to 467.216 um
-scan                  west  M4    17    y = 97.836 to 103.980 um
-ring, clocks, resets  west  M4    8     y = 104.364 to 107.052 um
+fetch lookup          north M7    113   x = 15.760 to 56.272 um
+predictions           north M7    528   x = 56.592 to 257.040 um
+validation            north M7    592   x = 257.360 to 477.520 um
+flush                 north M7    8     x = 477.840 to 481.616 um
+scan                  west  M4    17    y = 103.068 to 109.212 um
+ring, clocks, resets  west  M4    8     y = 109.596 to 112.284 um
 ===================== ===== ===== ===== ==============================
 
 * North pins are 0.032 x 0.070 um on every fifth free M7 track. A track is not free within 2 um of a die corner, under an M7 strap pair or within 1 um of a partition's inner edge, so the spacing is not uniform. Take positions from the DEF.
