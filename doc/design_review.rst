@@ -210,9 +210,9 @@ Five legal input sequences at the top's ports broke what the requirements ask (E
      - ``slots`` (shared base row segment, late result), partition bench (stale slots)
    * - E15
      - The mends add four macros (48 of the requirements' 48, where the plan had 44), about 16 mW near the window memories where the top's drop is worst, and rollback, accuracy and compare logic against the check code's removal. Eight register files do not fit the spine in the stepped row of four.
-     - medium, open
-     - The floorplan steps the eight memories by what the spine holds, and both outlines are sized again at 54%. Area, timing and drop are judged by the layout of release 1.2.
-     - layout of release 1.2 (open)
+     - medium
+     - The floorplan sets the eight memories in four columns of two, and both outlines are sized again at 54%. Area, timing and drop are judged by the layout of release 1.2.
+     - run r26, the whole sign-off of release 1.2's layout: 53.6% (partition) and 55.0% (top) placed, +5.2 ps setup, IR drop 1.32% VDD and 1.31% VSS against 1.5%
    * - E16
      - The plan still said that the RTL was frozen and that a function change is an ECO.
      - medium
@@ -222,7 +222,7 @@ Five legal input sequences at the top's ports broke what the requirements ask (E
      - Figures from run r15 (44 macros, 1,240 north pins, the flush group of 7 pins) read as if they held for the new design.
      - low
      - Figures name their run and release, and are measured again on the layout of release 1.2.
-     - layout of release 1.2 (open)
+     - run r26 and the DEF of run r25: ``pins.rst`` (1,266 pins), the pin spans in ``interface.rst`` and the integration notes, the plan's floorplan table and the integration notes' release 1.2 figures
 
 Not a fault
 -----------

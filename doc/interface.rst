@@ -42,18 +42,18 @@ Pin order
 
 The pins are placed in the order of ``flow/pins/mvp_top.pins``, which ``flow/pins/make_pins.py`` writes from the port list of ``rtl/mvp_top.sv`` (``make pins``). The floorplan reads no other order. The north edge carries the core-side ports on M7, west to east: fetch, predictions, validation and flush. Predictions and validation are position-major, as the vectors are. Position p of the predictions is ``pred_value[64p]`` to ``pred_value[64p+63]``, then ``pred_valid[p]`` and ``pred_confident[p]``. Lane k of the validation is ``exe_result[64k]`` to ``exe_result[64k+63]``, ``exe_wid[6k]`` to ``exe_wid[6k+5]``, ``exe_slot[3k]`` to ``exe_slot[3k+2]`` and ``exe_valid[k]``, in the field order of the validation lanes. The flush is ``flush_valid``, ``flush_wid[0]`` to ``flush_wid[5]`` and ``flush_all``. The west edge carries scan, the ring with ``ring_rst_n`` and ``ring_clk``, then ``core_clk`` and ``core_rst_n``, on M4 from south to north within the spine.
 
-The groups in the routed top of run r15 are given below. An offset is the distance of the pin's centre from the die's south-west corner along its edge (x on the north edge, y on the west edge). North pins stand on every fifth free M7 track, so a group takes wider steps where it passes an M7 strap or the inner edge of a partition. ``pins.rst`` lists every pin with its offset, generated from the pin file and the routed DEF by ``make pin-listing``, and ``make check-placed-final`` holds the routed DEF to the pin file.
+The groups in the routed top of release 1.2 (the DEF of run r25, which run r26 signed off) are given below. An offset is the distance of the pin's centre from the die's south-west corner along its edge (x on the north edge, y on the west edge). North pins stand on every fifth free M7 track, so a group takes wider steps where it passes an M7 strap or the inner edge of a partition. ``pins.rst`` lists every pin with its offset, generated from the pin file and the routed DEF by ``make pin-listing``, and ``make check-placed-final`` holds the routed DEF to the pin file.
 
 ==================== ===== ===== ==== ============ =========== ==========
 group                edge  layer pins first (um)   last (um)   pitch (um)
 ==================== ===== ===== ==== ============ =========== ==========
-fetch lookup         north M7    113  2.960        45.008      0.320
-predictions          north M7    528  45.328       244.496     0.320
-validation           north M7    592  244.816      464.976     0.320
-flush                north M7    7    465.296      467.216     0.320
-scan                 west  M4    17   97.836       103.980     0.384
-configuration ring   west  M4    6    104.364      106.284     0.384
-core clock and reset west  M4    2    106.668      107.052     0.384
+fetch lookup         north M7    113  15.760       56.272      0.320
+predictions          north M7    528  56.592       257.040     0.320
+validation           north M7    592  257.360      477.520     0.320
+flush                north M7    8    477.840      481.616     0.320
+scan                 west  M4    17   103.068      109.212     0.384
+configuration ring   west  M4    6    109.596      111.516     0.384
+core clock and reset west  M4    2    111.900      112.284     0.384
 ==================== ===== ===== ==== ============ =========== ==========
 
 Timing at the ports

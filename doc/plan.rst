@@ -588,26 +588,28 @@ level           die                       area             aspect
 Floorplan
 ---------
 
-The floorplan scripts size both levels from the measured cell area at 54% utilization, counting every flop as its scan twin and adding the growth that placement showed (9% in a partition, 31% at the top). The figures below are from the routed top of run ``r10`` in ``runs/`` and the routed partition of run ``r06``.
+The floorplan scripts size both levels from the measured cell area at 54% utilization, counting every flop as its scan twin and adding the growth that placement showed (9% in a partition, 31% at the top). Release 1.0's figures are from the routed top of run ``r10`` in ``runs/`` and the routed partition of run ``r06``; release 1.2's from the floorplans of run ``r21`` and the top's DEF of run ``r25``, which run ``r26`` signed off.
 
-================================ ==========================================
-item                             value
-================================ ==========================================
-partition die                    229.320 x 59.670 um
-partition macros                 4,915.7 um2 (8 macros along the north edge)
-top die                          471.798 x 205.200 um, 2.299 to 1
-top core                         469.206 x 203.040 um
-spine height                     83.70 um
-channel between partitions       10.57 um
-top utilization (outside the     53.4% (placed)
+================================ =============================== ===============================
+item                             release 1.0                     release 1.2
+================================ =============================== ===============================
+partition die                    229.320 x 59.670 um             240.648 x 65.070 um
+partition macros                 4,915.7 um2 (8 macros along     the same 8 macros
+                                 the north edge)
+top die                          471.798 x 205.200 um, 2.299     495.882 x 215.730 um, 2.299
+                                 to 1                            to 1
+top core                         469.206 x 203.040 um            493.290 x 213.570 um
+spine height                     83.70 um                        83.43 um
+channel between partitions       10.57 um                        11.98 um
+top utilization (outside the     53.4% (placed)                  55.0% (placed)
 partition outlines)
-================================ ==========================================
+================================ =============================== ===============================
 
-The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 pins lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine, from 167 um to 305 um. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate.
+The partitions sit in two rows around the spine: ``u_table0`` at R0 in the north-west, ``u_table2`` at MY in the north-east, ``u_table1`` at MX in the south-west and ``u_table3`` at R180 in the south-east. Each partition's 419 signal pins (423 in release 1.2) lie on every third M5 track over about 60 um at the east end of its spine-facing edge, so the four port groups meet in the middle of the spine, from 167 um to 305 um. The spine is taller than the plan's 45 um because the top's cell area is about 2.5 times the estimate.
 
 The base table's eight macros stand at the west end of the spine, in four pairs whose pin edges face an 8.64 um channel, after a 5.4 um strip for the ring registers and scan ports. The row ends at 175 um, west of most of the port groups. With 10.8 um for both it ended at 189 um, over the first 22 um of the north-west and south-west port groups, and the nets of both met the nets around the macro row in the 20 um channels at its east corners, where the top's detailed route stalled at about 800 markers (runs ``r09`` and ``r10``).
 
-The window memories stand at the east end, with no macro between the middle and the trainer. In mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, each 28 um memory took M2 and M4 from a third of the spine's height and the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. In release 1.0 the memories faced west, each a step of 13.5 um lower than its west neighbour, so that the read data left along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``). Release 1.2 has eight register files, the delivered values' four with the results' four. Stepped in one row they took 136 um of the spine, and the logic pushed west left 17% of the die over what detailed routing fills, with a 567 ps miss at global route. They now stand in four columns of two, each column one slot's delivered-value memory against the spine's north edge and its result memory against the south edge, which takes half that length and routes globally with no more than an overflowing edge or two (runs ``r21`` and ``r22``, not yet closed). Rows of four result memories alone just east of the port groups crowded their pins to 210% (run ``r22``). Soft blockages also keep logic out of the channels between the partitions above and below the spine, where flops placed near the middle of the north edge turned their pin nets and overflowed 925 edges (run ``r21``).
+The window memories stand at the east end, with no macro between the middle and the trainer. In mirrored pairs just east of the trainer, where up to 4,000 nets cross the spine, each 28 um memory took M2 and M4 from a third of the spine's height and the top overflowed at global route (run ``r07``). At the east end 500 to 1,300 nets cross. In release 1.0 the memories faced west, each a step of 13.5 um lower than its west neighbour, so that the read data left along open rows toward the trainer, and a soft blockage of 3.24 um keeps logic from the rows in front of their pins (run ``r08``). Release 1.2 has eight register files, the delivered values' four with the results' four. Stepped in one row they took 136 um of the spine, and the logic pushed west left 17% of the die over what detailed routing fills, with a 567 ps miss at global route. They now stand in four columns of two, each column one slot's delivered-value memory against the spine's north edge and its result memory against the south edge, which takes half that length and routes globally with no more than an overflowing edge or two (runs ``r21`` and ``r22``), and the routed top is clean after the ECO stage (runs ``r23`` to ``r25``). Rows of four result memories alone just east of the port groups crowded their pins to 210% (run ``r22``). Soft blockages also keep logic out of the channels between the partitions above and below the spine, where flops placed near the middle of the north edge turned their pin nets and overflowed 925 edges (run ``r21``).
 
 The north edge carries 1,240 pins on M7 in release 1.0 and 1,241 in release 1.2 (with ``flush_all``), on every fifth free track (0.32 um). A track is free outside the corner keep-outs, the windows of the M7 straps and 1 um on either side of both inner edges of the partitions, where the gcells that take a pin's wire down straddle the partition and have no horizontal room. The order comes from ``flow/pins/mvp_top.pins``: fetch, then predictions, then validation and flush, each position-major. The west edge carries clocks, resets, the ring and scan within the spine's height.
 
