@@ -30,11 +30,13 @@ IR drop, static                                 top 1.324% VDD and 1.307% VSS; p
 scan chains                                     0 to 3: 4,880, 4,884, 4,884, 4,884 flops through the four    r26
                                                 partitions; 4 to 6: 4,319, 4,313, 4,286 top flops; 7: 113
                                                 ring registers (``ring_clk``); 4,884 shifts a pattern
+supply pins (M9 straps, 1.6 um wide, from       46 VDD at x = 7.096 + 10.8k um and 46 VSS at                 r25
+y = 1.071 to 214.659 um)                        x = 4.496 + 10.8k um (left edges, k = 0 to 45)
 hand-off model against flat timing              every port group within 3.4 ps at SS and 2.9 ps at FF        r26
                                                 (``make handoff-check``, tolerance 8 and 4 ps)
 =============================================== ============================================================ ==========
 
-The IR figures hold every M9 supply shape of the top at the ideal supply, as the sections below describe for release 1.0; the core's own drop to our straps comes on top. The power and IR figures rest on typical-only macro views and are estimates.
+The supply pins are those of the hand-off abstract (``make handoff``). The IR figures hold all 92 M9 supply shapes of the top at the ideal supply, as the sections below describe for release 1.0; the core's own drop to our straps comes on top. The power and IR figures rest on typical-only macro views and are estimates.
 
 Release 1.1
 -----------
